@@ -83,11 +83,18 @@ build/zsd_lane/5_cts.odb: build/zsd_lane/5_cts.sha
 	    > build/zsd_lane/5_cts_clock_$$corner.log 2>&1 || exit 1; \
 	done
 
-build/zsd_lane/6_route.sha: build/zsd_lane/5_cts.odb flow/route.tcl $(LANE_CORNERS) \
+build/zsd_lane/6_1_global.sha: build/zsd_lane/5_cts.odb flow/global_route.tcl $(LANE_CORNERS) \
+    $(KIT) flow/zsd_lane.tcl $(zsd_lane_SDC) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_lane/6_1_global.odb: build/zsd_lane/6_1_global.sha
+	{ time $(zsd_lane_ENV) $(OPENROAD) flow/global_route.tcl > build/zsd_lane/6_1_global.log 2>&1; } \
+	  2>> build/zsd_lane/6_1_global.log
+
+build/zsd_lane/6_route.sha: build/zsd_lane/6_1_global.odb flow/detail_route.tcl $(LANE_CORNERS) \
     $(KIT) flow/zsd_lane.tcl $(zsd_lane_SDC) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_lane/6_route.odb: build/zsd_lane/6_route.sha
-	{ time $(zsd_lane_ENV) $(OPENROAD) flow/route.tcl > build/zsd_lane/6_route.log 2>&1; } 2>> build/zsd_lane/6_route.log
+	{ time $(zsd_lane_ENV) $(OPENROAD) flow/detail_route.tcl > build/zsd_lane/6_route.log 2>&1; } 2>> build/zsd_lane/6_route.log
 	for corner in slow fast; do \
 	  $(zsd_lane_ENV) CORNER=$$corner CLOCK_DB=6_route.odb $(OPENROAD) flow/clock_report.tcl \
 	    > build/zsd_lane/6_route_clock_$$corner.log 2>&1 || exit 1; \
@@ -127,7 +134,7 @@ ci-function: ci-function-zsd_lane ci-function-zsd_top
 define ci_function
 ci-function-$(1):
 	@mkdir -p build/ci
-	$$(SIGNOFF) signoff/$(1).toml --only lock,design,bench,mutants --out build/ci/$(1)_function \
+	$$(SIGNOFF) signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/ci/$(1)_function \
 	  > build/ci/$(1)_function.log 2>&1; status=$$$$?; cat build/ci/$(1)_function.log; exit $$$$status
 endef
 $(eval $(call ci_function,zsd_lane))
@@ -153,6 +160,10 @@ images: runs/zsd_lane_place.png runs/zsd_top_place.png
 runs/%_place.png: build/%/4_place.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$*/image.log 2>&1
 	convert $@ -colors 16 $@
+runs/%_route.png: build/%/6_route.odb flow/image.tcl
+	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > build/$*/image_route.log 2>&1
+	convert $@ -colors 16 $@
 
 clean:
 	rm -rf build/zsd_lane build/zsd_top
@@ -170,3 +181,6 @@ scan-shift: chain-map
 four-state: build/zsd_lane/1_synth.v build/zsd_top/1_synth.v
 	scripts/four_state.sh
 dft: scan-shift four-state
+
+# Later stages, hand-off views and own checks, one file each
+include $(sort $(wildcard mk/*.mk))

@@ -511,8 +511,11 @@ the lanes are out of reset.
      - ``test_mode`` 1, ``scan_en`` 1
      - chains at 40 ns, scan ports at 16 ns
 
-Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``zsd_clock_gate``,
-with the test enable on ``scan_en``. Every flop is a mux-D scan flop on a
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+The RTL instantiates them behind the wrapper ``zsd_clock_gate`` for the code
+tables, the decoder bank and other wide registers, and synthesis adds one
+for every other set of at least four flops on one clock and one enable (16
+in the lane and 14 in the top). Smaller sets keep a hold multiplexer. Every flop is a mux-D scan flop on a
 chain. Four chains run in each lane and four in the top.
 
 Floorplan
@@ -526,13 +529,22 @@ and the top owns a strip along the south edge.
 In a lane, Metal1 to Metal4 are blocked over the macros, Metal5 runs
 east-west and each macro's supplies are Metal4 stripes running north-south.
 The macros are therefore not turned. They stand as a stack at the lane's
-south-west corner, each with its pins on its south edge facing a 40 um
-channel that opens east to the logic: buffer A along the lane's south edge,
-buffer B above it, and the directory on top. Capture and write registers
-sit in the channels, at the pins. The parser sits under the link pins at the
-north edge and the scatter at the channels' mouths. The lane's ``clk`` and
-``rst_n`` pins are on its south edge, where the top's clock trunk runs and
-near the macros' clock pins.
+south-west corner. Buffer A stands on the lane's south edge, mirrored so
+that its pins face north, and buffer B stands above it with its pins facing
+south, across an 80 um channel that holds both buffers' write data and read
+multiplexer. The directory stands on top of buffer B, mirrored too, with
+its pins facing north to the logic that reads and writes it. The buffers'
+channel opens east to the logic. Capture and write registers sit at the
+pins. The parser sits under the link pins at the north edge and the scatter
+at the channel's mouth. The lane's ``clk`` and ``rst_n`` pins are on its
+south edge at the mouth of the buffers' channel, where the top's clock
+trunk runs and the macros' clock branch starts.
+
+With each macro over a channel of its own, as first planned, the nets
+between the two buffers' pins crossed buffer A, and the directory's read data
+crossed the directory to the registers north of it. Over a macro only Metal4
+between its supply stripes runs north-south. The lane's global route kept
+703 of overflow with both faults and 73 with the directory's alone.
 
 In the strip, the two FIFO macros stand side by side at the centre, pins
 facing south toward the builder, the return registers and the DAQ output

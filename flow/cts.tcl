@@ -33,7 +33,7 @@ report_cts
 
 # Macro branch
 # A root buffer beside the clk pin feeds one buffer in each macro's channel,
-# right under its clock pins. The macros' inputs need about 1 ns of hold at
+# beside its clock pins. The macros' inputs need about 1 ns of hold at
 # the slow corner, so the branch is clocked about 1 ns ahead of the registers'
 # mean, and the read data gain the same time.
 foreach pin $macro_clock_pins {
@@ -55,8 +55,14 @@ foreach memory $memories {
   set pins [get_pins -of_objects $memory -filter is_clock]
   set box [[sta::sta_to_db_inst $memory] getBBox]
   lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  # The leaf stands 8 um off the macro's pin edge, in its channel.
+  if {2 * $pin_y > [$box yMin] + [$box yMax]} {
+    set leaf_y [expr {double([$box yMax]) / $dbu + 8.0}]
+  } else {
+    set leaf_y [expr {double([$box yMin]) / $dbu - 8.0}]
+  }
   set buffer [insert_buffer -net $trunk -load_pins $pins -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double([$box yMin]) / $dbu - 8.0}]] \
+    -location [list [expr {double($pin_x) / $dbu}] $leaf_y] \
     -buffer_name macro_clock_leaf -net_name macro_clock_leaf]
 }
 

@@ -44,6 +44,28 @@ synth -top $design -run fine:
 chformal -remove
 opt -purge
 
+# Clock gates for registers that share an enable
+# Each set of at least four flops on one clock and one enable gets a gate of
+# its own, the same cell as the gates that the RTL instantiates, with its
+# test enable on scan_en. Smaller sets keep their hold multiplexers, which
+# take less area than a gate. The RTL's gates are left as they are.
+select -set rtl_gates t:sg13g2_slgcp_1
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+set inserted [tee -q -s result.string select -list t:sg13g2_slgcp_1 @rtl_gates %d]
+set gate_count 0
+yosys cd $design
+foreach line [split $inserted \n] {
+  if {[regexp "^$design/(.+)\$" [string trim $line] -> cell]} {
+    yosys connect -port $cell SCE scan_en
+    incr gate_count
+  }
+}
+yosys cd ..
+log "Clock gates inserted in synthesis: $gate_count"
+set file [open $out/clock_gates.txt w]
+puts $file "clock gates inserted in synthesis: $gate_count"
+close $file
+
 # Flops keep the names of the registers they implement
 set dont_use_args [concat {*}[lmap cell $dont_use_cells {list -dont_use $cell}]]
 splitnets
@@ -80,3 +102,13 @@ tee -o $out/synth_stat.txt stat -liberty $cell_lib(slow) \
   {*}[concat {*}[lmap macro $sram_macros {list -liberty [sram_lib $macro slow]}]]
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# Every clock gate, the RTL's and the inserted ones, has its test enable on scan_en.
+set channel [open $out/1_synth.v]
+set netlist [read $channel]
+close $channel
+set gates [regexp -all {sg13g2_slgcp_1 } $netlist]
+set tested [regexp -all {\.SCE\(scan_en\)} $netlist]
+if {$gates != $tested} {
+  error "$tested of $gates clock gates have their test enable on scan_en"
+}

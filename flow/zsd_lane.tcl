@@ -21,13 +21,20 @@ set aspect_ratio [expr {950.0 / 1150.0}]
 set core_margin_x 4.80
 set core_margin_y 3.78
 
-# Macro stack at the south-west corner, from the south edge up
+# Macro stack at the south-west corner, from the south edge up: name,
+# orientation and the channel under the macro. Buffer 0 stands mirrored on the
+# core's south edge with its pins facing north, so both buffers' pins face one
+# channel that holds their shared write data and read multiplexer. With each
+# buffer on a channel of its own, those nets crossed buffer 0 (lane 8: 703 of
+# global-route overflow, most of it buffer read and write data). The directory
+# stands mirrored on buffer 1 with its pins facing north to the logic that
+# reads it. Facing south, its capture registers went north of it and their
+# nets crossed it (lane 9: 73 of overflow, all directory read data).
 set macro_stack {
-  g_buffer[0].u_buffer.u_macro
-  g_buffer[1].u_buffer.u_macro
-  u_directory.u_macro
+  {g_buffer[0].u_buffer.u_macro MX 0.0}
+  {g_buffer[1].u_buffer.u_macro R0 80.0}
+  {u_directory.u_macro MX 0.0}
 }
-set macro_channel 40.0
 set macro_halo 4.0
 
 # Pins

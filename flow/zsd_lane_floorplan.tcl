@@ -25,29 +25,35 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 make_kit_tracks
 
 # Macro stack
-# Each macro stands unturned on its own channel, so its pins on the south edge
-# face the channel and its Metal4 supply stripes run north-south.
+# Each macro stands unturned, so its Metal4 supply stripes run north-south.
+# A mirrored macro has its pins on its north edge.
 set core [$block getCoreArea]
 set x [$core xMin]
-set y [expr {[$core yMin] + round($macro_channel * $dbu)}]
+set y [$core yMin]
 foreach inst $macros {
   set macro_by_name([string map {\\ {}} [$inst getName]]) $inst
 }
-foreach name $macro_stack {
+foreach entry $macro_stack {
+  lassign $entry name orient channel
   set inst $macro_by_name($name)
-  $inst setOrient R0
+  set y [expr {$y + round($channel * $dbu)}]
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts [format "Macro %s at (%.2f, %.2f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set y [expr {$y + [[$inst getMaster] getHeight] + round($macro_channel * $dbu)}]
+  set box [$inst getBBox]
+  puts [format "Macro %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  set y [$box yMax]
   lappend stack $inst
+  set channel_below($inst) $channel
 }
 set stack_right [tcl::mathfunc::max {*}[lmap inst $stack {[$inst getBBox] xMax}]]
 
 # Pins
 # Link pins go north over the parser. The rest go south, east of the stack where
-# the channels open, except clk and rst_n, which stand under the lowest
-# macro's clock pin.
+# the channels open. clk and rst_n stand at the mouth of the buffers' channel,
+# where the macros' clock branch starts.
 set north {}
 set south {}
 foreach port [get_ports *] {
@@ -67,9 +73,8 @@ foreach port [get_ports *] {
     lappend south $name
   }
 }
-set clock_pin [[lindex $stack 0] findITerm A_CLK]
-set clock_x [expr {double([lindex [$clock_pin getAvgXY] 1]) / $dbu}]
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$clock_x - 10}]-[expr {$clock_x + 10}]
+set buffer_right [expr {double([[[lindex $stack 0] getBBox] xMax]) / $dbu}]
+set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$buffer_right + 10}]-[expr {$buffer_right + 30}]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south \
   -region bottom:[expr {double($stack_right) / $dbu + 10}]-[expr {$die_width - 10}]
@@ -77,9 +82,9 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # Channels and the routing corridor at their mouths
-# Every net from the upper channels to the south pins passes the stack's east
-# end, because no vertical layer crosses a macro. With the channels filled at
-# the placer's density, logic that joins two channels landed in the lowest one
+# Every net from the channels to the south pins passes the stack's east end,
+# because no vertical layer crosses a macro. With the channels filled at the
+# placer's density, logic that joins two channels landed in the lowest one
 # and its nets crossed buffer 0 (1,100 of global-route overflow). Partial
 # blockages hold the channels and a corridor east of each macro to 30% of
 # cells, which leaves room for the registers at the pins and for the wires.
@@ -87,9 +92,12 @@ set partial_density 30
 set corridor_width [expr {round(120.0 * $dbu)}]
 foreach inst $stack {
   set box [$inst getBBox]
-  set channel_bottom [expr {[$box yMin] - round($macro_channel * $dbu)}]
-  set blockage [odb::dbBlockage_create $block [$core xMin] $channel_bottom [$box xMax] [$box yMin]]
-  $blockage setMaxDensity $partial_density
+  set channel [expr {round($channel_below($inst) * $dbu)}]
+  if {$channel > 0} {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $channel}] \
+      [$box xMax] [$box yMin]]
+    $blockage setMaxDensity $partial_density
+  }
   set blockage [odb::dbBlockage_create $block [$box xMax] [$core yMin] \
     [expr {[$box xMax] + $corridor_width}] [$box yMax]]
   $blockage setMaxDensity $partial_density

@@ -58,11 +58,12 @@ if {$design eq "zsd_lane" && abs($projected_utilization - $utilization) > 0.02} 
     [expr {100 * $projected_utilization}] [expr {100 * $utilization}]]
 }
 
-# Macros unturned, with their keep-outs and no rows under them
+# Macros unturned (mirrored ones allowed), with their keep-outs and no rows under them
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
-  if {[$inst getOrient] ne "R0"} {
+  # Mirroring keeps the Metal4 supply stripes north-south; turning does not.
+  if {[lsearch -exact {R0 MX MY R180} [$inst getOrient]] < 0} {
     fail "macro $name is turned ([$inst getOrient])"
   }
   set box [$inst getBBox]

@@ -1,9 +1,11 @@
 include = "signoff/zsd_lane.limits.toml"
 design = "designs/zsd_lane.json"
 
-# Flow outputs; the routed database and the GDS do not exist yet.
+# Flow outputs
 [files]
 synth = "build/zsd_lane/1_synth.v"
+odb = "build/zsd_lane/6_route.odb"
+gds = "build/zsd_lane/zsd_lane.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,4 +1,4 @@
-# Global route, antennas, filler cells and detailed route
+# Global route, timing repair, antennas and filler cells
 source flow/load_corners.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
@@ -35,15 +35,31 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 write_guides $build/6_route.guide
 
 # Timing at the global route
-# Detailed routing starts only with setup missed by no more than 5% of the
-# period, the placement's target.
+# Setup reads about 0.55 ns worse on the global routes than after the tree
+# (lane 10), and better again once extracted. A miss of up to 10% of the
+# period is repaired here, setup and hold at both corners; a larger one stops
+# the stage.
 estimate_parasitics -global_routing
 report_corners "Global route"
 set setup_slack [sta::worst_slack_cmd max]
-if {$setup_slack < -0.05 * $clock_period * 1e-9} {
-  write_db $build/6_1_global.odb
+if {$setup_slack < -0.10 * $clock_period * 1e-9} {
+  write_db $build/6_1_global_failed.odb
   error [format "setup slack of %.3f ns at the global route" [expr {$setup_slack * 1e9}]]
 }
+if {$setup_slack < 0 || [sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  detailed_placement
+  check_placement -verbose
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/6_congestion_repair.rpt} message]} {
+    write_db $build/6_1_global_failed.odb
+    error "global route after repair left overflow: $message"
+  }
+  estimate_parasitics -global_routing
+  report_corners "Global route after repair"
+}
+write_guides $build/6_route.guide
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5
@@ -56,10 +72,3 @@ check_placement -verbose
 global_connect
 write_db $build/6_1_global.odb
 
-# Detailed route
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_routing_layer \
-  -output_drc $build/reports/6_route_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/6_route_antennas.rpt
-report_design_area
-
-write_db $build/6_route.odb
