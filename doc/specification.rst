@@ -232,9 +232,15 @@ high stops at the first event header whose number is later than
 ``bist_stop_event``, and reports ``bist_stopped`` once it is idle in the
 sense above. A lane whose latest event is earlier than the stop event waits
 for its link to bring the rest, so that no lane stops short of an event that
-another lane has begun. Once a lane reports ``bist_stopped`` it stays frozen
-until ``bist_stop`` falls, whatever arrives on its link, so that nothing
-writes a macro during the run. A disabled lane, and a lane that has taken no
+another lane has begun. Such a lane does not count as stopped while it holds
+a first header word whose event number has not arrived. Once a lane reports
+``bist_stopped`` it stays frozen until ``bist_stop`` falls, whatever arrives
+on its link, so that nothing writes a macro during the run. The one exception
+is a stop event raised past the frozen lane's latest event, since the stop
+event follows the lanes for a few cycles after ``bist_stop`` rises: the lane
+then resumes, takes the rest, and stops again. The run starts only after
+every lane has reported ``bist_stopped`` for 16 cycles with the stop event
+unchanged, and the stop event does not change during the run. A disabled lane, and a lane that has taken no
 header since reset, stop at once. Nothing in the lane is cleared by an MBIST
 run, so the lane resumes with the header it holds.
 
@@ -515,8 +521,9 @@ Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 The RTL instantiates them behind the wrapper ``zsd_clock_gate`` for the code
 tables, the decoder bank and other wide registers, and synthesis adds one
 for every other set of at least four flops on one clock and one enable (16
-in the lane and 14 in the top). Smaller sets keep a hold multiplexer. Every flop is a mux-D scan flop on a
-chain. Four chains run in each lane and four in the top.
+in the lane and 14 in the top). Smaller sets keep a hold multiplexer.
+Every flop is a mux-D scan flop on a chain. Four chains run in each lane and
+four in the top.
 
 Floorplan
 ---------

@@ -19,8 +19,7 @@ proc report_corners {title} {
 }
 
 # Detailed route
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_routing_layer \
-  -output_drc $build/reports/6_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/6_route_antennas.rpt
 report_design_area
 write_db $build/6_route.odb

@@ -176,16 +176,21 @@ module zsd_parser
   // An MBIST stop compares the event number in the word after a valid first header
   // word, so the lane also holds while that word has not arrived. A lane whose
   // latest event is before the stop event waits for its next header instead of
-  // stopping, and once the lane has reported itself stopped it stays frozen until
-  // the stop is released, so no late header can start an event during the run.
+  // stopping, and does not count as stopped while it holds for an event number.
+  // Once the lane has reported itself stopped it stays frozen until the stop is
+  // released, so no late header can start an event during the run, unless the
+  // stop event is raised past its latest event. It then resumes and takes the
+  // rest, since the run cannot start before every lane has stopped again.
   logic [15:0] behind_distance;
   logic        behind;
+  logic        number_wait;
 
   assign stop_distance = queue[1] - bist_stop_event;
   assign number_later = stop_distance != '0 && !stop_distance[15];
   assign behind_distance = bist_stop_event - parsed_event;
   assign behind = parsed_valid && behind_distance != '0 && !behind_distance[15];
-  assign stop_here = !enable || freeze || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
+  assign number_wait = enable && bist_stop && behind && first_valid && queue_count < 3'd2;
+  assign stop_here = !enable || (freeze && !behind) || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
 
   // Framing
   mode_t       mode;
@@ -201,7 +206,7 @@ module zsd_parser
   assign payload = mode == PAYLOAD;
   assign block_start = mode == CHANNEL && word_present;
   assign block_count = channel_count;
-  assign stopped = mode == EVENT_FIRST && !end_pending && stop_here;
+  assign stopped = mode == EVENT_FIRST && !end_pending && stop_here && !number_wait;
 
   always_comb begin
     advance = 1'b0;

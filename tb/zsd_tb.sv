@@ -1,4 +1,4 @@
-// Self-checking bench of zsd_top, run from the cases that model/gen_cases.py writes
+// Self-checking bench of zsd_top, run from the cases that model/gen_cases.py writes or from one built in
 module zsd_tb;
   import zsd_pkg::*;
 
@@ -129,15 +129,149 @@ module zsd_tb;
   logic [79:0] event_memory [EVENT_DEPTH];
   logic [127:0] script_memory [SCRIPT_DEPTH];
 
+  // Built-in cases fill the same memories as a case folder. Their events have no blocks, so the
+  // expected DAQ words follow from the event builder's rules alone.
+  int built_links [4] = '{0, 0, 0, 0};
+  int built_daq = 0;
+  int built_ops = 0;
+
+  task automatic put_link(input int lane, input logic [31:0] entry);
+    link_memory[lane * LINK_DEPTH + built_links[lane]] = entry;
+    built_links[lane]++;
+  endtask
+
+  task automatic put_pause(input int lane, input int number);
+    put_link(lane, {LINK_PAUSE, 12'd0, 16'(number)});
+  endtask
+
+  task automatic put_word(input int lane, input logic [15:0] word, input logic event_end = 1'b0);
+    logic [3:0] tags = '0;
+    tags[TAG_EVENT_END - 24] = event_end;
+    put_link(lane, {LINK_WORD, tags, 8'd0, word});
+  endtask
+
+  task automatic put_op(input logic [7:0] code, input logic [7:0] arg = '0, input logic [15:0] addr = '0,
+                        input logic [31:0] aux = '0, input logic [31:0] data = '0, input logic [31:0] mask = '0);
+    script_memory[built_ops] = {code, arg, addr, aux, data, mask};
+    built_ops++;
+  endtask
+
+  task automatic put_daq(input logic [63:0] word, input logic [3:0] ends, input logic last);
+    daq_memory[built_daq] = {DAQ_WORD, ends, 7'd0, last, word};
+    built_daq++;
+  endtask
+
+  // an event whose fragments have no blocks: header, four lane headers, trailer
+  task automatic put_empty_event(input logic [15:0] number, input logic [3:0] active, input logic [3:0] present);
+    put_daq({4'h1, 36'd0, active, present, number}, 4'd0, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [3:0] flags = present[lane] ? 4'b0001 : active[lane] ? 4'b0010 : 4'b0100;
+      logic [3:0] ends = '0;
+      ends[lane] = present[lane];
+      put_daq({4'h2, 2'd0, 2'(lane), flags, 52'd0}, ends, 1'b0);
+    end
+    put_daq({4'hF, 12'd0, 16'd6, 16'd0, number}, 4'd0, 1'b1);
+  endtask
+
+  function automatic logic [15:0] lane_register(input int lane, input logic [7:0] register);
+    return {PAGE_LANE0 + 8'(lane), register};
+  endfunction
+
+  // Lanes 0 and 2 are exactly 2048 events behind lane 1 when an MBIST run stops the lanes. They must
+  // wait for their links instead of stopping, until a disable stops them at once. Lane 2 is in mid-header
+  // when the run starts and lanes 0 and 1 hold unbuilt fragments, so no lane is idle before the stop
+  // event has reached lane 1's number.
+  task automatic put_mbist_behind();
+    logic [15:0] first = 16'h1234;
+    logic [15:0] ahead = first + 16'd2048;
+    logic [15:0] after = ahead + 16'd1;
+
+    put_pause(0, 1);
+    put_word(0, 16'hA000);
+    put_word(0, first, 1'b1);
+    put_pause(0, 2);
+    put_word(0, 16'hA000);
+    put_word(0, after, 1'b1);
+    put_pause(1, 1);
+    put_word(1, 16'hA000);
+    put_word(1, ahead, 1'b1);
+    put_pause(1, 2);
+    put_word(1, 16'hA000);
+    put_word(1, after, 1'b1);
+    put_pause(2, 1);
+    put_word(2, 16'hA000);
+    put_pause(2, 2);
+    put_word(2, first, 1'b1);
+    put_pause(2, 3);
+    put_word(2, 16'hA000);
+    put_word(2, after, 1'b1);
+    for (int lane = 0; lane < 4; lane++)
+      put_link(lane, {LINK_END, 28'd0});
+
+    put_empty_event(first, 4'b0111, 4'b0101);
+    put_empty_event(ahead, 4'b0010, 4'b0010);
+    put_empty_event(after, 4'b0111, 4'b0111);
+    daq_memory[built_daq] = {DAQ_END, 76'd0};
+    for (int i = 0; i < 4; i++)
+      event_memory[i] = '1;
+
+    // lanes 0 to 2 enabled, lane 2 stalls after its first header word
+    put_op(OP_CONFIG, .aux(SAMPLES_PER_CYCLE));
+    for (int lane = 0; lane < 3; lane++)
+      put_op(OP_WRITE, .addr(lane_register(lane, LANE_CTRL)), .data(1));
+    for (int lane = 0; lane < 3; lane++)
+      put_op(OP_GO, .arg(8'(lane)), .data(1));
+    for (int lane = 0; lane < 3; lane++)
+      put_op(OP_WAIT_PAUSE, .arg(8'(lane)), .data(2));
+    put_op(OP_WAIT, .data(50));
+    put_op(OP_READ, .addr({PAGE_TOP, TOP_STATUS}), .data(32'h1087), .mask(32'h17FF));
+
+    // the stop event becomes lane 1's, and event first is built once lane 2 has its number
+    put_op(OP_MBIST);
+    put_op(OP_WAIT, .data(100));
+    put_op(OP_GO, .arg(8'd2), .data(2));
+    put_op(OP_WAIT_EVENTS, .data(1));
+    put_op(OP_WAIT, .data(200));
+    put_op(OP_READ, .addr(lane_register(0, LANE_STATUS)), .data({first, 16'h0005}), .mask(32'hFFFF003F));
+    put_op(OP_READ, .addr(lane_register(2, LANE_STATUS)), .data({first, 16'h0005}), .mask(32'hFFFF003F));
+    put_op(OP_READ, .addr(lane_register(1, LANE_STATUS)), .data({ahead, 16'h0005}), .mask(32'hFFFF000F));
+    put_op(OP_READ, .addr({PAGE_TOP, TOP_STATUS}), .data(32'h1187), .mask(32'h17FF));
+
+    // disabled lanes stop at once, lane 1's event is built alone and the run goes ahead
+    put_op(OP_WRITE, .addr(lane_register(0, LANE_CTRL)), .data(0));
+    put_op(OP_WRITE, .addr(lane_register(2, LANE_CTRL)), .data(0));
+    put_op(OP_WAIT_EVENTS, .data(2));
+    put_op(OP_WAIT_MBIST, .data(0));
+    put_op(OP_READ, .addr(lane_register(0, LANE_STATUS)), .data({first, 16'h0002}), .mask(32'hFFFF003F));
+    put_op(OP_READ, .addr(lane_register(2, LANE_STATUS)), .data({first, 16'h0002}), .mask(32'hFFFF003F));
+    put_op(OP_READ, .addr(lane_register(1, LANE_STATUS)), .data({ahead, 16'h0005}), .mask(32'hFFFF003F));
+    put_op(OP_READ, .addr({PAGE_TOP, TOP_LAST_EVENT}), .data({15'd0, 1'b1, ahead}), .mask(32'hFFFFFFFF));
+    put_op(OP_READ, .addr({PAGE_TOP, TOP_EVENT_COUNT}), .data(2), .mask(32'hFFFFFFFF));
+    put_op(OP_READ, .addr({PAGE_TOP, TOP_ERRORS}), .data(0), .mask(32'hFFFFFFFF));
+
+    // re-enabled lanes take the next event with lane 1
+    put_op(OP_WRITE, .addr(lane_register(0, LANE_CTRL)), .data(1));
+    put_op(OP_WRITE, .addr(lane_register(2, LANE_CTRL)), .data(1));
+    put_op(OP_GO, .arg(8'd0), .data(2));
+    put_op(OP_GO, .arg(8'd1), .data(2));
+    put_op(OP_GO, .arg(8'd2), .data(3));
+    put_op(OP_WAIT_EVENTS, .data(3));
+    put_op(OP_END, .mask(32'hF));
+  endtask
+
   initial begin
     string folder;
     void'($value$plusargs("test=%s", test_name));
-    folder = {"tests/cases/", test_name, "/"};
-    for (int lane = 0; lane < 4; lane++)
-      $readmemh($sformatf("%slink%0d.hex", folder, lane), link_memory, lane * LINK_DEPTH);
-    $readmemh({folder, "daq.hex"}, daq_memory);
-    $readmemh({folder, "events.hex"}, event_memory);
-    $readmemh({folder, "script.hex"}, script_memory);
+    if (test_name == "mbist_behind")
+      put_mbist_behind();
+    else begin
+      folder = {"tests/cases/", test_name, "/"};
+      for (int lane = 0; lane < 4; lane++)
+        $readmemh($sformatf("%slink%0d.hex", folder, lane), link_memory, lane * LINK_DEPTH);
+      $readmemh({folder, "daq.hex"}, daq_memory);
+      $readmemh({folder, "events.hex"}, event_memory);
+      $readmemh({folder, "script.hex"}, script_memory);
+    end
     $display("case %s", test_name);
   end
 
