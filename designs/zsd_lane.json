@@ -53,6 +53,7 @@
       "+test=reset",
       "+test=mbist",
       "+test=mbist_behind",
+      "+test=mbist_catch_up",
       "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40"
     ]
   },

@@ -72,6 +72,7 @@ DAQ_LOW = 3
 MBIST_FIGURE = 1
 MBIST_PULSE_AGAIN = 2
 MBIST_SAME_LENGTH = 4
+MBIST_AFTER_WORDS = 8
 MBIST_FAIL_FROM_PLUSARGS = 2
 
 # RESET flags
@@ -1346,6 +1347,124 @@ def case_mbist_traffic(spc):
     return s.end()
 
 
+def case_mbist_catch_up(spc):
+    """MBIST started while idle lanes are behind another, and with a link stalled after a first header word."""
+    s = Scenario("mbist_catch_up", 11011, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start(s, tables)
+    event = 700
+    send_round(s, event, blocks=2)
+    s.wait_built()
+
+    # Lane 0 is idle at event 700, lane 1 is in event 701 and lane 3 in event 702, so the stop
+    # event is raised twice after the start. Lane 2 has finished event 701 and waits for its link.
+    s.mark(1)
+    stalls = {(1, event + 1): 4, (2, event + 2): 1, (3, event + 2): 3}
+    s.pause(0)
+    for number in range(event + 1, event + 4):
+        for i in range(4):
+            if (i, number) == (2, event + 2):
+                s.pause(i)
+            _, last = s.send(i, number, random_blocks(rng, tables[i], 3), pause_at=stalls.get((i, number)))
+            if (i, number) == (2, event + 2):
+                number_word = last + 2
+    for i in range(4):
+        s.wait_pause(i)
+    s.wait(50)
+    s.lane_read(0, LANE_STATUS, event << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(1, LANE_STATUS, (event + 1) << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(2, LANE_STATUS, (event + 1) << 16 | 0x05, 0xFFFF000F)
+    s.lane_read(3, LANE_STATUS, (event + 2) << 16 | 0x05, 0xFFFF000F)
+    s.read(TOP_STATUS, 0x100F, 0x17FF)
+    s.read(TOP_LAST_EVENT)
+
+    # an idle lane behind the stop event waits for its link instead of stopping
+    s.mbist()
+    s.wait(40)
+    s.lane_read(0, LANE_STATUS, event << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x110F, 0x17FF)
+
+    # Lane 2's link brings the first word of event 702 and stalls. The other lanes catch up,
+    # event 701 is built, and they wait at the header of event 703 while lane 2 holds its word.
+    s.go(2)
+    s.wait_pause(2)
+    built = s.builder.count
+    for i in (0, 1, 3):
+        s.go(i)
+    s.wait_events(s.segment_events)
+    s.wait(300)
+    for i in (0, 1, 3):
+        s.lane_read(i, LANE_STATUS, (event + 2) << 16 | 0x05, 0xFFFF000F)
+    s.lane_read(2, LANE_STATUS, (event + 1) << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_LAST_EVENT, 1 << 16 | (event + 1))
+    s.read(TOP_EVENT_COUNT, built + 1)
+
+    # lane 2 catches up, event 702 is built, and 703 only after the run
+    s.go(2)
+    s.wait_words(2, number_word + 1)
+    s.wait_events(s.segment_events - 1)
+    s.quiet(1500)
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, (event + 2) << 16 | 0x0F, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x110F, 0x1FFF)
+    s.read(TOP_LAST_EVENT, 1 << 16 | (event + 2))
+    s.read(TOP_EVENT_COUNT, built + 2)
+    s.wait_mbist(0, MBIST_AFTER_WORDS)
+    s.read(TOP_BIST_FAIL, 0)
+    s.read(TOP_STATUS, 0x020F, 0x07FF)
+    s.wait_built()
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, (event + 3) << 16 | 0x05, 0xFFFF000F)
+    s.read(TOP_EVENT_COUNT)
+    event += 4
+
+    # Lane 0 is disabled during event 704, so once it is enabled again it is behind the stop event
+    # with every other lane idle. Its link brings the first word of event 705 during the stop and
+    # stalls, and the run must wait for the event number.
+    s.mark(2)
+    hold(s)
+    s.enable(0, False)
+    s.poll(lane_address(0, LANE_STATUS), 0x2, 0x7)
+    for i in (1, 2, 3):
+        s.send(i, event, random_blocks(rng, tables[i], 2))
+    release(s, (1, 2, 3))
+    s.wait_built()
+    for i in (1, 2, 3):
+        s.pause(i)
+        s.send(i, event + 1, random_blocks(rng, tables[i], 3))
+    for i in (1, 2, 3):
+        s.wait_pause(i)
+    s.enable(0)
+    encoded, last = s.send(0, event + 1, random_blocks(rng, tables[0], 3), pause_at=1)
+    number_word = last - len(encoded.words) + 2
+    s.mbist()
+    s.wait(40)
+    s.go(0)
+    s.wait_pause(0)
+    s.wait(200)
+    s.lane_read(0, LANE_STATUS, (event - 1) << 16 | 0x05, 0xFFFF003F)
+    for i in (1, 2, 3):
+        s.lane_read(i, LANE_STATUS, event << 16 | 0x0F, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x110F, 0x1FFF)
+    s.go(0)
+    s.wait_words(0, number_word + 1)
+    s.wait_mbist(0, MBIST_AFTER_WORDS)
+    s.read(TOP_BIST_FAIL, 0)
+
+    # the lanes resume with the header they hold and traffic goes on
+    release(s, (1, 2, 3))
+    s.wait_built()
+    send_round(s, event + 2, blocks=3)
+    s.wait_built()
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS)
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, (event + 2) << 16 | 0x05, 0xFFFF003F)
+    return s.end()
+
+
 def case_mbist_fault(spc):
     """A memory model with a stuck bit, whose fail bits set and stay set through traffic."""
     s = Scenario("mbist_fault", 10010, spc)
@@ -1464,7 +1583,8 @@ def case_workload(spc):
 
 
 CASES_ALL = [case_basic, case_wrap, case_escape, case_daq_stall, case_malformed, case_enable,
-             case_reset, case_mbist, case_mbist_traffic, case_mbist_fault, case_workload]
+             case_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up, case_mbist_fault,
+             case_workload]
 
 
 def main():

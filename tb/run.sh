@@ -16,7 +16,7 @@ fi
 
 if [ "$1" = all ]; then
     status=0
-    for name in basic wrap escape daq_stall malformed enable reset mbist mbist_traffic mbist_behind workload; do
+    for name in basic wrap escape daq_stall malformed enable reset mbist mbist_traffic mbist_behind mbist_catch_up workload; do
         printf '%-14s ' "$name"
         "$binary" +test=$name +period_ns=7.518 > "$out/$name.log" 2>&1 || true
         grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1

@@ -14,6 +14,11 @@ module zsd_tb;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int MAX_ERRORS = 10;
 
+  // An MBIST run settles for 16 cycles once every lane is stopped, then its march takes at least
+  // one cycle for each of its 5,760 operations.
+  localparam int MBIST_SETTLE_CYCLES = 16;
+  localparam int MARCH_OPERATIONS = 5760;
+
   // link entries
   localparam logic [3:0] LINK_WORD = 4'd0;
   localparam logic [3:0] LINK_PAUSE = 4'd1;
@@ -383,6 +388,7 @@ module zsd_tb;
   int mbist_first_length = 0;
   logic mbist_held_fail = 1'b0;
   logic mbist_cleared = 1'b0;
+  int words_cycle = 0;
 
   // Figures of the workload. link_words_per_cycle is the words taken over the cycles in which a dense
   // word is offered and buffers_full is low, on the slowest lane. lane_samples_per_cycle is
@@ -737,8 +743,10 @@ module zsd_tb;
       end
 
       OP_WAIT_WORDS: begin
-        if (link_words[op_lane()] >= int'(op_data()))
+        if (link_words[op_lane()] >= int'(op_data())) begin
+          words_cycle = cycle;
           next_op();
+        end
         else
           timeout($sformatf("link %0d to take %0d words", op_lane(), op_data()));
       end
@@ -803,6 +811,11 @@ module zsd_tb;
                            mbist_first_length));
           if (mbist_first_length == 0)
             mbist_first_length = length;
+
+          // The lane behind the stop event stops only once it has the word waited for.
+          if (op_aux()[3] && cycle - words_cycle < MBIST_SETTLE_CYCLES + MARCH_OPERATIONS)
+            fail($sformatf("mbist_done %0d cycles after the word waited for: the run started before every lane stopped",
+                           cycle - words_cycle));
           mbist_start = 1'b0;
           next_op();
         end
