@@ -66,12 +66,12 @@ lane: build/zsd_lane/4_place.odb
 top: build/zsd_top/4_place.odb
 abstract: $(LANE_VIEWS)
 
-# Lane clock tree and routing
-# Both stages time the slow and the fast corner in one session. The clock
+# Lane clock tree, routing and ECO
+# The stages time the slow and the fast corner in one session. The clock
 # report reads the tree one corner a session.
-LANE_CORNERS := flow/load_corners.tcl flow/clock_wires.tcl flow/clock_arrival.tcl
+LANE_CORNERS := flow/load_corners.tcl flow/clock_wires.tcl flow/clock_arrival.tcl flow/via_rc.tcl
 lane-cts: build/zsd_lane/5_cts.odb
-lane-route: build/zsd_lane/6_route.odb
+lane-route: build/zsd_lane/6_final.odb
 
 build/zsd_lane/5_cts.sha: build/zsd_lane/4_place.odb flow/cts.tcl $(LANE_CORNERS) \
     $(KIT) flow/zsd_lane.tcl $(zsd_lane_SDC) FORCE
@@ -98,6 +98,16 @@ build/zsd_lane/6_route.odb: build/zsd_lane/6_route.sha
 	for corner in slow fast; do \
 	  $(zsd_lane_ENV) CORNER=$$corner CLOCK_DB=6_route.odb $(OPENROAD) flow/clock_report.tcl \
 	    > build/zsd_lane/6_route_clock_$$corner.log 2>&1 || exit 1; \
+	done
+
+build/zsd_lane/6_final.sha: build/zsd_lane/6_route.odb flow/eco.tcl $(LANE_CORNERS) \
+    $(KIT) flow/zsd_lane.tcl $(zsd_lane_SDC) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_lane/6_final.odb: build/zsd_lane/6_final.sha
+	{ time $(zsd_lane_ENV) $(OPENROAD) flow/eco.tcl > build/zsd_lane/6_final.log 2>&1; } 2>> build/zsd_lane/6_final.log
+	for corner in slow fast; do \
+	  $(zsd_lane_ENV) CORNER=$$corner CLOCK_DB=6_final.odb $(OPENROAD) flow/clock_report.tcl \
+	    > build/zsd_lane/6_final_clock_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Lane views, one session a corner
@@ -159,6 +169,10 @@ images: runs/zsd_lane_place.png runs/zsd_top_place.png
 # A palette of 16 colours keeps each picture small enough to commit.
 runs/%_place.png: build/%/4_place.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$*/image.log 2>&1
+	convert $@ -colors 16 $@
+runs/%_final.png: build/%/6_final.odb flow/image.tcl
+	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > build/$*/image_final.log 2>&1
 	convert $@ -colors 16 $@
 runs/%_route.png: build/%/6_route.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \

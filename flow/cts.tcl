@@ -4,6 +4,7 @@ source flow/clock_arrival.tcl
 read_db $build/4_place.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/via_rc.tcl
 source flow/clock_wires.tcl
 set_dont_use $dont_use_cells
 file mkdir $build/reports

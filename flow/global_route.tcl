@@ -6,7 +6,8 @@ read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/clock_wires.tcl
 set_dont_use $dont_use_cells
-file mkdir $build/reports
+
+source flow/via_rc.tcl
 
 proc report_corners {title} {
   foreach corner $::corners {
@@ -35,20 +36,21 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 write_guides $build/6_route.guide
 
 # Timing at the global route
-# Setup reads about 0.55 ns worse on the global routes than after the tree
-# (lane 10), and better again once extracted. A miss of up to 10% of the
-# period is repaired here, setup and hold at both corners; a larger one stops
-# the stage.
+# Setup reads up to 0.8 ns worse on the global routes than after the tree
+# (lane 14). A miss of up to 15% of the period is repaired here, setup and
+# hold at both corners; a larger one stops the stage.
+# Repair aims 0.1 ns above zero, which the extraction has taken back before.
+set setup_margin 0.1
 estimate_parasitics -global_routing
 report_corners "Global route"
 set setup_slack [sta::worst_slack_cmd max]
-if {$setup_slack < -0.10 * $clock_period * 1e-9} {
+if {$setup_slack < -0.15 * $clock_period * 1e-9} {
   write_db $build/6_1_global_failed.odb
   error [format "setup slack of %.3f ns at the global route" [expr {$setup_slack * 1e9}]]
 }
-if {$setup_slack < 0 || [sta::worst_slack_cmd min] < 0} {
+if {$setup_slack < $setup_margin * 1e-9 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   detailed_placement
   check_placement -verbose

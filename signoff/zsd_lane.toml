@@ -4,7 +4,7 @@ design = "designs/zsd_lane.json"
 # Flow outputs
 [files]
 synth = "build/zsd_lane/1_synth.v"
-odb = "build/zsd_lane/6_route.odb"
+odb = "build/zsd_lane/6_final.odb"
 gds = "build/zsd_lane/zsd_lane.gds"
 
 [[macro]]
