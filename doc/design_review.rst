@@ -161,3 +161,37 @@ added at the end.
        and block count, so a false header is about 1 in 2,000 words.
      - bench run ``reset``: reset in mid-event with the link restarting at an
        event header
+
+Findings from implementation
+----------------------------
+
+These were found by bench runs and layout runs after the review. Each has
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - finding
+     - class
+     - resolution
+     - test or run
+   * - I1
+     - An MBIST run deadlocked whenever an idle lane was one or more events
+       behind another: the lane froze at the first stop event before the
+       controller raised it, or froze while it held a lone first header word
+       whose event number had not arrived.
+     - serious
+     - A frozen lane resumes once the stop event passes its latest event,
+       and a lane behind the stop event does not count as stopped while it
+       waits for an event number (commit 60c5ee7).
+     - bench runs ``mbist_behind`` (a lane 2,048 events ahead) and
+       ``mbist_catch_up`` (both causes; fails on the parser before the fix)
+   * - I2
+     - The directory stood on buffer B with their keep-outs overlapping. The
+       macros' Metal4 supply pins run their full height, so the two shorted
+       VDD to VSS at the seam.
+     - serious
+     - The directory stands 8 um above buffer B, the two keep-outs apart.
+     - lane 13's whole sign-off run (``routing`` and ``lvs`` shorts); lane
+       15

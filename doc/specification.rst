@@ -553,10 +553,13 @@ crossed the directory to the registers north of it. Over a macro only Metal4
 between its supply stripes runs north-south. The lane's global route kept
 703 of overflow with both faults and 73 with the directory's alone.
 
-In the strip, the two FIFO macros stand side by side at the centre, pins
-facing south toward the builder, the return registers and the DAQ output
-registers. The MBIST controller, the register port and the scan ports sit
-at the west end.
+In the strip, the two FIFO macros stand unturned with their pins facing
+south, one between the south pins of lanes 0 and 1 and one between those of
+lanes 2 and 3, and no cell stands between a FIFO and the lanes. At the
+centre, where all four lanes' builder buses meet, they had held the builder
+short of horizontal tracks (global-route overflow 16,977 with the FIFOs side
+by side, none with them apart). The MBIST controller, the register port and
+the scan ports sit at the west end.
 
 Sizes and margins
 -----------------
@@ -573,14 +576,15 @@ area. The cells grow by a factor of 1.36 for scan, the clock tree and
 repair, and each of the 359 macro inputs driven by logic gets two hold
 cells of 16.33 um2::
 
-    (268,606 x 1.36 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,094,648 um2
+    (265,349 x 1.36 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,086,131 um2
 
-which gives a lane core of 1151.52 by 952.56 um on the plan's aspect. With
-four lanes at a pitch of the lane's width plus a 40 um channel, and a strip
-of 347.76 um for the top's logic and the FIFO macros with the rows under
-them, the die is 4803.84 by 1321.66 um, about 3.6 to 1. These figures come
-from the placement recorded as lane 5 and top 8 in the runs table and move
-with the RTL until it is frozen.
+which gives a lane core of 1146.72 by 948.78 um on the plan's aspect, a
+lane of 1156.32 by 956.34 um with its margins. With four lanes at a pitch of
+the lane's width plus a 40 um channel, and a strip of 408.24 um for the
+top's logic, the FIFO macros and the rows under them, the die is 4784.64 by
+1378.36 um, 3.5 to 1. The strip is taller than the top's own area needs
+(184 um at 52%), because the builder's buses need the horizontal tracks.
+These figures come from lane 13 and top 25 in the runs table.
 
 The budgets of the slow corner:
 

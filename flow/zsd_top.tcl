@@ -9,7 +9,24 @@ set threads 4
 set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set blackbox_modules {zsd_lane}
 set hard_blocks {zsd_lane}
+# LANE_VIEWS names another folder of lane views, such as the routed lane's.
 set block_dir(zsd_lane) build/zsd_lane
+if {[info exists ::env(LANE_VIEWS)]} {
+  set block_dir(zsd_lane) $::env(LANE_VIEWS)
+}
+
+# Latest clock arrival at the lane's registers after its clk pin, from its view, in ns
+proc lane_insertion_delay {corner} {
+  set file $::block_dir(zsd_lane)/zsd_lane_$corner.lib
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+      $text -> delay]} {
+    error "$file gives no clock tree path at the lane's clk pin"
+  }
+  return $delay
+}
 
 # Outline
 # Four lanes stand in a row below the north edge, lane i in quarter i, and the
@@ -26,14 +43,16 @@ set hold_cell sg13g2_dlygate4sd3_1
 set core_margin_x 4.80
 set core_margin_y 3.78
 
-# FIFO macros side by side at the strip's centre, pins facing south
+# FIFO macros beside the builder, pins facing south
+# The builder between lanes 1 and 2 takes all four lanes' buses, about 1,400
+# nets, and the strip's rows under the FIFOs give it the horizontal tracks for
+# them. With 200 um under the FIFOs the global route overflowed there by 3,447
+# after the clock tree, and by 645 with 260 um. The FIFOs stand 40 um below the
+# lanes, and the rows between are kept free of cells, which leaves the buses a
+# channel past the FIFOs' ends and tops.
 set fifo_macros {u_out_fifo.g_macro[0].u_sram.u_macro u_out_fifo.g_macro[1].u_sram.u_macro}
-set fifo_gap 20.0
-set fifo_spacing 40.0
-# The rows under the FIFOs carry two lanes' builder buses and the far lanes'
-# control buses past the centre, about 700 nets, at about 3.2 horizontal tracks
-# an um on Metal3 and Metal5 after their adjustments, so they are 200 um tall.
-set logic_below_fifo 200.0
+set fifo_gap 40.0
+set logic_below_fifo 240.0
 set macro_halo 4.0
 
 # Pins
@@ -64,5 +83,7 @@ set place_density 0.60
 # the builder over the strip, so the top is placed for timing alone.
 set place_routability 0
 # Metal2 and Metal3, crowded by the cells' pins, are derated most, which on this
-# kit halved the detailed router's time.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# kit halved the detailed router's time. Metal3 keeps 70% of its tracks at the
+# top, where it and Metal5 are the only horizontal layers for the lanes' buses:
+# at 50% the built top overflowed by 645 in global route, and at 70% by 392.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -65,19 +65,79 @@ odb::dbBlockage_create $block [expr {round($core_margin_x * $dbu)}] \
   [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($die_height * $dbu)}]
 
 # FIFO macros
-# They stand unturned, so their pins face south to the builder and the DAQ registers.
-set centre [expr {$die_width / 2}]
+# They stand unturned, so their pins face south. FIFO 0 stands between lane 0's
+# and lane 1's south pins and FIFO 1 between lane 2's and lane 3's. A FIFO
+# under a lane's pins leaves its buses no vertical track on Metal2 and Metal4,
+# and one between lane 1's and lane 2's pins takes the horizontal tracks where
+# all four lanes' buses meet the builder, so that gap has no macro.
+proc south_pin_span {master skip} {
+  set low {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $skip} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box yMin] > 0} {
+      continue
+    }
+    set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  return [list [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}]]
+}
+lassign [south_pin_span $lane_master {clk rst_n}] pins_low pins_high
 set fifo_y [expr {floor(($lane_y - $fifo_gap - $fifo_height) / $manufacturing_grid) * $manufacturing_grid}]
-set x [expr {$centre - $fifo_width - $fifo_spacing / 2}]
-foreach name $fifo_macros {
+set gaps [list [list [expr {$lane_x(0) + $pins_high}] [expr {$lane_x(1) + $pins_low}]] \
+  [list [expr {$lane_x(2) + $pins_high}] [expr {$lane_x(3) + $pins_low}]]]
+foreach name $fifo_macros gap $gaps {
+  lassign $gap low high
+  if {$high - $low < $fifo_width + 2 * $macro_halo} {
+    error [format "FIFO macro of %.2f um does not fit between lane pins at %.2f and %.2f um" \
+      $fifo_width $low $high]
+  }
+  set x [expr {round(($low + $high - $fifo_width) / 2 / $site_width) * $site_width}]
   set inst $macro_by_name($name)
-  set x [expr {round($x / $site_width) * $site_width}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($fifo_y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "FIFO macro %s at (%.2f, %.2f)" $name $x $fifo_y]
-  set x [expr {$x + $fifo_width + $fifo_spacing}]
+  puts [format "FIFO macro %s at (%.2f, %.2f), between lane pins at %.2f and %.2f um" $name $x $fifo_y $low $high]
 }
+
+# No cells between a FIFO and the lanes
+# A cell there reaches the strip only round the FIFO's ends or across it on
+# TopMetal1, and the register port's cells that the placer put there gave the
+# global route 272 of vertical overflow over FIFO 0. A gap is left for the
+# clock and reset pins of the lane above, where its clock leaf and the antenna
+# cells of those pins stand.
+set clock_pin_edges {}
+foreach pin_name {clk rst_n} {
+  set box [[$lane_master findMTerm $pin_name] getBBox]
+  lappend clock_pin_edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+}
+set clock_pins_low [tcl::mathfunc::min {*}$clock_pin_edges]
+set clock_pins_high [tcl::mathfunc::max {*}$clock_pin_edges]
+set clock_gap 20.0
+foreach name $fifo_macros {
+  set box [$macro_by_name($name) getBBox]
+  set low [expr {double([$box xMin]) / $dbu - $macro_halo}]
+  set high [expr {double([$box xMax]) / $dbu + $macro_halo}]
+  set spans [list [list $low $high]]
+  foreach index {0 1 2 3} {
+    set gap_low [expr {$lane_x($index) + $clock_pins_low - $clock_gap}]
+    set gap_high [expr {$lane_x($index) + $clock_pins_high + $clock_gap}]
+    if {$gap_high > $low && $gap_low < $high} {
+      set spans [list [list $low $gap_low] [list $gap_high $high]]
+    }
+  }
+  foreach span $spans {
+    lassign $span span_low span_high
+    odb::dbBlockage_create $block [expr {round($span_low * $dbu)}] \
+      [expr {[$box yMax] + round($macro_halo * $dbu)}] [expr {round($span_high * $dbu)}] \
+      [expr {round(($lane_y - $macro_halo) * $dbu)}]
+  }
+}
+set centre [expr {$die_width / 2}]
 
 # Pins
 # Links go north over their lane, the DAQ port, clock and reset south at the

@@ -24,7 +24,7 @@ signoff-lane:
 	$(SIGNOFF) signoff/zsd_lane.toml --out $(LANE_RUN)
 
 signoff-top:
-	$(SIGNOFF) signoff/zsd_top.toml --out $(TOP_RUN)
+	$(SIGNOFF) signoff/zsd_top.toml -D lane_views=build/zsd_lane/final --out $(TOP_RUN)
 
 # Flat timing, one session for each mode and corner
 FLAT_TIMING_MODES := func mbist shift

@@ -1,10 +1,16 @@
 include = "signoff/zsd_top.limits.toml"
 design = "designs/zsd_top.json"
+# The top is 6.6 mm2 with four lanes: its tools get three times the time-outs.
+patience = 3
 
-# Flow outputs; the routed database and the GDS do not exist yet.
+# Flow outputs
 [files]
 synth = "build/zsd_top/1_synth.v"
+odb = "build/zsd_top/6_route.odb"
+gds = "build/zsd_top/zsd_top.gds"
 
+# The early run takes the placed lane's views; the whole run takes the routed
+# lane's, with -D lane_views=build/zsd_lane/final.
 [vars]
 lane_views = "build/zsd_lane"
 
@@ -71,5 +77,6 @@ reason = "asserted asynchronously, released through the two-register synchronize
 # The hardened lane, from its own flow
 [[macro]]
 name = "zsd_lane"
+gds = "build/zsd_lane/zsd_lane.gds"
 lef = "$lane_views/zsd_lane.lef"
 lib = { slow = "$lane_views/zsd_lane_slow.lib", typical = "$lane_views/zsd_lane_typ.lib", fast = "$lane_views/zsd_lane_fast.lib" }

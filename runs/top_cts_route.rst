@@ -1,0 +1,504 @@
+Top clock tree and routing
+==========================
+
+``make top-cts`` runs ``flow/top_cts.tcl`` on the placed top and writes
+``build/zsd_top/5_cts.odb``; ``make top-route`` runs ``flow/top_route.tcl``
+on that and writes ``build/zsd_top/6_route.odb``. Both load the slow and the
+fast corner in one session, with the lane's timing views of each from
+``TOP_LANE_VIEWS`` (``build/zsd_lane/final`` by default). After each stage
+``flow/top_clock_report.tcl`` reads the database one corner a session and
+gives the clock arrivals at the top's registers, the lanes' ``clk`` pins and
+the FIFOs' clock pins, with the worst paths into and out of the lanes. The
+placement keeps the placed lane's views, whose clock is ideal like the placed
+top's, so a tree that clocks the top's registers the lane's insertion delay
+after the lanes' pins times the same paths as the placement did.
+
+The routed lane's views did not exist yet. Every run here used views
+written, one corner a session, from the lane's clock-tree database of the
+same floorplan (``build/zsd_lane/5_cts.odb``, clock propagated, placement
+parasitics), kept apart under ``build/``: lane 8's for top 11 to 15 and
+lane 9's from top 16 on. The stages from top 16 on were run with the
+recipes of ``mk/top.mk`` and the Makefile, but by hand from top 18 on,
+because a changed ``rtl/zsd_parser.sv`` would have made ``make`` rebuild the
+lane.
+
+Runs
+----
+
+Overflow is the global router's total. A diagnostic route uses three
+congestion iterations and no antenna cells; the flow's own uses 50. Timing is
+after repair, setup and hold as the worst of both corners in the stage's
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placement WNS (ns)
+     - tree WNS / hold (ns)
+     - overflow
+   * - top 10
+     - as placed before this work, FIFOs side by side at the centre
+     - -0.019
+     -
+     - 16,977 (diagnostic)
+   * - top 11
+     - FIFOs on both sides of lane 1's south pins
+     - +0.365
+     - +0.006 / +0.091
+     - 9,131 (diagnostic)
+   * - top 12
+     - top 11 with the FIFOs' Metal5 straps at a 45 um pitch
+     - +0.365
+     -
+     - 6,511 (diagnostic)
+   * - top 13
+     - top 12 placed at a density of 0.45
+     - -0.630
+     -
+     - router stopped (GRT-0229)
+   * - top 14
+     - FIFOs between lanes 0 and 1 and between lanes 2 and 3, straps at 45 um
+     - +0.392
+     - +0.024 / +0.067
+     - 313 (diagnostic)
+   * - top 15
+     - top 14 with the straps at 15 um again
+     - +0.392
+     - +0.024 / +0.067
+     - 388 (diagnostic), 2,965 in the flow
+   * - top 16
+     - lane 9, the top's new netlist with 14 inserted clock gates
+     - -0.148
+     - +0.031 / +0.080
+     - 3,447 (diagnostic)
+   * - top 17
+     - design repair again after hold repair
+     - -0.148
+     - +0.031 / +0.080
+     -
+   * - top 18
+     - top 17 routed with 70% of Metal3
+     -
+     -
+     - 649 (diagnostic)
+   * - top 19
+     - 260 um of rows under the FIFOs, strip 408.24 um
+     - +0.054
+     - +0.143 / +0.056
+     - 645 (diagnostic)
+   * - top 20
+     - top 19 routed with 70% of Metal3
+     -
+     -
+     - 392 (diagnostic)
+   * - top 21
+     - FIFOs 40 um below the lanes, 240 um of rows under them, 70% of Metal3
+     - -0.017
+     - +0.001 / +0.081
+     - 654 in the flow
+   * - top 22
+     - no cells between a FIFO and the lanes
+     - +0.022
+     - 0.000 / +0.053
+     - 0
+   * - top 23
+     - top 22 with repair at the global route, routed
+     - +0.022
+     - 0.000 / +0.053
+     - 0
+   * - top 24
+     - nets of the clock structure renamed, constraints read after the estimate
+     - +0.022
+     -
+     - stopped (EST-0104)
+   * - top 25
+     - the technology LEF's via resistances in every estimate, antennas repaired again after the detailed route
+     - +0.022
+     - -0.001 / +0.091
+     - 0
+
+Congestion at the strip's centre
+--------------------------------
+
+A global route of top 10's placement with the flow's layer adjustments left
+16,977 of overflow, 12,013 of it horizontal. Counted in boxes of 200 by
+50 um, it lay at x 1,800 to 3,600 um in the strip and over lane 2:
+
+.. figure:: top_route_congestion_top10.png
+
+   Top 10's global route, one pixel to a routing cell of 7.2 um, coloured
+   where the use reaches the capacity. The lanes have no capacity of their
+   own and show as full.
+
+Three causes showed in the report's nets and capacities:
+
+- Lane 1's south pins (x 2,021 to 2,341 um) stood over FIFO 0, which blocks
+  Metal1 to Metal4. Its buses (``lane_event``, ``buf_rdata``,
+  ``cfg_rdata``, ``lane_mask``) had no vertical track across the macro, and
+  most of the 4,964 of vertical overflow lay over FIFO 0 and in the 20 um
+  above it.
+- Over each FIFO the memory grid's Metal5 straps leave a horizontal capacity
+  of 2 or 3 a routing cell, against 20 to 22 in the rows, so the buses that
+  ran west from lane 2 over FIFO 1 found no room either.
+- Nets that found no room in the strip were routed across lane 2, where no
+  layer has capacity. In top 11, 22 such nets made about 3,000 of the
+  overflow.
+
+Top 11 put the FIFOs on both sides of lane 1's pins, so that lane 1's buses
+come straight down between them (9,131). The straps at a 45 um pitch took
+that to 6,511 (top 12), but the overflow now lay under FIFO 1, x 2,400 to
+3,200 um, where the builder sat under the macro. A lower placement density
+(top 13) cost 1 ns of setup, and the router stopped with an internal error.
+Top 14 moved the FIFOs into the gaps between lane 0's and lane 1's pins and
+between lane 2's and lane 3's, leaving the gap between lane 1's and lane 2's
+pins, where all four lanes' buses meet the builder, without a macro: 313.
+With the straps back at 15 um it was 388 (top 15), so the pitch no longer
+mattered and the grid keeps it. The floorplan computes the gaps from the
+lane's abstract, so they follow the lane's pins.
+
+In the flow, with the antenna cells and 50 iterations, top 15 still ended at
+2,965 after about 50 minutes, and top 16, on lane 9's abstract and the new netlist,
+had 3,447 in a diagnostic route after the tree. It lay at the builder itself,
+x 2,600 to 3,100 um, and at FIFO 0's ends:
+
+.. figure:: top_route_congestion_top16.png
+
+   Top 16's global route after the tree.
+
+About 1,400 nets of the four lanes' buses and the control buses from the west
+end cross the strip's height there, against about 1,050 horizontal tracks in
+348 um of rows at 50% of Metal3. Two changes, each measured alone on the same
+tree, gave 649 (70% of Metal3, top 18) and 645 (60 um more rows under the
+FIFOs, top 19), and both together 392 (top 20). Top 21 took both, with the
+FIFOs 40 um below the lanes instead of 20 and 240 um of rows under them, the
+same strip of 408.24 um. Its flow route still ended at 654, all of it around
+FIFO 0. The placer had put register-port cells (``reg_rdata``, ``reg_ack``)
+and clock buffers into the rows between FIFO 0 and lane 1, from where they
+reach the strip only round the FIFO's ends or over it on TopMetal1: 272 of
+vertical overflow over FIFO 0. Top 22 keeps those rows free of cells, with a
+gap for the clock and reset pins of the lane above, and its global route had
+no overflow at the first pass:
+
+.. code-block:: text
+
+    Total          1628224        435368           26.74%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3563654 um
+
+The die is now 4,784.64 by 1,378.36 um (3.5 to 1), 60.5 um taller than top
+16's, and the top's cells take 75% of the core with the lanes and FIFOs.
+
+Clock structure
+---------------
+
+``clock_tree_synthesis`` builds the tree of the top's 2,878 registers, 956
+of them ungated and the rest behind 44 clock gates, with the lanes' and the FIFOs' clock pins taken off the clock
+net while it runs. Leaves take eight sinks at most and buffers stand every
+200 um, as in the lane. The tree builder gave the first buffer of 14 gated
+clocks 16 loads, over the library's fanout limit of 8, so those loads are
+split by position between two new buffers.
+
+Afterwards one ``sg13g2_buf_16`` beside the ``clk`` port drives three
+branches:
+
+- the register tree's roots, behind a chain of ``sg13g2_buf_8`` stages;
+- the lane trunk, an H-tree along the strip's top rows: a buffer midway
+  between the outer lanes' ``clk`` pins, a repeater halfway to each pair, a
+  buffer midway between each pair, and a leaf under each lane's pin, so that
+  every lane's pin has the same buffers and wire behind it;
+- the FIFO branch, a root beside the port, a repeater and a leaf beside each
+  FIFO's clock pins, behind a chain of ``sg13g2_buf_2`` stages.
+
+The lane's view gives the delay of its own tree from its ``clk`` pin to its
+registers (``max_clock_tree_path``): 1.800 ns at the slow corner and 0.826 ns
+at the fast one for lane 9. The register branch gets stages until the top's
+registers' mean arrival is within 0.05 ns of the lanes' pins plus that delay
+at the slow corner, so that a path between a lane and the top starts and ends
+on one edge. The FIFO branch gets stages until it is no more than 1.05 ns
+ahead of the registers' mean, for the macros' hold, as in the lane (R10). In
+top 22::
+
+    Lane insertion delay from its slow view: 1.800 ns
+    Balance with 0 delay stages: lanes' clk pins 1.008 ns, registers' mean 2.179 ns, 0.628 ns early
+    Balance with 1 delay stages: lanes' clk pins 0.972 ns, registers' mean 2.318 ns, 0.454 ns early
+    ...
+    Balance with 6 delay stages: lanes' clk pins 0.972 ns, registers' mean 2.810 ns, -0.039 ns early
+    FIFO branch with 10 delay stages: 1.822 ns, registers' mean 2.807 ns, 0.985 ns ahead
+
+A view written from a lane without its tree gives several ns here (5.875 ns
+from the placed lane's, the delay of one unbuffered net), and the stage
+refuses it::
+
+    Error: top_cts.tcl, 28 the lane's view in build/zsd_lane gives 5.87515 ns of insertion delay, so it comes from a lane without a clock tree
+
+Top 22's clock reports, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers, min / mean / max (ns)
+     - spread (ns)
+     - lanes' pins
+     - lanes' registers against the top's mean (ns)
+     - FIFO clock pins ahead of the mean (ns)
+   * - slow
+     - 2.528 / 2.811 / 3.011
+     - 0.483
+     - 0.965 to 0.977, spread 0.013
+     - -0.047 to -0.034
+     - 1.049, 0.972
+   * - fast
+     - 1.138 / 1.235 / 1.428
+     - 0.290
+     - 0.447 to 0.457, spread 0.010
+     - +0.038 to +0.048
+     - 0.479, 0.422
+
+``report_clock_skew`` is not used for these figures, because it compares a
+register with a lane's pin, whose lead is the design.
+
+Timing after the tree
+---------------------
+
+The stage reads ``sdc/zsd_top.sdc`` again with ``::clock_tree_built`` set,
+so that port budgets count from the registers' mean arrival, then repairs
+design rules, setup, and hold at both corners with a hold margin of 0.1 ns,
+repairs design rules again and legalizes. Top 16 showed why the second
+design repair is there: setup repair had taken the repeaters out of a 3 mm
+net to a west port, whose buffer's input then had a slew of 2.82 ns against
+its limit of 2.51 ns.
+
+.. list-table:: Top 22 after the tree, one corner a session
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - slow
+     - 0.000
+     - 0
+     - +0.125
+   * - fast
+     - +1.789
+     - 0
+     - +0.033
+
+Before repair the two corners gave -0.665 ns of setup (TNS -2.256 ns) and
+-0.308 ns of hold. Repair added 423 hold buffers. The worst setup endpoints
+are the builder's ``candidate_key`` registers (0.000 ns) and the lanes'
+``scan_out`` chain ends at the west ports (+0.027 ns from lane 3, 4.4 mm
+away); the worst hold is at the lanes' ``link_data`` inputs, fed straight
+from the north ports (+0.033 ns). The design area is 4,928,606 um2 (75%).
+
+Global route
+------------
+
+``flow/top_route.tcl`` puts an ``sg13g2_antennanp`` beside each lane input
+that a top cell drives and beside each top gate that a lane output drives
+(1,463 in top 22), legalizes, runs ``pin_access`` and ``global_route``. A
+route with overflow stops the stage with its congestion report, as top 15
+and top 21 did.
+
+At the global route top 22 read -0.656 ns of setup (TNS -16.735 ns) and
+-0.169 ns of hold, and the stage stopped at its limit of 5% of the period.
+The worst path ran from ``fetch_slot`` through eight ``sg13g2_buf_1`` of the
+placement's buffer tree, 0.33 to 0.44 ns each::
+
+    2.921 ^ u_event_builder.fetch_slot$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3.314 ^ u_event_builder.fetch_slot$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    3.614 ^ fanout9947/X (sg13g2_buf_1)
+    ...
+    6.139 ^ place9686/X (sg13g2_buf_1)
+   10.237 v u_event_builder.fetch_mask[24]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   -0.656   slack (VIOLATED)
+
+Top 23 repairs at the global route, between ``global_route
+-start_incremental`` and ``-end_incremental``: design rules (26 buffers),
+setup (34 cells resized, 10 buffers) and hold with a margin of 0.05 ns
+(2 buffers). After it setup is met at +0.004 ns. Hold stays at -0.169 ns
+(TNS -4.098 ns at the fast corner) on lane 2's ``link_data`` inputs, which
+come straight from their ports and have no row near them for a delay cell::
+
+    1.056 ^ u_mbist_ctrl.address[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    1.066 v u_lane2/link_data[6] (zsd_lane)
+    0.680 ^ u_lane2/clk (zsd_lane)
+    0.505    1.235   library hold time
+   -0.169   slack (VIOLATED)
+
+The port's budget counts from ``u_mbist_ctrl.address[0]``, which the
+constraints picked as the register nearest the mean when the stage read them,
+before any parasitics were estimated. At the fast corner it is clocked at
+1.056 ns, against a registers' mean of 1.235 ns after the tree. The stage now reads them again once the
+wires have an estimate, like the tree's stage, and the clock report reads them
+after extraction, as sign-off does.
+
+Antennas, filler cells and detailed route
+-----------------------------------------
+
+In top 23 ``repair_antennas`` found 178 violations after the global route
+and mended them with 209 jumpers and 35 diodes, down to none. Filler cells
+(no decap) took 101,561 instances. The detailed route then ran from the
+filled database (``ROUTE_FROM=detail``), because the first attempt stopped
+at an option that this OpenROAD no longer takes (DRT-0509,
+``-bottom_routing_layer``). It converged in four passes and 20 minutes on
+four threads::
+
+    [INFO DRT-0199]   Number of violations = 10951.
+    [INFO DRT-0199]   Number of violations = 2154.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 20 net violations.
+    [INFO ANT-0001] Found 21 pin violations.
+    Design area 4937485 um2 76% utilization.
+
+The 20 nets over the antenna ratio after the detailed route reach ratios of
+206 to 1,102 against 200: the global route's repair judges the guides, not
+the wires that the detailed router lays. The stage now
+repairs them again on the routed wires, with the filler cells taken out for
+the diodes, and routes again (top 25).
+
+Timing of the routed top
+------------------------
+
+The clock report of top 23's routed database, extracted as sign-off does
+(the technology LEF's via resistances, the kit's rules, capacitance scaled by
+1.12 and 0.88), one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - top registers, min / mean / max (ns)
+     - lanes' pins, spread (ns)
+   * - slow
+     - -1.390
+     - -188.277
+     - +0.043
+     - 2.856 / 3.262 / 3.785
+     - 1.429 to 1.604, 0.176
+   * - fast
+     - +1.797
+     - 0
+     - -0.125
+     - 1.240 / 1.389 / 1.673
+     - 0.678 to 0.795, 0.116
+
+The worst paths run from lane 0 into the builder (``u_lane0`` to
+``u_event_builder.entry_data[374]``, -1.390 ns) and from lane 2's scan chain
+end to its west port (``scan_out[8]``, -1.168 ns). In one of them a
+``sg13g2_nor2b_2`` beside lane 0's pins drives 1.34 mm of wire to the
+builder, 0.391 pF, in 1.877 ns::
+
+    4.730 ^ _08149_/Y (sg13g2_nand2b_1)
+    6.607 ^ _08150_/Y (sg13g2_nor2b_2)        0.391 pF, slew 2.503 ns
+    7.409 ^ place7617/X (sg13g2_buf_8)
+
+The global route's estimate had given +0.004 ns. The platform's via
+resistances, which the estimate used, are a tenth of the technology LEF's,
+which the extraction uses; the clock tree, whose every sink is reached
+through a stack of vias, lost as much: its registers' spread went from 0.483
+to 0.930 ns at the slow corner, and the lanes' pins, equal in the estimate,
+now differ by 0.176 ns. Top 25 estimates with the LEF's via resistances in
+the tree's and the route's stages, so that both repairs see them.
+
+Some nets of the clock structure had the names of instances (a buffer
+``clock_split10483`` and a net ``clock_split10483``), and the SPEF's nodes of
+such a net read as that instance's pins (STA-1652), so those nets lost their
+parasitics. The figures above come from a copy with the 36 nets renamed; the
+tree's stage now names every net it makes with ``_net`` at the end.
+
+Top 25
+------
+
+Top 25 is top 22's placement through the present stages: the tree with the
+technology LEF's via resistances in its estimate (-0.001 ns of setup,
++0.091 ns of hold, 2.845 ns mean insertion delay at the slow corner, the
+lanes' pins 0.013 ns apart), then the route. Its global route reached no
+overflow after eight extra iterations. There it read -0.732 ns of setup
+(TNS -20.994 ns) and -0.211 ns of hold; repair resized 37 cells and
+added 40 buffers and 2 hold buffers, for +0.001 ns of setup, while hold stayed at
+-0.211 ns on lane 3's ``link_data`` inputs. ``repair_antennas`` mended 192
+violations with 213 jumpers and 25 diodes. The detailed route converged
+in 21 minutes to no violation and left 138 nets over the antenna ratio; the
+repair on the routed wires put in 200 diodes and 4 jumpers, and a second
+detailed route (9 minutes) ended clean with 10 nets left, at ratios of 211
+to 875. The stage took 46 minutes in all::
+
+    [INFO DRT-0199]   Number of violations = 7665.
+    [INFO DRT-0199]   Number of violations = 422.
+    [INFO DRT-0199]   Number of violations = 284.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 10 net violations.
+    Design area 4939840 um^2 76% utilization.
+
+Its clock reports, extracted as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - top registers, min / mean / max (ns)
+     - lanes' registers against the top's mean (ns)
+     - FIFO clock pins ahead (ns)
+   * - slow
+     - -1.470
+     - -221.853
+     - +0.011
+     - 2.909 / 3.274 / 3.651
+     - -0.026 to +0.208
+     - 1.287, 1.228
+   * - fast
+     - +1.797
+     - 0
+     - -0.165
+     - 1.259 / 1.393 / 1.598
+     - +0.131 to +0.278
+     - 0.572, 0.527
+
+The LEF's via resistances in the estimate did not close the gap between the
+global route and the extraction. The worst paths are inside the builder
+(``release_timer[4]`` to ``candidate_key[47]``, -1.470 ns) and the lanes'
+scan chain ends to the west ports, where the placement's repeaters drive
+about 0.35 pF each::
+
+    4.151 ^ place9407/X (sg13g2_buf_2)     0.342 pF
+    6.259 ^ place9406/X (sg13g2_buf_1)     0.357 pF, slew 2.242 ns
+    8.086 ^ place9405/X (sg13g2_buf_1)     0.279 pF
+    8.731 ^ scan_out[10] (out)
+   -1.213   slack (VIOLATED)
+
+The extraction gives the long nets of the strip far more capacitance than
+the estimate, and the clock tree's wires likewise: the top registers' spread
+went from 0.498 to 0.742 ns at the slow corner, and the lanes' pins, 0.013
+ns apart in the estimate, are 0.233 ns apart, lane 3 latest. Hold at the
+fast corner misses on the lanes' ``link_data`` inputs, which come straight
+from their ports and have no row near them for a delay cell.
+
+Not done
+--------
+
+- Timing after routing is not closed: -1.470 ns of setup at the slow corner
+  and -0.165 ns of hold at the fast corner. The next step is a repair on the
+  extracted parasitics (an ECO round as in ``flow/eco.tcl`` for the lane),
+  and a check of the estimate's wire capacitance against the extraction on
+  the strip's long nets.
+- The lane trunk and the register tree are balanced on the estimate before
+  routing. After routing the lanes' pins differ by up to 0.233 ns; the
+  trunk's buffers are not tuned again.
+- The runs used lane views written from the lane's clock-tree database, not
+  from the routed lane. ``make top-cts`` and ``make top-route`` take the
+  routed lane's views by default and have not been run with them.
+- Ten nets remain over the antenna ratio, and the kit's stricter antenna
+  deck was not run on a GDS.
+- No sign-off run, flat timing or GDS of the top.
+
