@@ -108,6 +108,12 @@ proc report_corners {title} {
 }
 report_corners "Before repair"
 
+# Slew and capacitance with a margin for routing
+# Routed, the macros' data outputs and the BIST address broadcast went over
+# their limits (lane 13: the buffers' A_DOUT at 98 fF against 64 fF, A_BIST_ADDR
+# at 1.07 ns against 0.60 ns).
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+
 # Setup, then hold at both corners with a margin for routing
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose

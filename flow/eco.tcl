@@ -6,6 +6,12 @@
 # are split, hold is repaired at both corners and setup where it misses, and
 # antenna violations get diodes. The detailed route is then run again.
 source flow/load_corners.tcl
+foreach block $hard_blocks {
+  read_lef $block_dir($block)/$block.lef
+  foreach corner $corners {
+    read_liberty -corner $corner $block_dir($block)/${block}_$corner.lib
+  }
+}
 read_db $build/6_route.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -27,13 +27,15 @@ set core_margin_y 3.78
 # channel that holds their shared write data and read multiplexer. With each
 # buffer on a channel of its own, those nets crossed buffer 0 (lane 8: 703 of
 # global-route overflow, most of it buffer read and write data). The directory
-# stands mirrored on buffer 1 with its pins facing north to the logic that
+# stands mirrored over buffer 1 with its pins facing north to the logic that
 # reads it. Facing south, its capture registers went north of it and their
-# nets crossed it (lane 9: 73 of overflow, all directory read data).
+# nets crossed it (lane 9: 73 of overflow, all directory read data). The two
+# keep-outs apart, since the macros' Metal4 supply pins run their full height
+# and abutted they shorted VDD to VSS (lane 13).
 set macro_stack {
   {g_buffer[0].u_buffer.u_macro MX 0.0}
   {g_buffer[1].u_buffer.u_macro R0 80.0}
-  {u_directory.u_macro MX 0.0}
+  {u_directory.u_macro MX 8.0}
 }
 set macro_halo 4.0
 

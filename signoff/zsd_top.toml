@@ -74,6 +74,21 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "asserted asynchronously, released through the two-register synchronizer at the clock entry"
 
+# The lanes' timing views give no arc to read-data bits that the lane ties low.
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_rdata"]
+to = ["u_reg_port.cfg_rdata_q"]
+reason = "bits 15 to 13 of a lane's read data are tied low inside the lane (Asana-ZSD interface, section Lane page), so its timing view gives them no arc and they never change"
+
+# The scan inputs are timed in shift mode only.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "with scan_en held low in func and mbist, no lane flop takes its scan input; the shift mode times these paths against the chain clock"
+
 # The hardened lane, from its own flow
 [[macro]]
 name = "zsd_lane"
