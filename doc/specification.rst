@@ -606,3 +606,11 @@ The budgets of the slow corner:
      - about 3 ns of a cycle, between registers at both ends
    * - static IR drop
      - 2% inside a lane and 1% at the top, 3% together
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 60c5ee7, on which both levels have had their
+first whole sign-off runs (lane 13 and top 25 in the runs table). From then
+on a change to the RTL needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.

@@ -8,9 +8,13 @@ the clock tree and its repair, with propagated clocks, and hold is the worst
 of the slow and the fast corner. The top's figures rest on the
 lane's placed abstract and timing view and are estimates. Overflow is from a
 global route run outside the flow for diagnosis, and is left blank where none
-was run. No run has reached routing, so there is no DRC count. Area is the
-design area that ``report_design_area`` gives, macros and lanes included, with
-its utilization of the core.
+was run. Area is the design area that ``report_design_area`` gives, macros
+and lanes included, with its utilization of the core.
+
+From lane 9 on, the figures are those of the stage reached: after the tree
+for lane 9, on the global routes for lanes 10, 11 and 14, and from the
+sign-off's extraction for lanes 12 and 13 and top 25, with hold as the worst
+of the three corners. DRC is the sign-off deck's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +229,96 @@ its utilization of the core.
      -
      - 4,929,203 (78%)
      - :doc:`lane_cts_route`
+   * - lane 9
+     - lane
+     - buffer 0 mirrored onto a shared channel, clock gates inserted in synthesis; global route stopped on overflow
+     - -0.000
+     - 0
+     - +0.078
+     - 73
+     -
+     - 576,586 (53%)
+     - :doc:`lane_route`
+   * - lane 10
+     - lane
+     - directory mirrored too; global route stopped on setup
+     - -0.549
+     - -18.552
+     - -0.035
+     - 0
+     -
+     -
+     - :doc:`lane_route`
+   * - lane 11
+     - lane
+     - repair at the global route, antennas, filler cells
+     - -0.023
+     - -0.023
+     - +0.060
+     - 0
+     -
+     -
+     - :doc:`lane_route`
+   * - lane 12
+     - lane
+     - detailed route; sign-off timing only
+     - -0.409
+     - -5.192
+     - -0.196
+     - 0
+     - 0
+     - 577,880 (53%)
+     - :doc:`lane_route`
+   * - lane 13
+     - lane
+     - MBIST stop fix; detailed route, ECO, GDS, views; whole sign-off run
+     - -0.232
+     - -1.081
+     - +0.079
+     - 0
+     - 2
+     - 577,192 (53%)
+     - :doc:`signoff_runs`
+   * - lane 14
+     - lane
+     - the LEF's via resistances at the tree and global route; stopped at the global route on -0.842 ns, then run again from the tree
+     - -0.842
+     - -61.660
+     - -0.273
+     - 0
+     -
+     -
+     - :doc:`lane_route`
+   * - lane 15
+     - lane
+     - directory 8 um above buffer 1, slew and capacitance margins of 30% at the tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`lane_route`
+   * - top 11 to 24
+     - top
+     - floorplan, tree and routing studies
+     -
+     -
+     -
+     - 16,977 to 0
+     -
+     -
+     - :doc:`top_cts_route`
+   * - top 25
+     - top
+     - routed with lane 9's views; whole sign-off run with lane 13's
+     - -1.470
+     - -221.9
+     - -0.165
+     - 0
+     -
+     - 4,937,485 (76%)
+     - :doc:`top_cts_route`
 
 The checks of :doc:`flow_checks` and the chain map run on the placement of
 lane 8 and on top 10. Pictures of those placements: ``zsd_lane_place.png`` and

@@ -1,0 +1,171 @@
+Whole sign-off runs
+===================
+
+Each run is ``signoff run -j 4`` on the level's configuration with no
+``--only``, in every mode (``func``, ``mbist``, ``shift``) at the slow,
+typical and fast corners. The lane runs first, and the top reads the routed
+lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
+that failed only on a row of ``signoff/pending`` that it no longer needed is
+counted here as passed; those rows are gone from the list.
+
+Lane 13
+-------
+
+Database ``build/zsd_lane/6_final.odb`` of lane 13 (:doc:`lane_route`),
+GDS ``build/zsd_lane/zsd_lane.gds`` from ``make lane-gds``. The run took
+34 minutes. Verdict: FAIL, with these classes open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - count
+     - cause
+   * - shorts
+     - ``routing``, ``lvs``, ``drc``
+     - 1 VDD to VSS short on Metal4 at (306.97, 321.34) um; DRC ``M2.b``
+       and ``NW.b1``, one marker each, on the same seam
+     - the directory stood on buffer 1 with the keep-outs overlapping, and
+       the macros' Metal4 supply pins run their full height (design review
+       I2)
+   * - setup
+     - ``slack``
+     - -0.232 ns, 12 endpoints, TNS -1.081 ns, ``func`` and ``mbist`` at
+       the slow corner
+     - decoder bank to ``next_next_start``; the global route's estimate,
+       with the platform's 2 ohm vias, had read -0.041 ns
+   * - antenna
+     - ``antenna``
+     - 5 nets, ratios 201.7 to 239.9 against 200
+     - long Metal3 and Metal4 nets after the ECO's second route
+   * - electrical
+     - ``electrical``
+     - slow corner: 7 pins over slew (``A_BIST_ADDR[5]`` 1.072 ns against
+       0.595 ns), 15 over capacitance (buffer 0's ``A_DOUT[25]`` 98.5 fF
+       against 64 fF)
+     - the macros' data outputs and the BIST address broadcast drive routed
+       wires that the placement's estimate had kept under their limits
+   * - clock slew
+     - ``clocks``
+     - 8 pins, 190.9 ps against 150 ps at the typical corner
+     - one leaf buffer of the directory's write registers, whose sinks
+       spread along the directory's 784 um pin edge
+   * - structure
+     - ``structure``
+     - 3 constant outputs, 19 unread inputs
+     - register-port bits no lane register has; now listed under
+       ``[[allow]]`` with their reason, and ``--only structure`` passes
+   * - mutants
+     - ``mutants``
+     - 25 of 30 (85% asked)
+     - the five survivors change no port (``signoff/pending``)
+   * - record
+     - ``record``
+     - no row
+     - ``runs/signoff.csv`` is written once the lane passes
+
+Everything else passed: lock, design, bench (12 runs), coverage (lines
+99.5%, branches 99.0%), gatesim, size, equiv, rtl, crossings, placement,
+macros, grid, power, ir, corners, parasitics, sdc, constrained,
+exceptions and goals.
+
+.. list-table:: Lane 13, worst slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - ``func``
+     - -0.232
+     - +1.465
+     - +2.200
+     - +0.153
+     - +0.139
+     - +0.079
+   * - ``mbist``
+     - -0.232
+     - +1.465
+     - +2.200
+     - +0.153
+     - +0.139
+     - +0.079
+   * - ``shift``
+     - +18.014
+     - +18.915
+     - +19.431
+     - +0.153
+     - +0.139
+     - +0.079
+
+Figures: 21,061 synthesized cells (18,651 logic cells), 2,403 registers,
+25,820 placed cells, cell area 385,003 um2 and macro area 192,189 um2 in a
+core of 1146.72 by 948.78 um (1,087,985 um2, 53.1%), die 1156.32 by 956.34 um
+(1,105,835 um2). Wire 1,702,567 um, 206,479 vias, no router violation.
+Power 14.73 mW on the workload at the typical corner (clock 6.43 mW). Static
+IR drop 0.107% (1.29 mV). Clock latency 2.05 ns, skew 0.72 ns.
+
+Top 25
+------
+
+Database ``build/zsd_top/6_route.odb`` of top 25 (:doc:`top_cts_route`),
+GDS ``build/zsd_top/zsd_top.gds`` with lane 13's GDS in each of the four
+lane instances, and lane 13's routed views. The top was routed with views
+written from lane 9's clock tree, whose pins are those of lane 13 but whose
+obstructions and timing differ. Verdict: FAIL, with these classes open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - count
+     - cause
+   * - setup
+     - ``slack``
+     - -2.251 ns, 497 of 6,498 endpoints, TNS -341.3 ns, ``func`` and
+       ``mbist`` at the slow corner; output setup -0.926 ns on 7 scan
+       outputs
+     - lane outputs (``eb_dir_rdata``) to the builder's entry registers
+       across the strip, and repair chains on long strip nets; the tree was
+       balanced on lane 9's insertion delay of 1.80 ns, where lane 13's
+       views give its routed tree
+   * - hold
+     - ``slack``
+     - -0.156 ns at the fast corner, 30 endpoints, TNS -1.879 ns; -0.013 ns
+       at the typical corner; removal -0.004 ns on the reset synchronizer in
+       ``shift`` at the fast corner
+     - ``link3_data`` inputs, which reach the lane's pins from their ports
+       with no row beside them for a delay cell
+   * - electrical
+     - ``electrical``
+     - slow corner: 157 pins over slew (3.53 ns against 2.51 ns), 56 over
+       capacitance (``place8337/X`` 436 fF against 300 fF)
+     - long strip nets that the placement estimate kept under the limits
+   * - clock slew
+     - ``clocks``
+     - 13 pins, 229.9 ps against 150 ps at the typical corner
+     - leaves of the register-port and MBIST registers at the strip's west end
+   * - antenna
+     - ``antenna``
+     - 10 nets, ratios 201 to 395 against 200 (the lanes' inputs not
+       checked: their LEF has no gate area)
+     - long Metal3 nets after the detailed route's second pass
+   * - lane abstract
+     - ``macros``
+     - 6 differences between the lane's LEF of the run and the one the top
+       was routed with, all in obstructions
+     - views of lane 9 at routing, of lane 13 at sign-off
+   * - crossings
+     - ``crossings``
+     - 28 unlisted in ``func`` and ``mbist``
+     - the lanes' tied-low read-data bits and the scan inputs; both are now
+       named in the configuration with their reason, not yet rerun
+
+Passed: lock, size, design, bench (15 runs), coverage, structure, equiv,
+placement, grid, routing (no open, no short), parasitics, corners, power,
+sdc, constrained and exceptions.

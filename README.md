@@ -10,34 +10,45 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![placed top with its four lanes](runs/zsd_top_place.png)
+![routed top with its four lanes (top 25)](runs/zsd_top_route.png)
 
-<img src="runs/zsd_lane_place.png" alt="placed lane" width="360">
+<img src="runs/zsd_lane_final.png" alt="routed lane (lane 13)" width="360">
 
-The design is at its trial netlist: both levels are synthesized at full size,
-floorplanned, given their power grids and placed, and the lane has its clock
-tree with the macros clocked about 1 ns early. It is **not signed off**. The
-lane's global route still overflows over the macro stack, and the top's
-clock tree, routing, GDS and the full sign-off run come next.
+Both levels are routed at full size, streamed to GDS and run through the
+whole sign-off in every mode at every corner: lane 13 and top 25 in
+`runs/signoff_runs.rst`. It is **not signed off**: the lane fails on one
+supply short between two macros, 0.23 ns of setup, five antenna nets and
+macro-pin slew and capacitance; the top misses setup by 2.25 ns and hold by
+0.16 ns and carries the lane's short. Every open item stands in
+`signoff/pending`.
+
+The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures at the slow corner come from placement with ideal clocks, so they are
-estimates. The top's timing rests on the lane's placed abstract.
+Figures are from the whole sign-off runs of lane 13 (commit 8c9fb18 for its
+ECO stage, 60c5ee7 before it) and top 25 (commit 33552c0), unless a row
+names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns | lane +0.012 ns after the clock tree (slow), top -0.019 ns at placement | `runs/lane_cts_route.rst` |
-| placed slack before the clock tree | no worse than -0.38 ns | -0.073 ns (lane 8), -0.019 ns (top 10) | `runs/runs.rst` |
-| hold at the macro pins (R10) | not negative at both corners | +0.401 ns slow, +0.204 ns fast after the lane's clock tree | `runs/lane_cts_route.rst` |
-| lane utilization | 52% | 50% placed, 52% with the planned growth | `runs/spc2_place.rst` |
-| lane cells at `SAMPLES_PER_CYCLE` 2 | about 16,000 | 19,193 (buffers aside) | `runs/lane_cell_count.rst` |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup -0.232 ns (slow), hold +0.079 ns (fast); top: setup -2.251 ns (slow), hold -0.156 ns (fast) | `runs/signoff_runs.rst` |
+| flat timing across both levels | not negative in every mode and corner | see `runs/signoff_runs.rst` | `make flat-timing` |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.079 ns | `runs/signoff_runs.rst` |
+| lane utilization | 52% | 53.1% (cells 385,003 um2, macros 192,189 um2, core 1,087,985 um2) | lane 13 |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells) | lane 13 |
+| die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 25 |
+| DRC, LVS, antenna | none | lane: 2 DRC markers, 1 LVS short, 5 antenna nets; top: see `runs/signoff_runs.rst` | `runs/signoff_runs.rst` |
+| static IR drop, lane and top added | 3% a rail | see `runs/signoff_runs.rst` | `make ir-total` |
 | link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | stitched at placement, see `runs/lane_place.rst` | `runs/lane_place.rst` |
-| sign-off | SIGNOFF PASS at both levels | not run beyond `lock`, `design`, `bench`, `mutants` and `--early` | `signoff/pending` |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; shift passes on the final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
+| four-state after reset | no control output unknown | passes on the RTL and the final netlists | `make four-state-final` |
+| sign-off | SIGNOFF PASS at both levels | FAIL at both levels | `signoff/pending` |
 
 ## Using the repository
 
@@ -49,24 +60,34 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs `signoff` on both levels for the lock, the design files, the bench
-and the mutants, takes the lane through placement with the flow's own checks,
-runs `signoff --early` on the placed lane and the synthesized top, and holds
-the placed lane to its floorplan and scan targets.
+It runs `signoff` on both levels for the lock, the design files, the bench,
+coverage and the mutants, takes the lane through placement with the flow's
+own checks, runs `signoff --early` on the placed lane and the synthesized
+top, and holds the placed lane to its floorplan and scan targets.
+
+`make signoff` rebuilds every level from a clean checkout to GDS and runs the
+whole sign-off, lane first, then the own checks. It runs outside CI and takes
+four to five hours on four threads.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make lane` | lane through synthesis, floorplan, power grid and placement |
-| `make top` | lane, its abstract and timing views, then the top through placement |
+| `make top` | lane, its placed abstract and timing views, then the top through placement |
 | `make lane-cts` | the lane's clock tree with the early macro branch, repaired at both corners |
-| `make lane-route` | the lane's global route (stops on overflow) and routing |
+| `make lane-route` | global route with repair, antennas and filler cells, detailed route and the ECO stage, to `build/zsd_lane/6_final.odb` |
+| `make lane-gds`, `make lane-views` | the lane's GDS, and its abstract and Liberty for each corner, one session a corner |
+| `make top-cts`, `make top-route` | the top's clock structure and its routing, with the routed lane's views |
+| `make top-gds` | the top's GDS with the lane's layout in each lane instance |
+| `make handoff-lane`, `make handoff-top` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode, under `build/handoff/` |
+| `make signoff-lane`, `make signoff-top` | one level's whole sign-off run |
+| `make flat-timing` | both levels' final netlists and parasitics in one sta session, every mode at both corners |
+| `make ir-total` | static IR drop of the lane and the top added together, against 3% a rail |
+| `make dft-final` | chain map, scan shift and four-state runs on the final netlists |
 | `make study` | lane synthesis at 2, 3 and 4 samples a cycle |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
-| `make chain-map` | the chain map in `doc/chain_map.rst`, traced from the placed databases |
-| `make scan-shift` | shift simulation through all 20 chains of the placed netlists |
-| `make four-state` | Icarus run in which no control output may be unknown after reset |
+| `make scan-shift`, `make four-state` | the same runs on the placed and synthesized netlists |
 | `make images` | the layout pictures under `runs/` |
 | `tb/run.sh NAME` | one bench run by hand, or `all` |
 
@@ -90,9 +111,11 @@ Build products go to `build/`, which is best made a link to a cache folder.
 
 ## What is open
 
-Every open item stands in `signoff/pending` with its figure. In short: the
-lane's routing (global route overflows over buffer 0), the top's clock tree
-and routing, antennas, GDS, DRC, LVS, power and IR drop, the scan shift and
-four-state simulations on the final netlists (they pass on the placed and
-synthesized ones), flat timing across the levels, the lane's mutants (24 of
-30 caught), and the top's routing congestion at the centre of the strip.
+Every open item stands in `signoff/pending` with its figure and cause. In
+short: the lane's supply short between buffer 1 and the directory (mended in
+the floorplan, lane 15), its 0.23 ns of setup, five antenna nets, macro-pin
+slew and capacitance and clock slew at the typical corner; the top's setup
+(2.25 ns) and hold (0.16 ns on the link inputs), its slew, capacitance and
+antenna nets, and its views of the lane; the lane's mutants (25 of 30, the
+five survivors argued equivalent); and the ECO stage's own extraction,
+which read lane 13's setup 0.62 ns worse than the sign-off did.
