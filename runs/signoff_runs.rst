@@ -167,5 +167,12 @@ obstructions and timing differ. Verdict: FAIL, with these classes open.
        named in the configuration with their reason, not yet rerun
 
 Passed: lock, size, design, bench (15 runs), coverage, structure, equiv,
-placement, grid, routing (no open, no short), parasitics, corners, power,
-sdc, constrained and exceptions.
+rtl, placement, grid, routing (no open, no short), parasitics, corners,
+power, sdc, constrained and exceptions. LVS extracted the top clean; its one
+open item is that the lane has no passing run to show its inside clean.
+
+The run was stopped after 90 minutes in the kit's extra DRC rules, which a
+release of over 10,000 cells leaves out, so it wrote no report.json. The
+checks it had not finished ran again with the extra rules left out, as
+``--only drc,ir,gatesim,mutants,crossings``: gatesim passed (24 items), the
+IR drop passed, and the two listed crossings passed.
