@@ -143,9 +143,9 @@ violation.
 The ECO stage then buffered, resized and routed again (3 antenna nets left
 by its own check). A sign-off run of lane 15's final database with
 ``--only routing,antenna,drc,lvs,slack,electrical,clocks`` found the supply
-short gone: routing and LVS pass. Setup is -0.152 ns on one endpoint
+short gone: routing, LVS and DRC pass (no marker). Setup is -0.152 ns on one endpoint
 (``eb_dir_rdata[22]`` to ``bist_fail[2]``) against lane 13's -0.232 ns on
-12, hold passes at every corner, 3 antenna nets remain (ratios up to
+12, hold passes at every corner (worst +0.070 ns), 3 antenna nets remain (ratios up to
 281), the slow corner has 6 pins over slew and 1 over capacitance against
 lane 13's 7 and 15, and the clock slew at the typical corner is 196.5 ps on
 15 pins. Lane 15 has had no whole run yet; lane 13 stays the level's

@@ -291,13 +291,13 @@ of the three corners. DRC is the sign-off deck's marker count.
      - :doc:`lane_route`
    * - lane 15
      - lane
-     - directory 8 um above buffer 1, slew and capacitance margins of 30% at the tree
-     -
-     -
-     -
-     -
-     -
-     -
+     - directory 8 um above buffer 1, slew and capacitance margins of 30% at the tree; ECO; sign-off layout and timing checks
+     - -0.152
+     - -0.152
+     - +0.070
+     - 0
+     - 0
+     - 578,121 (53%)
      - :doc:`lane_route`
    * - top 11 to 24
      - top

@@ -34,12 +34,12 @@ names another run.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup -0.232 ns (slow), hold +0.079 ns (fast); top: setup -2.251 ns (slow), hold -0.156 ns (fast) | `runs/signoff_runs.rst` |
-| flat timing across both levels | not negative in every mode and corner | see `runs/signoff_runs.rst` | `make flat-timing` |
+| flat timing across both levels | not negative in every mode and corner | func and mbist setup -2.275 ns (slow), hold -0.098 ns (fast) in every mode | `make flat-timing` |
 | hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.079 ns | `runs/signoff_runs.rst` |
 | lane utilization | 52% | 53.1% (cells 385,003 um2, macros 192,189 um2, core 1,087,985 um2) | lane 13 |
 | lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells) | lane 13 |
 | die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 25 |
-| DRC, LVS, antenna | none | lane: 2 DRC markers, 1 LVS short, 5 antenna nets; top: see `runs/signoff_runs.rst` | `runs/signoff_runs.rst` |
+| DRC, LVS, antenna | none | lane 13: 2 DRC markers, 1 LVS short, 5 antenna nets; lane 15: none, none, 3 (layout checks only); top: LVS clean at the top, 10 antenna nets | `runs/signoff_runs.rst` |
 | static IR drop, lane and top added | 3% a rail | see `runs/signoff_runs.rst` | `make ir-total` |
 | link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
