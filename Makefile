@@ -170,8 +170,9 @@ images: runs/zsd_lane_place.png runs/zsd_top_place.png
 runs/%_place.png: build/%/4_place.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$*/image.log 2>&1
 	convert $@ -colors 16 $@
-runs/%_final.png: build/%/6_final.odb flow/image.tcl
-	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+# The final pictures show each level's sign-off ECO database.
+runs/%_final.png: build/%/7_eco.odb flow/image.tcl
+	DESIGN=$* BUILD=build/$* IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
 	  > build/$*/image_final.log 2>&1
 	convert $@ -colors 16 $@
 runs/%_route.png: build/%/6_route.odb flow/image.tcl

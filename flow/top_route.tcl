@@ -117,9 +117,37 @@ if {$route_from ne "detail"} {
   report_corners "Global route"
   report_checks -path_delay max -format full_clock_expanded -digits 3 -fields {slew cap fanout} \
     -group_path_count 5 > $build/reports/6_global_setup.rpt
+  # Top 25 met setup here by 0.001 ns and missed it by 2.25 ns at sign-off,
+  # 1.3 ns of that from the lane's final views and 0.4 ns from a tree
+  # balanced on an older lane. The rest, and its 157 pins over slew and 56
+  # over capacitance on the strip's long nets, is the estimate's, so repair
+  # aims at margins of 0.2 ns and 20%.
+  # Top 26's global routes against its sign-off extraction, net by net, gave
+  # wire capacitance 1.31 times the estimate on nets of 100 to 300 um, 1.54
+  # times on 300 um to 1 mm and 1.78 times above (0.63 to 0.95 below 100 um).
+  # The strip's buses run long and side by side, and the extraction counts
+  # their coupling. The repair therefore sees every layer's capacitance 1.5
+  # times the platform's figure for slew, capacitance and setup repair.
+  set capacitance_scale 1.5
+  proc scale_capacitance {scale} {
+    set channel [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$scale * $c}]
+      }
+    }
+    close $channel
+  }
+  scale_capacitance $capacitance_scale
+  estimate_parasitics -global_routing
+  report_corners "Global route, capacitance times $capacitance_scale"
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+  # Hold is repaired on the platform's figures, since more capacitance would
+  # hide hold misses.
+  scale_capacitance 1.0
+  estimate_parasitics -global_routing
   repair_timing -hold -hold_margin 0.05 -verbose
   detailed_placement
   check_placement -verbose

@@ -4,8 +4,8 @@
 .PHONY: lane-gds top-gds lane-views top-views handoff-lane handoff-top
 
 PYTHON_EXE ?= python3
-LANE_DB ?= build/zsd_lane/6_final.odb
-TOP_DB ?= build/zsd_top/6_route.odb
+LANE_DB ?= build/zsd_lane/7_eco.odb
+TOP_DB ?= build/zsd_top/7_eco.odb
 VIEW_CORNERS := slow typ fast
 HANDOFF_MODES := func mbist shift
 

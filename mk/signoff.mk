@@ -11,9 +11,9 @@ CHECKS ?= build/checks
 # that ends OPEN exits 0 and the chain goes on, and one that ends FAIL stops it.
 # The own checks all run, and any of them failing fails the target.
 signoff:
-	$(MAKE) lane-route lane-gds lane-views
+	$(MAKE) lane-eco lane-gds lane-views
 	$(MAKE) signoff-lane
-	$(MAKE) top-route top-gds
+	$(MAKE) top-eco top-gds
 	$(MAKE) signoff-top
 	status=0; \
 	$(MAKE) -j3 flat-timing || status=1; \

@@ -2,9 +2,14 @@ include = "signoff/zsd_lane.limits.toml"
 design = "designs/zsd_lane.json"
 
 # Flow outputs
+# The final database is the sign-off ECO's; the ECO itself reads the
+# parasitics of the routed one, with -D final=6_final.
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/zsd_lane/1_synth.v"
-odb = "build/zsd_lane/6_final.odb"
+odb = "build/zsd_lane/$final.odb"
 gds = "build/zsd_lane/zsd_lane.gds"
 
 [[macro]]

@@ -12,13 +12,16 @@ extra_rules = false
 # Flow outputs
 [files]
 synth = "build/zsd_top/1_synth.v"
-odb = "build/zsd_top/6_route.odb"
+odb = "build/zsd_top/$final.odb"
 gds = "build/zsd_top/zsd_top.gds"
 
 # The early run takes the placed lane's views; the whole run takes the routed
 # lane's, with -D lane_views=build/zsd_lane/final.
 [vars]
 lane_views = "build/zsd_lane"
+# The final database is the sign-off ECO's; the ECO itself reads the
+# parasitics of the routed one, with -D final=6_route.
+final = "7_eco"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,0 +1,299 @@
+# ECO on a routed level with the sign-off's own parasitics
+# The flow's estimates and its own extraction each missed the sign-off's
+# setup by 0.6 to 0.9 ns (lanes 13 and 14), so this round reads the SPEF of
+# each corner that the sign-off's parasitics check wrote for ECO_IN, from
+# ECO_SPEF. All three corners are loaded, since the macros' slew limits bind
+# at the typical and the fast corner and the clock slew limit at the typical
+# one. The edits:
+#   - a buffer on each output port that no buffer drives;
+#   - clock drivers whose register pins see more than ECO_CLOCK_SLEW at the
+#     typical corner are cloned: the clone drives the far half of the sinks
+#     from the same input net, so no sink gains a stage;
+#   - repair_design with margins, setup repair with a margin, hold repair,
+#     and a delay cell ahead of each pin that hold repair leaves;
+#   - diodes on the nets over the antenna ratio.
+# Every signal wire is then routed again on the global routes, and antenna
+# violations left on the detailed routes get diodes and one more route.
+# Nets changed here have estimated parasitics, every other net the sign-off's.
+source flow/kit.tcl
+source flow/$::env(DESIGN).tcl
+set build $::env(BUILD)
+set corners {slow typ fast}
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $sram_macros {
+  read_lef [sram_lef $macro]
+}
+foreach block $hard_blocks {
+  read_lef $block_dir($block)/$block.lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach macro $sram_macros {
+    read_liberty -corner $corner [sram_lib $macro $corner]
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner $block_dir($block)/${block}_$corner.lib
+  }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/via_rc.tcl
+source flow/clock_wires.tcl
+set_dont_use $dont_use_cells
+file mkdir $build/reports
+set report $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
+
+# The sign-off names its corners after the cells' Liberty files.
+foreach corner $corners {
+  regexp {sg13g2_stdcell_(.*)\.lib$} [file tail $cell_lib($corner)] -> corner_name
+  set spef $::env(ECO_SPEF)/$corner_name.spef
+  if {![file exists $spef]} {
+    error "no sign-off parasitics for the $corner corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+proc report_corners {title} {
+  foreach corner $::corners {
+    puts "$title, $corner corner"
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 3 -digits 3
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 3
+  }
+  report_tns -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+report_corners "Routed, with the sign-off's parasitics"
+report_checks -path_delay max -format full_clock_expanded -digits 3 -fields {slew cap fanout} \
+  -group_path_count 3 > ${report}_before_setup.rpt
+sta::redirect_file_begin ${report}_before_drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+set antenna_nets [check_antennas -report_file ${report}_antennas_before.rpt]
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Output ports driven by anything but a buffer
+# Scan stitching joins a chain's last flop to its scan_out port after the
+# ports were buffered, and a tie cell drives the lane's unused read-data bits.
+# A buffer beside the port takes the port's net.
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set source [driver $net]
+  if {$source eq "" || ![[$source getInst] isCore]} {
+    continue
+  }
+  set master [[$source getInst] getMaster]
+  if {![string match "*buf*" [$master getName]]} {
+    set port_net [odb::dbNet_create $block "port_buffer_${port_buffer_count}_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "port_buffer_$port_buffer_count"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 4 * $dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 4 * $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: [$bterm getName] driven by [[$source getInst] getName] ([$master getName]) gets port_buffer_$port_buffer_count"
+    incr port_buffer_count
+  }
+}
+global_connect
+
+# Clock drivers whose register pins see too much slew
+# The typical corner's slew is read at each register clock pin. A driver with
+# register sinks over the target is cloned, and the clone takes the sinks on
+# the far side of the net's longer extent.
+set clock_slew_target [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.135}]
+set clone_count 0
+proc clone_driver {net} {
+  set source [driver $net]
+  set inst [$source getInst]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set sinks [lsort -real -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $sinks]
+  # The far half is the one away from the driver.
+  lassign [$source getAvgXY] found driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set middle [lindex [[lindex $high 0] getAvgXY] $axis]
+  set far [expr {$driver_at < $middle ? $high : $low}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set x [expr {round($x / [llength $far])}]
+  set y [expr {round($y / [llength $far])}]
+  set name "clock_clone_$::clone_count"
+  incr ::clone_count
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $::block "${name}_net"]
+  $clone_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$source getMTerm] getName]] connect $clone_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  puts [format "ECO: clock net %s, %d sinks, %s cloned as %s for %d at (%.1f, %.1f)" [$net getName] \
+    [llength $sinks] [[$inst getMaster] getName] $name [llength $far] \
+    [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  return 1
+}
+set slow_clock_nets {}
+set typ_scene [sta::find_scenes typ]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "" || ![string match "*buf*" [[[$source getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typ_scene max 0 4])}]
+    }
+  }
+  if {$worst > $clock_slew_target} {
+    lappend slow_clock_nets $net
+    puts [format "ECO: clock net %s reaches its registers with %.3f ns at the typical corner" [$net getName] $worst]
+  }
+}
+foreach net $slow_clock_nets {
+  clone_driver $net
+}
+global_connect
+
+# Repair
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Hold left by the repair
+# repair_timing -hold can leave endpoints it will not take (RSZ-0064). Each
+# pin still under zero gets a delay cell of its own just ahead of it, when
+# its setup slack can carry one, for up to three rounds.
+set hold_cell_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+      -sort_by_slack] {
+    set pin [$path_end pin]
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup < 0.6} {
+      puts [format "ECO: hold at %s left, its setup slack is %.3f ns" $name $setup]
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] found x y
+    set net [[$db_pin getNet] getName]
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell $hold_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr hold_cell_count
+  }
+  puts "ECO: hold round $round, [llength $pins] pins under zero"
+}
+puts "ECO: $hold_cell_count delay cells for hold"
+report_worst_slack -min -digits 3
+detailed_placement
+check_placement -verbose
+puts "ECO: $port_buffer_count port buffers, $clone_count clock drivers cloned, $antenna_nets antenna violations before"
+if {[catch {global_route -end_incremental -congestion_report_file ${report}_congestion.rpt} message]} {
+  write_db ${report}_failed.odb
+  error "global route of the ECO left overflow: $message"
+}
+repair_antennas sg13g2_antennanp -iterations 5
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# Every signal wire is routed again on the global routes (see flow/eco.tcl).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc ${report}_drc.rpt -verbose 1
+
+# Antennas on the detailed routes
+for {set round 1} {$round <= 2} {incr round} {
+  set antenna_nets [check_antennas -report_file ${report}_antennas_$round.rpt]
+  puts "ECO: $antenna_nets antenna violations after detailed route $round"
+  if {$antenna_nets == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc ${report}_drc.rpt -verbose 1
+}
+report_design_area
+write_db $::env(ECO_OUT)
