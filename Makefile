@@ -171,7 +171,7 @@ runs/%_place.png: build/%/4_place.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$*/image.log 2>&1
 	convert $@ -colors 16 $@
 # The final pictures show each level's sign-off ECO database.
-runs/%_final.png: build/%/7_eco.odb flow/image.tcl
+runs/%_eco.png: build/%/7_eco.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
 	  > build/$*/image_final.log 2>&1
 	convert $@ -colors 16 $@

@@ -9,7 +9,9 @@
 #   - clock drivers whose register pins see more than ECO_CLOCK_SLEW at the
 #     typical corner are cloned: the clone drives the far half of the sinks
 #     from the same input net, so no sink gains a stage;
-#   - repair_design with margins, setup repair with a margin, hold repair,
+#   - repair_design with margins, and a buffer beside each driver or load
+#     that it leaves over its slew or capacitance limit;
+#   - setup repair with a margin, hold repair,
 #     and a delay cell ahead of each pin that hold repair leaves;
 #   - diodes on the nets over the antenna ratio.
 # Every signal wire is then routed again on the global routes, and antenna
@@ -131,8 +133,12 @@ global_connect
 # Clock drivers whose register pins see too much slew
 # The typical corner's slew is read at each register clock pin. A driver with
 # register sinks over the target is cloned, and the clone takes the sinks on
-# the far side of the net's longer extent.
-set clock_slew_target [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.135}]
+# the far side of the net's longer extent; the clone stands at the centre of
+# its sinks, the driver at the centre of those it keeps. Lane 19 left the
+# driver where it was, and its remaining sinks at the end of the same long
+# wire read 0.166 ns after the second route against the limit of 0.150 ns;
+# the target is 0.125 ns, since each route draws the wires anew.
+set clock_slew_target [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.125}]
 set clone_count 0
 proc clone_driver {net} {
   set source [driver $net]
@@ -180,6 +186,18 @@ proc clone_driver {net} {
   }
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
+  # The driver moves to the centre of the sinks it keeps, so that neither
+  # half is left at the end of a long wire.
+  set near [lmap iterm $sinks {expr {[lsearch -exact $far $iterm] < 0 ? $iterm : [continue]}}]
+  set near_x 0.0
+  set near_y 0.0
+  foreach iterm $near {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set near_x [expr {$near_x + $pin_x}]
+    set near_y [expr {$near_y + $pin_y}]
+  }
+  $inst setLocation [expr {round($near_x / [llength $near])}] [expr {round($near_y / [llength $near])}]
+  $inst setPlacementStatus PLACED
   puts [format "ECO: clock net %s, %d sinks, %s cloned as %s for %d at (%.1f, %.1f)" [$net getName] \
     [llength $sinks] [[$inst getMaster] getName] $name [llength $far] \
     [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -222,6 +240,120 @@ global_connect
 # Repair
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 repair_design -slew_margin 15 -cap_margin 15 -verbose
+
+# Pins that repair_design leaves over their limits
+# With the sign-off's parasitics loaded, repair_design gives a net it has
+# changed no wire at all (EST-0027), so it left lane 16, lane 15 through the
+# first version of this stage, with long routed nets over their limits: a
+# nand4 driving 0.2 pF, a multiplexer 0.303 pF against 0.3 pF, and the BIST
+# address to two macros over their slew limits. Lane 17 then had a register
+# output at 0.320 pF after the second route, which had read 0.272 pF before
+# it. So the cells' limits are taken 15% tighter for this scan: the kit's
+# cells have 2.507 ns at the slow corner and 0.3 pF for each unit of drive
+# (0.3 pF for _1, 1.2 pF for _4); the macros' own tighter limits stand.
+# Where a driver is over, a strong buffer beside it takes its loads more than
+# 100 um away, or all its loads if none is that far, so that the buffer
+# drives the long wire. Lane 18 stood that buffer at the far loads' centre,
+# and a nand4 driving a single far load was left at 3.58 ns of slew.
+# Where only loads are over, each gets a buffer beside it. Every net is
+# judged before any buffer goes in, since a buffer moves the loads it takes
+# to a net of its own.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name limit value]} {
+      continue
+    }
+    # The design limit stands in for every cell's own, so a capacitance is
+    # kept only over 85% of its cell's: 0.3 pF for each unit of drive.
+    # A macro's pins keep their own limits.
+    set pin [get_pins -quiet $name]
+    if {$section eq "capacitance" && $pin ne ""} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set drive 1
+      regexp {^sg13g2_.*_([0-9]+)$} $master -> drive
+      if {[string match sg13g2_* $master] && $value <= 0.85 * 0.3 * $drive} {
+        continue
+      }
+    }
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+set_max_capacitance [expr {0.85 * 0.3}] [current_design]
+set_max_transition [expr {0.85 * 2.507}] [current_design]
+set violators [electrical_violators]
+# Limits above every cell's give the cells' own back.
+set_max_capacitance 10.0 [current_design]
+set_max_transition 10.0 [current_design]
+set plan {}
+foreach name $violators {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "ECO: $name over its limit is no cell pin, left"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $plan [$net getName]]} {
+    continue
+  }
+  set source [driver $net]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$source ne "" && [lsearch -exact $violators [get_full_name [sta_pin $source]]] >= 0} {
+    lassign [location $source] source_x source_y
+    set far {}
+    foreach iterm $loads {
+      lassign [location $iterm] load_x load_y
+      if {abs($load_x - $source_x) + abs($load_y - $source_y) > 100.0} {
+        lappend far [get_full_name [sta_pin $iterm]]
+      }
+    }
+    if {[llength $far]} {
+      dict set plan [$net getName] [list driver $far [location $source]]
+    } else {
+      dict set plan [$net getName] [list driver [lmap iterm $loads {get_full_name [sta_pin $iterm]}] [location $source]]
+    }
+  } else {
+    set over {}
+    foreach iterm $loads {
+      if {[lsearch -exact $violators [get_full_name [sta_pin $iterm]]] >= 0} {
+        lappend over [list [get_full_name [sta_pin $iterm]] [location $iterm]]
+      }
+    }
+    dict set plan [$net getName] [list loads $over {}]
+  }
+}
+set electrical_buffer_count 0
+dict for {net_name entry} $plan {
+  lassign $entry kind pins at
+  if {$kind eq "driver"} {
+    insert_buffer -net $net_name -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 -location $at \
+      -buffer_name electrical_buffer -net_name electrical_buffer_net
+    puts [format "ECO: %s over its limit at its driver, a buffer at (%.1f, %.1f) for %d loads" \
+      $net_name {*}$at [llength $pins]]
+    incr electrical_buffer_count
+  } else {
+    foreach load $pins {
+      lassign $load load_name load_at
+      insert_buffer -net $net_name -load_pins [get_pins $load_name] -buffer_cell sg13g2_buf_4 \
+        -location $load_at -buffer_name electrical_buffer -net_name electrical_buffer_net
+      puts "ECO: $load_name over its slew limit, buffered beside it"
+      incr electrical_buffer_count
+    }
+  }
+}
+puts "ECO: [llength $violators] pins within 15% of their limits or over, $electrical_buffer_count buffers"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 

@@ -129,6 +129,7 @@ if {$route_from ne "detail"} {
   # their coupling. The repair therefore sees every layer's capacitance 1.5
   # times the platform's figure for slew, capacitance and setup repair.
   set capacitance_scale 1.5
+
   proc scale_capacitance {scale} {
     set channel [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
     foreach line [split [read $channel] "\n"] {
@@ -142,6 +143,30 @@ if {$route_from ne "detail"} {
   estimate_parasitics -global_routing
   report_corners "Global route, capacitance times $capacitance_scale"
   global_route -start_incremental
+  # Chains of repeaters from the placement's setup repair
+  # The placement's repair_timing strung 27 rebuffer cells in a row on the
+  # builder's candidate_key path (top 27), 3.4 ns at the slow corner, and left
+  # them there. Each rebuffer cell driven by another, or driving only
+  # another, is taken out by name ahead of the repair, inside the incremental route.
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      if {[$iterm getInst] ne $inst} {
+        lappend neighbours [[$iterm getInst] getName]
+      }
+    }
+    if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  puts "Rebuffer cells in chains taken out: [llength $chain]"
+  if {[llength $chain]} {
+    remove_buffers {*}$chain
+  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
   # Hold is repaired on the platform's figures, since more capacitance would
