@@ -195,3 +195,24 @@ the run that shows it.
      - The directory stands 8 um above buffer B, the two keep-outs apart.
      - lane 13's whole sign-off run (``routing`` and ``lvs`` shorts); lane
        15
+   * - I3
+     - The flow's parasitic estimates missed the sign-off's extraction: lane
+       13's setup came out 0.6 ns worse than its global route gave, and top
+       25's 2.25 ns, the top's long strip nets reading 1.3 to 1.8 times the
+       estimated wire capacitance once routed. Repair aimed at the estimate
+       left setup, slew and capacitance misses that only sign-off showed.
+     - serious
+     - An ECO stage on the sign-off's own parasitics (``flow/signoff_eco.tcl``,
+       ``7_eco.odb``) repairs each level against the SPEF files that the
+       sign-off's ``parasitics`` check writes, and buffers by rule the pins
+       that ``repair_design`` cannot see there. The top's repair at global
+       route takes the wire capacitance 1.5 times.
+     - lanes 16 to 18 and tops 26 and 27 (``runs/signoff_runs.rst``)
+   * - I4
+     - The placement's setup repair strung 27 rebuffer cells in a row on the
+       top's ``candidate_key`` path, 3.4 ns at the slow corner, and no later
+       repair took them out.
+     - serious
+     - The top's global-route stage takes out by name every rebuffer cell
+       next to another before it repairs.
+     - top 27 (``runs/top_cts_route.rst``)

@@ -150,3 +150,63 @@ short gone: routing, LVS and DRC pass (no marker). Setup is -0.152 ns on one end
 lane 13's 7 and 15, and the clock slew at the typical corner is 196.5 ps on
 15 pins. Lane 15 has had no whole run yet; lane 13 stays the level's
 recorded whole run.
+
+Sign-off ECO: lanes 16 to 19
+----------------------------
+
+The flow's own extraction read lane 13's setup 0.62 ns worse than the
+sign-off did, and the global route's estimate read it 0.7 ns better, so
+neither could steer the last repairs. ``make lane-eco`` adds a stage after
+``6_final.odb``: the sign-off's ``parasitics`` check alone
+(``signoff run ... -D final=6_final --only parasitics``, 73 s) writes one
+SPEF file a corner, and ``flow/signoff_eco.tcl`` loads all three corners
+with them, repairs, and routes every signal wire again to
+``7_eco.odb``, which the lane's configuration names as its final database.
+Each lane here starts from lane 15's ``6_final.odb``; they differ only in
+the ECO script. With the sign-off's parasitics loaded, the repair reads
+lane 15 at -0.207 ns of setup (the sign-off read -0.152 ns) and +0.042 ns
+of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - what the ECO did
+     - sign-off run
+   * - 16
+     - buffers on the 4 ``scan_out`` ports and the 3 tied read-data bits
+       (the sign-off's ``electrical`` check wants a buffer at every port);
+       4 clock leaf drivers cloned, each clone taking the far half of the
+       sinks, where the typical corner's clock slew at a register exceeded
+       0.135 ns (0.160 to 0.198 ns); ``repair_design``, setup repair to
+       -0.207 -> +0.035 ns (21 cells resized), 2 hold buffers; two detailed
+       routes, no antenna net left
+     - ``--only`` routing, antenna, slack, electrical, clocks: all pass but
+       ``electrical`` (slow corner: a nand4 at 3.65 ns of slew, a
+       multiplexer at 0.303 pF; typical: the BIST address at two macros,
+       0.669 ns against 0.476 ns). Setup +0.071 ns, hold +0.066 ns.
+   * - 17
+     - as 16, and a buffer for each pin that is over its limit once
+       ``repair_design`` has run, since with the sign-off's parasitics
+       ``repair_design`` gives a net it changes no wire (EST-0027) and
+       leaves long nets over: beside the driver where the driver is over,
+       beside each load where only loads are
+     - whole run: FAIL on ``electrical`` alone, one register output at
+       0.320 pF against 0.3 pF (it had read 0.272 pF before the second
+       route); setup +0.095 ns, hold +0.070 ns, clock slew 131.4 ps
+   * - 18
+     - as 17, with the cells' limits taken 15% tighter for the choice, and
+       the driver's buffer stood at the far loads' centre
+     - whole run: FAIL on ``electrical`` alone, the nand4 left driving its
+       single far load through the long wire (3.584 ns against 2.507 ns);
+       setup +0.114 ns, hold +0.069 ns, clock slew 145.5 ps
+   * - 19
+     - as 18, with the driver's buffer beside the driver, taking the loads
+       over 100 um away
+     - see ``signoff_runs.rst``
+
+All three runs are at commit c6ab2b3 for the flow up to ``6_final`` and the
+configuration; the ECO script of each is the one described, the last one
+committed. Lane 16's ECO ran from a first version of the script, without
+the hold-cell loop that a later version added; that loop finds nothing to
+do on these lanes, whose hold repair leaves no endpoint under zero.

@@ -14,7 +14,9 @@ and lanes included, with its utilization of the core.
 From lane 9 on, the figures are those of the stage reached: after the tree
 for lane 9, on the global routes for lanes 10, 11 and 14, and from the
 sign-off's extraction for lanes 12 and 13 and top 25, with hold as the worst
-of the three corners. DRC is the sign-off deck's marker count.
+of the three corners. From lane 16 and top 26 on, they are the sign-off's
+own figures for the ECO database, or for top 27 the ECO's reading of the
+routed database with the sign-off's parasitics. DRC is the sign-off deck's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +301,16 @@ of the three corners. DRC is the sign-off deck's marker count.
      - 0
      - 578,121 (53%)
      - :doc:`lane_route`
+   * - lanes 16 to 19
+     - lane
+     - lane 15 through the ECO on the sign-off's parasitics, four versions of the script; whole sign-off runs of 17 to 19
+     - +0.071 to +0.138
+     - 0
+     - +0.066 to +0.073
+     - 0
+     - 0
+     - 578,876 (53%)
+     - :doc:`lane_route`
    * - top 11 to 24
      - top
      - floorplan, tree and routing studies
@@ -318,6 +330,26 @@ of the three corners. DRC is the sign-off deck's marker count.
      - 0
      -
      - 4,937,485 (76%)
+     - :doc:`top_cts_route`
+   * - top 26
+     - top
+     - whole top again on lane 15's routed views; route with repair margins; ECO on the sign-off's parasitics; whole sign-off run
+     - -0.853
+     -
+     - -0.067
+     - 0
+     -
+     - 4,942,531 (76%)
+     - :doc:`top_cts_route`
+   * - top 27
+     - top
+     - top 26's tree; route repaired on 1.5 times the wire capacitance, repeater chain taken out; ECO not finished
+     - -0.842
+     - -11.7
+     - -0.043
+     - 0
+     -
+     - 4,948,016 (76%)
      - :doc:`top_cts_route`
 
 The checks of :doc:`flow_checks` and the chain map run on the placement of

@@ -109,6 +109,192 @@ core of 1146.72 by 948.78 um (1,087,985 um2, 53.1%), die 1156.32 by 956.34 um
 Power 14.73 mW on the workload at the typical corner (clock 6.43 mW). Static
 IR drop 0.107% (1.29 mV). Clock latency 2.05 ns, skew 0.72 ns.
 
+Lanes 17, 18 and 19
+-------------------
+
+Lanes 16 to 19 are lane 15's routed database through the sign-off ECO
+(:doc:`lane_route`, "Sign-off ECO"), each with a later version of the
+script; their final database is ``build/zsd_lane/7_eco.odb``, their GDS
+``build/zsd_lane/zsd_lane.gds``. Each whole run took 17 to 23 minutes on
+``-j 6`` or ``-j 8``. They differ only in the classes below; every other
+check passed in all three: lock, design, bench (12 runs), coverage (lines
+99.5%, branches 99.0%), gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc (no marker), lvs,
+corners, parasitics, slack, sdc, constrained, exceptions and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - verdict
+     - failed
+     - open (pending)
+     - setup slow / hold fast (ns)
+     - clock slew, typical (ps)
+   * - 17
+     - FAIL
+     - ``electrical``: one register output at 319.8 fF against 300 fF
+     - mutants, record
+     - +0.095 / +0.070
+     - 131.4
+   * - 18
+     - FAIL
+     - ``electrical``: a nand4 and the buffer it drives, 3.584 ns of slew
+       against 2.507 ns
+     - mutants, record
+     - +0.114 / +0.069
+     - 145.5
+   * - 19
+     - FAIL
+     - ``clocks``: 2 register clock pins at 165.9 ps against 150 ps at the
+       typical corner
+     - mutants, record
+     - +0.138 / +0.073
+     - 165.9
+
+.. list-table:: Lane 19, worst slack by mode and corner (ns); ``mbist`` equals ``func``
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - ``func``
+     - +0.138
+     - +1.477
+     - +2.172
+     - +0.203
+     - +0.135
+     - +0.073
+   * - ``shift``
+     - +13.948
+     - +16.087
+     - +17.273
+     - +0.203
+     - +0.135
+     - +0.073
+
+Lane 19's figures: 21,061 synthesized cells (18,651 logic cells), 2,403
+registers, 26,126 placed cells, cell area 386,676 um2 and macro area 192,189
+um2 in the core of 1,087,985 um2 (53.2%). Wire 1,767,622 um, 206,947 vias, no
+router violation. Power 15.19 mW on the workload at the typical corner
+(clock 6.88 mW). Static IR drop 0.100% (1.20 mV). Clock latency 2.27 ns,
+skew 0.52 ns.
+
+Top 26
+------
+
+Database ``build/zsd_top/7_eco.odb`` of top 26 (:doc:`top_cts_route`),
+GDS ``build/zsd_top/zsd_top.gds`` with lane 18's GDS in each lane instance,
+and lane 18's routed views (``-D lane_views=build/zsd_lane/final``). The
+top's tree was balanced on lane 15's views and its ECO timed with lane 16's.
+The run took 47 minutes on ``-j 6``, the DRC deck 45 of them. Verdict: FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - count
+     - cause
+   * - setup
+     - ``slack``
+     - -0.859 ns, 178 of 6,499 endpoints, TNS -44.39 ns, ``func`` and
+       ``mbist`` at the slow corner; output setup -0.308 ns on one scan
+       output
+     - lane outputs (``eb_dir_rdata``) to the builder's entry registers
+       across the strip
+   * - hold and removal
+     - ``slack``
+     - hold -0.049 ns at the fast corner on 13 ``link_data`` inputs;
+       removal -0.374 ns (slow), -0.306 ns (typical), -0.256 ns (fast) in
+       ``shift`` from ``rst_n`` to the reset synchronizer
+     - the inputs come straight from their ports; the synchronizer's clock
+       arrives 0.37 ns after the port budget's reference register
+   * - electrical
+     - ``electrical``
+     - slow corner: 71 pins over slew (4.97 ns against 2.51 ns), 31 over
+       capacitance (754 fF against 300 fF)
+     - nets that the ECO's ``repair_design`` changed without seeing their
+       wires; the rule-based buffering came in the script after top 26
+   * - clock slew
+     - ``clocks``
+     - 1 pin, 164.6 ps against 150 ps at the typical corner
+     - a register-port register's leaf
+   * - antenna
+     - ``antenna``
+     - 2 nets (ratios 324 and 692)
+     - Metal3 nets left after the ECO's two routes
+   * - lane abstract
+     - ``macros``
+     - 6 differences, all obstructions
+     - the top's database keeps the placed lane's abstract as its master
+   * - DRC
+     - ``drc``
+     - ``metal1_pin_Offgrid`` 10,240 markers, 2,560 in each lane; ``M2.b``
+       one marker at (1726.20, 253.26) um in the strip
+     - the off-grid markers all lie inside the kit's SRAMs in the lanes,
+       which the lane's own run takes as the kit's black boxes (a
+       ``tool:`` row in ``signoff/pending``); the ``M2.b`` marker is not yet
+       looked at
+   * - LVS
+     - ``lvs``
+     - one error: nothing shows the lane clean inside
+     - the lane has no passing whole run; the top itself extracts clean
+   * - levels, record
+     - ``levels``, ``record``
+     - open
+     - the lane is not signed off; no ``--record`` run
+
+Passed: lock, size, design, structure, placement, equiv, crossings (the
+listed read-data bits and scan inputs included), grid, bench (15 runs),
+parasitics, corners, coverage, power (27.25 mW), gatesim (24 items), mutants,
+exceptions, constrained, routing (no open, no short), sdc, IR drop, rtl and
+goals.
+
+Flat timing (``make flat-timing`` with lane 18's and top 26's sign-off
+netlists and parasitics, ``build/checks_top26/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - ``func``, ``mbist``
+     - slow
+     - -1.149
+     - -54.040
+     - +0.051
+     - 0
+   * - ``shift``
+     - slow
+     - +14.333
+     - 0
+     - -0.440
+     - -0.440
+   * - ``func``, ``mbist``
+     - fast
+     - +1.810
+     - 0
+     - -0.056
+     - -0.499
+   * - ``shift``
+     - fast
+     - +20.148
+     - 0
+     - -0.227
+     - -0.727
+
+Flat, the lane outputs to the builder read 0.29 ns worse than through the
+lane's timing view.
+
 Top 25
 ------
 

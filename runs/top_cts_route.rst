@@ -484,21 +484,107 @@ ns apart in the estimate, are 0.233 ns apart, lane 3 latest. Hold at the
 fast corner misses on the lanes' ``link_data`` inputs, which come straight
 from their ports and have no row near them for a delay cell.
 
+Tops 26 and 27
+--------------
+
+Top 26 is the whole top again, from its floorplan, on lane 15's routed views:
+the tree read 2.188 ns of lane insertion delay from the slow view (top 25
+had balanced on 1.800 ns from lane 9's), and took 10 delay stages ahead of
+the register tree and 13 ahead of the FIFO branch; after its repair it read
+-0.374 ns of setup (``candidate_key``) and +0.040 ns of hold. Its global
+route repaired with margins of 0.2 ns and 20% and read +0.061 ns of setup
+and -0.052 ns of hold (``link_data`` of lanes 2 and 3, RSZ-0064); the
+detailed route took 43 minutes.
+
+The first version of the sign-off ECO (``flow/signoff_eco.tcl``) then read
+top 26 with the sign-off's parasitics at -1.474 ns of setup, 1.36 ns of it
+in four cells on one path: a buffer and two gates of the smallest size
+driving 0.44, 0.18 and 0.10 pF of strip wiring between lane 0's
+``eb_dir_rdata`` and the builder. Net by net, top 26's global routes
+against its sign-off extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - half-perimeter
+     - nets
+     - extracted over estimated wire capacitance, median
+     - total
+   * - under 20 um
+     - 5,802
+     - 0.62
+     - 0.63
+   * - 20 to 100 um
+     - 5,756
+     - 0.92
+     - 0.95
+   * - 100 to 300 um
+     - 2,073
+     - 1.20
+     - 1.31
+   * - 300 um to 1 mm
+     - 1,110
+     - 1.49
+     - 1.54
+   * - over 1 mm
+     - 832
+     - 1.87
+     - 1.78
+
+A partial sign-off run of top 26's ECO database (``--only parasitics,
+slack, electrical, clocks, antenna`` with lane 16's views) read setup -0.853
+ns (176 endpoints, lane outputs to the builder's entry registers), output
+setup -0.292 ns on one scan output, hold -0.067 ns on 15 ``link_data``
+inputs, removal -0.374 ns in ``shift`` on the reset synchronizer, 71 pins
+over slew and 31 over capacitance at the slow corner, one register at 164.6
+ps of clock slew at the typical corner, and 2 antenna nets.
+
+Top 27 keeps top 26's tree (``5_cts.odb``) and changes the global route's
+repair (``flow/top_route.tcl``):
+
+- every layer's wire capacitance 1.5 times the platform's figure for slew,
+  capacitance and setup repair, and the platform's figure again for hold
+  repair and the reports;
+- the 27 rebuffer cells that the placement's setup repair had strung in a
+  row on the builder's ``candidate_key`` path (3.4 ns at the slow corner,
+  design review I4) taken out by name first.
+
+At 1.5 times the capacitance the global route read -2.682 ns of setup
+(against -0.819 ns on the platform's figure); repair inserted 315 buffers
+in 286 nets and resized 393 cells, and stopped at -1.156 ns on that measure,
+-0.024 ns on the platform's, with hold at -0.062 ns on ``link_data``. The
+detailed routes took 41 minutes (111 antenna nets after the first, 1 after
+the second). Extracted as the sign-off does, the top's registers span 3.306
+to 4.042 ns of insertion delay at the slow corner (0.736 ns), and the lanes'
+clk pins lie within 0.086 ns of each other.
+
+Its sign-off ECO (lane 17's views) read -0.842 ns of setup before repair
+(``release_timer`` to ``candidate_key[47]``, a chain of ten 3-input NANDs),
+-0.565 ns on ``read_return``, -0.570 ns on a scan output, and -0.043 ns of
+hold on ``reg_rdata`` outputs; it cloned 6 clock drivers, put 134 buffers on
+172 pins within 15% of their limits, resized to -0.239 ns of setup by its
+own count, and repaired hold to +0.022 ns with 31 buffers.
+
 Not done
 --------
 
-- Timing after routing is not closed: -1.470 ns of setup at the slow corner
-  and -0.165 ns of hold at the fast corner. The next step is a repair on the
-  extracted parasitics (an ECO round as in ``flow/eco.tcl`` for the lane),
-  and a check of the estimate's wire capacitance against the extraction on
-  the strip's long nets.
-- The lane trunk and the register tree are balanced on the estimate before
-  routing. After routing the lanes' pins differ by up to 0.233 ns; the
-  trunk's buffers are not tuned again.
-- The runs used lane views written from the lane's clock-tree database, not
-  from the routed lane. ``make top-cts`` and ``make top-route`` take the
-  routed lane's views by default and have not been run with them.
-- Ten nets remain over the antenna ratio, and the kit's stricter antenna
-  deck was not run on a GDS.
-- No sign-off run, flat timing or GDS of the top.
-
+- Top 27's ECO did not finish: its detailed route stalled in the ninth
+  iteration at 71 violations, one thread busy for over 50 minutes, and was
+  stopped. Top 26 stays the recorded top; top 27 has no sign-off run.
+- Setup at the top is not closed. Top 26's whole run reads -0.859 ns on the
+  lane outputs to the builder's entry registers; flat timing with lane 18's
+  netlist and parasitics reads -1.149 ns, so the lane's timing view is 0.29
+  ns optimistic on those outputs. Top 27's worst paths are the builder's
+  own, ``release_timer`` to ``candidate_key`` through a chain of ten 3-input
+  NANDs (-0.842 ns before its ECO).
+- The register tree is balanced on the lane's view at the slow corner, and
+  after routing the top's registers span 0.74 ns of insertion delay; the
+  reset synchronizer's clock comes 0.37 ns after the port budget's
+  reference register, which fails removal in ``shift``.
+- Hold on the ``link_data`` inputs is -0.049 ns at the fast corner in top
+  26's sign-off run, where its ECO had read +0.031 ns after hold repair and
+  so put in no delay cell; the ECO timed the top with lane 16's views, the
+  sign-off with lane 18's, and the new buffers' wires are unknown to it.
+- The top's database keeps the placed lane's abstract as its master, so
+  the ``macros`` check finds its obstructions unlike the routed lane's LEF.
+- The kit's stricter antenna deck was not run on a GDS.
