@@ -57,8 +57,8 @@ lane 18's views and GDS.
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
 | mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 19, top 26 |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; shift passed on lane 13's and top 25's netlists | `doc/chain_map.rst`, `make scan-shift-final` |
-| four-state after reset | no control output unknown | passed on the RTL and lane 13's and top 25's netlists | `make four-state-final` |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 18's and top 26's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
+| four-state after reset | no control output unknown | passes on the RTL and on lane 18's and top 26's sign-off netlists (904 cycles) | `make four-state-final` |
 | sign-off | SIGNOFF PASS at both levels | FAIL at both levels | `signoff/pending` |
 
 ## Using the repository
