@@ -194,7 +194,8 @@ the run that shows it.
      - serious
      - The directory stands 8 um above buffer B, the two keep-outs apart.
      - lane 13's whole sign-off run (``routing`` and ``lvs`` shorts); lane
-       15
+       15; lanes 17 to 20, whose whole runs pass ``routing``, ``lvs`` and
+       ``drc``
    * - I3
      - The flow's parasitic estimates missed the sign-off's extraction: lane
        13's setup came out 0.6 ns worse than its global route gave, and top
@@ -207,7 +208,7 @@ the run that shows it.
        sign-off's ``parasitics`` check writes, and buffers by rule the pins
        that ``repair_design`` cannot see there. The top's repair at global
        route takes the wire capacitance 1.5 times.
-     - lanes 16 to 18 and tops 26 and 27 (``runs/signoff_runs.rst``)
+     - lanes 16 to 20 and tops 26 and 27 (``runs/signoff_runs.rst``); lane 20 passes every check but its mutants
    * - I4
      - The placement's setup repair strung 27 rebuffer cells in a row on the
        top's ``candidate_key`` path, 3.4 ns at the slow corner, and no later

@@ -203,10 +203,18 @@ of hold.
    * - 19
      - as 18, with the driver's buffer beside the driver, taking the loads
        over 100 um away
-     - see ``signoff_runs.rst``
+     - whole run: FAIL on ``clocks`` alone, 2 register clock pins at 165.9
+       ps against 150 ps, whose cloned driver had stayed at the end of the
+       long wire to the sinks it kept; setup +0.138 ns, hold +0.073 ns
+   * - 20
+     - as 19, with each cloned clock driver moved to the sinks it keeps and
+       a clock slew target of 0.125 ns (commit f2cadcf)
+     - whole run: SIGNOFF OPEN, every check passes but the mutants (25 of
+       30, pending) and the record; setup +0.099 ns, hold +0.063 ns, clock
+       slew 124.7 ps
 
-All three runs are at commit c6ab2b3 for the flow up to ``6_final`` and the
-configuration; the ECO script of each is the one described, the last one
-committed. Lane 16's ECO ran from a first version of the script, without
+All runs are at commit c6ab2b3 for the flow up to ``6_final`` and the
+configuration; the ECO script of each is the one described, lane 20's the
+one committed (f2cadcf). Lane 16's ECO ran from a first version of the script, without
 the hold-cell loop that a later version added; that loop finds nothing to
 do on these lanes, whose hold repair leaves no endpoint under zero.

@@ -301,12 +301,12 @@ routed database with the sign-off's parasitics. DRC is the sign-off deck's marke
      - 0
      - 578,121 (53%)
      - :doc:`lane_route`
-   * - lanes 16 to 19
+   * - lanes 16 to 20
      - lane
-     - lane 15 through the ECO on the sign-off's parasitics, four versions of the script; whole sign-off runs of 17 to 19
+     - lane 15 through the ECO on the sign-off's parasitics, five versions of the script; whole sign-off runs of 17 to 20, lane 20 OPEN on the mutants alone
      - +0.071 to +0.138
      - 0
-     - +0.066 to +0.073
+     - +0.063 to +0.073
      - 0
      - 0
      - 578,876 (53%)

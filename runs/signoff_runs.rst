@@ -109,15 +109,15 @@ core of 1146.72 by 948.78 um (1,087,985 um2, 53.1%), die 1156.32 by 956.34 um
 Power 14.73 mW on the workload at the typical corner (clock 6.43 mW). Static
 IR drop 0.107% (1.29 mV). Clock latency 2.05 ns, skew 0.72 ns.
 
-Lanes 17, 18 and 19
--------------------
+Lanes 17 to 20
+--------------
 
-Lanes 16 to 19 are lane 15's routed database through the sign-off ECO
+Lanes 16 to 20 are lane 15's routed database through the sign-off ECO
 (:doc:`lane_route`, "Sign-off ECO"), each with a later version of the
 script; their final database is ``build/zsd_lane/7_eco.odb``, their GDS
-``build/zsd_lane/zsd_lane.gds``. Each whole run took 17 to 23 minutes on
+``build/zsd_lane/zsd_lane.gds``. Each whole run took 17 to 25 minutes on
 ``-j 6`` or ``-j 8``. They differ only in the classes below; every other
-check passed in all three: lock, design, bench (12 runs), coverage (lines
+check passed in all four: lock, design, bench (12 runs), coverage (lines
 99.5%, branches 99.0%), gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, antenna, power, ir, drc (no marker), lvs,
 corners, parasitics, slack, sdc, constrained, exceptions and goals.
@@ -151,8 +151,14 @@ corners, parasitics, slack, sdc, constrained, exceptions and goals.
      - mutants, record
      - +0.138 / +0.073
      - 165.9
+   * - 20
+     - OPEN
+     - none
+     - mutants, record
+     - +0.099 / +0.063
+     - 124.7
 
-.. list-table:: Lane 19, worst slack by mode and corner (ns); ``mbist`` equals ``func``
+.. list-table:: Lane 20, worst slack by mode and corner (ns); ``mbist`` equals ``func``
    :header-rows: 1
 
    * - mode
@@ -163,26 +169,27 @@ corners, parasitics, slack, sdc, constrained, exceptions and goals.
      - hold typical
      - hold fast
    * - ``func``
-     - +0.138
-     - +1.477
-     - +2.172
-     - +0.203
-     - +0.135
-     - +0.073
+     - +0.099
+     - +1.451
+     - +2.157
+     - +0.205
+     - +0.137
+     - +0.063
    * - ``shift``
-     - +13.948
-     - +16.087
-     - +17.273
-     - +0.203
-     - +0.135
-     - +0.073
+     - +13.906
+     - +16.063
+     - +17.271
+     - +0.205
+     - +0.137
+     - +0.063
 
-Lane 19's figures: 21,061 synthesized cells (18,651 logic cells), 2,403
-registers, 26,126 placed cells, cell area 386,676 um2 and macro area 192,189
-um2 in the core of 1,087,985 um2 (53.2%). Wire 1,767,622 um, 206,947 vias, no
-router violation. Power 15.19 mW on the workload at the typical corner
-(clock 6.88 mW). Static IR drop 0.100% (1.20 mV). Clock latency 2.27 ns,
-skew 0.52 ns.
+Lane 20's figures: 21,061 synthesized cells (18,651 logic cells), 2,403
+registers, 26,131 placed cells, cell area 386,703 um2 and macro area 192,189
+um2 in the core of 1,087,985 um2 (53.2%). Wire 1,766,687 um, 206,823 vias, no
+router violation, no DRC marker. Power 15.19 mW on the workload at the
+typical corner (clock 6.88 mW). Static IR drop 0.099% (1.19 mV). Clock
+latency 2.26 ns, skew 0.61 ns. The top of :doc:`top_cts_route` and top 26
+below read lane 18's views and GDS; lane 20 came after them.
 
 Top 26
 ------

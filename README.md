@@ -12,17 +12,16 @@ every flop is on a scan chain.
 
 ![routed top with its four lanes (top 26)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 19)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 20)" width="360">
 
 Both levels are routed at full size, repaired on the sign-off's own
 parasitics, streamed to GDS and run through the whole sign-off in every mode
-at every corner: lanes 17 to 19 and top 26 in `runs/signoff_runs.rst`. It is
-**not signed off**. Lane 19 passes every check but one: two register clock
-pins reach 165.9 ps of slew at the typical corner against 150 ps (the
-mutants are on the open list). The top misses setup by 0.86 ns on the lane
-outputs to the builder, hold by 0.05 ns on link inputs and removal by 0.37
-ns on the reset synchronizer in `shift`, and has pins over slew and
-capacitance on long strip nets. Every open item stands in
+at every corner: lanes 17 to 20 and top 26 in `runs/signoff_runs.rst`. It is
+**not signed off**. Lane 20 ends SIGNOFF OPEN: every check passes but the
+mutants (25 of 30, on the open list) and the record. The top misses setup by
+0.86 ns on the lane outputs to the builder, hold by 0.05 ns on link inputs
+and removal by 0.37 ns on the reset synchronizer in `shift`, and has pins
+over slew and capacitance on long strip nets. Every open item stands in
 `signoff/pending`.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
@@ -30,36 +29,34 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of lane 19 and top 26
-(`runs/signoff_runs.rst`), unless a row names another run. Lane 19 is lane
-15's routed database (commit f118731) through the sign-off ECO as
-`runs/lane_route.rst` describes it; the committed script (f2cadcf) also
-moves each cloned clock driver to its remaining sinks, which lane 19 did
-not. Top 26 is the top flow of commit c6ab2b3, its global-route repair on
-the platform's wire capacitance (the 1.5 times came after it), read with
+Figures are from the whole sign-off runs of lane 20 and top 26
+(`runs/signoff_runs.rst`), unless a row names another run. Lane 20 is lane
+15's routed database (commit f118731) through the sign-off ECO of commit
+f2cadcf. Top 26 is the top flow of commit c6ab2b3, its global-route repair
+on the platform's wire capacitance (the 1.5 times came after it), read with
 lane 18's views and GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.138 ns (slow), hold +0.073 ns (fast); top: setup -0.859 ns (slow), hold -0.049 ns (fast), removal -0.374 ns in `shift` | `runs/signoff_runs.rst` |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.099 ns (slow), hold +0.063 ns (fast); top: setup -0.859 ns (slow), hold -0.049 ns (fast), removal -0.374 ns in `shift` | `runs/signoff_runs.rst` |
 | flat timing across both levels | not negative in every mode and corner | lane 18 and top 26: func and mbist setup -1.149 ns (slow), hold -0.056 ns (fast); shift hold -0.440 ns (slow, the reset synchronizer's removal) | `make flat-timing` |
-| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.073 ns | lane 19 |
-| lane utilization | 52% | 53.2% (cells 386,676 um2, macros 192,189 um2, core 1,087,985 um2) | lane 19 |
-| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,126 placed | lane 19 |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.063 ns | lane 20 |
+| lane utilization | 52% | 53.2% (cells 386,703 um2, macros 192,189 um2, core 1,087,985 um2) | lane 20 |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
 | die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 26 |
-| DRC, LVS, antenna | none | lane 19: none, none, none; top 26: one `M2.b` marker in the strip and 10,240 off-grid markers inside the kit's SRAMs in the lanes (a `tool:` item, below), LVS clean at the top with the lane not yet signed off, 2 antenna nets | `runs/signoff_runs.rst` |
-| clock slew | 150 ps at the typical corner | lane 19: 165.9 ps on 2 pins (lane 17: 131.4 ps); top 26: 164.6 ps on 1 pin | `runs/signoff_runs.rst` |
-| static IR drop | 3% a rail | lane 19: 0.100% (1.20 mV); lane 18 and top 26 added: VDD 0.204%, VSS 0.240% (0.309% and 0.316% with each level's worst added) | `make ir-total` |
-| power | | lane 19: 15.19 mW on the workload at the typical corner | lane 19 |
+| DRC, LVS, antenna | none | lane 20: none, none, none; top 26: one `M2.b` marker in the strip and 10,240 off-grid markers inside the kit's SRAMs in the lanes (a `tool:` item, below), LVS clean at the top with the lane not yet signed off, 2 antenna nets | `runs/signoff_runs.rst` |
+| clock slew | 150 ps at the typical corner | lane 20: 124.7 ps (lane 19: 165.9 ps on 2 pins); top 26: 164.6 ps on 1 pin | `runs/signoff_runs.rst` |
+| static IR drop | 3% a rail | lane 20: 0.099% (1.19 mV); lane 18 and top 26 added: VDD 0.204%, VSS 0.240% (0.309% and 0.316% with each level's worst added) | `make ir-total` |
+| power | | lane 20: 15.19 mW, top 26: 27.25 mW, on the workload at the typical corner | lane 20, top 26 |
 | link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
-| mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 19, top 26 |
+| mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 20, top 26 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 18's and top 26's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on lane 18's and top 26's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | FAIL at both levels | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | lane 20: OPEN (mutants, record); top 26: FAIL | `signoff/pending` |
 
 ## Using the repository
 
@@ -124,8 +121,8 @@ Build products go to `build/`, which is best made a link to a cache folder.
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure and cause. In
-short: the lane's clock slew at two pins (lane 19) and its mutants (25 of
-30, the five survivors argued equivalent); the top's setup (0.86 ns through
+short: the lane's mutants (25 of 30, the five survivors argued equivalent)
+and its record; the top's setup (0.86 ns through
 the lane's views, 1.15 ns flat), hold on the link inputs (0.05 ns), removal
 on the reset synchronizer in `shift` (0.37 ns), its slew, capacitance,
 antenna and clock slew, its database's copy of the lane abstract, one
@@ -138,4 +135,4 @@ shapes there, while the lane's own run, where the SRAMs are placed, takes
 them as the kit's black boxes. It stands in `signoff/pending` as a `tool:`
 row. No own check stands in for it: an own DRC run would repeat the
 sign-off's deck. The lane's own run shows these SRAMs identical to the kit's
-GDS.
+GDS and finds no marker with them as black boxes.
