@@ -170,11 +170,15 @@ images: runs/zsd_lane_place.png runs/zsd_top_place.png
 runs/%_place.png: build/%/4_place.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > build/$*/image.log 2>&1
 	convert $@ -colors 16 $@
-# The final pictures show each level's sign-off ECO database.
-runs/%_eco.png: build/%/7_eco.odb flow/image.tcl
-	DESIGN=$* BUILD=build/$* IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
-	  > build/$*/image_final.log 2>&1
-	convert $@ -colors 16 $@
+# The final pictures show each level's last sign-off ECO database.
+define final_picture
+runs/$(1)_eco.png: build/$(1)/$(2).odb flow/image.tcl
+	DESIGN=$(1) BUILD=build/$(1) IMAGE_STAGE=$(2) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl \
+	  > build/$(1)/image_final.log 2>&1
+	convert $$@ -colors 16 $$@
+endef
+$(eval $(call final_picture,zsd_lane,7_eco))
+$(eval $(call final_picture,zsd_top,8_eco))
 runs/%_route.png: build/%/6_route.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
 	  > build/$*/image_route.log 2>&1

@@ -92,6 +92,19 @@ proc driver {net} {
   }
   return ""
 }
+# A name for a new instance and its net that no earlier ECO has taken: a
+# second ECO on the first one's database starts its counts at 0 again.
+proc fresh_name {base} {
+  while {[$::block findInst "${base}_$::name_serial"] ne "NULL" || \
+         [$::block findNet "${base}_$::name_serial"] ne "NULL" || \
+         [$::block findNet "${base}_${::name_serial}_net"] ne "NULL"} {
+    incr ::name_serial
+  }
+  set name "${base}_$::name_serial"
+  incr ::name_serial
+  return $name
+}
+set name_serial 0
 
 remove_fillers
 global_route -start_incremental
@@ -112,8 +125,9 @@ foreach bterm [$block getBTerms] {
   }
   set master [[$source getInst] getMaster]
   if {![string match "*buf*" [$master getName]]} {
-    set port_net [odb::dbNet_create $block "port_buffer_${port_buffer_count}_net"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "port_buffer_$port_buffer_count"]
+    set buffer_name [fresh_name port_buffer]
+    set port_net [odb::dbNet_create $block "${buffer_name}_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
@@ -124,7 +138,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 4 * $dbu)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "ECO: [$bterm getName] driven by [[$source getInst] getName] ([$master getName]) gets port_buffer_$port_buffer_count"
+    puts "ECO: [$bterm getName] driven by [[$source getInst] getName] ([$master getName]) gets $buffer_name"
     incr port_buffer_count
   }
 }
@@ -169,7 +183,7 @@ proc clone_driver {net} {
   }
   set x [expr {round($x / [llength $far])}]
   set y [expr {round($y / [llength $far])}]
-  set name "clock_clone_$::clone_count"
+  set name [fresh_name clock_clone]
   incr ::clone_count
   set clone [odb::dbInst_create $::block [$inst getMaster] $name]
   set clone_net [odb::dbNet_create $::block "${name}_net"]
@@ -238,7 +252,15 @@ foreach net $slow_clock_nets {
 global_connect
 
 # Repair
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+# A level's ECO may widen the margins (see mk/zsd_signoff_eco.mk).
+set setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set hold_margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 
 # Pins that repair_design leaves over their limits
@@ -355,12 +377,16 @@ dict for {net_name entry} $plan {
 }
 puts "ECO: [llength $violators] pins within 15% of their limits or over, $electrical_buffer_count buffers"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Hold left by the repair
 # repair_timing -hold can leave endpoints it will not take (RSZ-0064). Each
 # pin still under zero gets a delay cell of its own just ahead of it, when
 # its setup slack can carry one, for up to three rounds.
+# A lane input fed straight from a top port is on a dont_touch net (see
+# flow/place.tcl): insert_buffer refuses it (RSZ-3017), and the only rows near
+# it, between the lane and the die's north edge, are blocked to cells. Such a
+# pin is left to the clock tree's lane lead (flow/top_cts.tcl) and reported.
 set hold_cell_count 0
 for {set round 1} {$round <= 3} {incr round} {
   set pins {}
@@ -382,8 +408,16 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      puts "ECO: hold at $name left, it is not a cell's pin"
+      continue
+    }
     lassign [$db_pin getAvgXY] found x y
     set net [[$db_pin getNet] getName]
+    if {[[$db_pin getNet] isDoNotTouch]} {
+      puts "ECO: hold at $name left, its net is dont_touch"
+      continue
+    }
     insert_buffer -net $net -load_pins [list $pin] -buffer_cell $hold_cell \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name hold_delay -net_name hold_delay_net
@@ -412,9 +446,13 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc ${report}_drc.rpt -verbose 1
+# Each route's result is kept, since a later route can stall for hours in one
+# of the router's guide-tile iterations, as tops 27, 28 and 29 did.
+write_db ${report}_route_0.odb
 
 # Antennas on the detailed routes
-for {set round 1} {$round <= 2} {incr round} {
+# Top 26 kept 2 nets over the ratio after the second of two rounds.
+for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas -report_file ${report}_antennas_$round.rpt]
   puts "ECO: $antenna_nets antenna violations after detailed route $round"
   if {$antenna_nets == 0} {
@@ -426,6 +464,7 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
   global_connect
   detailed_route -output_drc ${report}_drc.rpt -verbose 1
+  write_db ${report}_route_$round.odb
 }
 report_design_area
 write_db $::env(ECO_OUT)

@@ -8,6 +8,8 @@ foreach block $hard_blocks {
 }
 source flow/clock_arrival.tcl
 read_db $build/4_place.odb
+source flow/lane_master.tcl
+swap_lane_master zsd_lane $block_dir(zsd_lane)/zsd_lane.lef $build
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/via_rc.tcl
@@ -41,11 +43,15 @@ foreach pin [concat $lane_clock_pins $macro_clock_pins] {
 
 # Register tree
 # The library's fanout limit of 8 holds on clock nets too, so leaves take 8
-# sinks at most. Buffers stand every 200 um on the trunks, as in the lane.
+# sinks at most. Buffers stand every 100 um on the trunks, which run along
+# the 4.8 mm strip: with 200 um, as in the lane, top 28's registers spread
+# over 0.578 ns at the slow corner on the placement's estimate, and the
+# tree's repair left -0.374 ns of setup; with 100 um, 0.488 ns and +0.002 ns
+# from the same placement. -balance_levels alone left the tree as it was.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -balance_levels
 report_cts
 
 # insert_buffer appends a number to the names it is given, so each new net is
@@ -169,8 +175,18 @@ foreach memory $memories {
 
 # Delay ahead of the register tree, or of the lane trunk, a stage at a time
 # beside the clk port, until the registers' mean is within 0.05 ns of the
-# lanes' clk pins plus the lanes' insertion delay at the slow corner, or one
-# stage past it. Each stage drives the branch's roots, so it is a strong buffer.
+# lanes' clk pins plus the lanes' insertion delay plus a lead at the slow
+# corner, or one stage past it. Each stage drives the branch's roots, so it is
+# a strong buffer.
+# The lanes' registers are clocked lane_lead ahead of the top's. Top 26's
+# sign-off run missed setup only on lane outputs to the builder (-0.859 ns)
+# and hold only on lane inputs fed straight from ports (-0.049 ns at the fast
+# corner), whose dont_touch nets take no delay cell and whose budgets count
+# from the top registers' mean; both gain from the lead. It costs the top's
+# paths into the lanes, whose worst setup slack there was +1.361 ns, and the
+# lanes' paths into the top, whose worst hold slack was +0.156 ns at the fast
+# corner, where the lead is about half as long.
+set lane_lead 0.20
 set stage 0
 set previous {}
 set register_feed $root_net
@@ -179,9 +195,9 @@ while {1} {
   estimate_parasitics -placement
   set register_mean [mean [register_arrivals]]
   set lane_arrival [mean_arrival $lane_clock_pins]
-  set offset [expr {$lane_arrival + $lane_delay - $register_mean}]
-  puts [format "Balance with %d delay stages: lanes' clk pins %.3f ns, registers' mean %.3f ns, %.3f ns early" \
-    $stage $lane_arrival $register_mean $offset]
+  set offset [expr {$lane_arrival + $lane_delay + $lane_lead - $register_mean}]
+  puts [format "Balance with %d delay stages: lanes' clk pins %.3f ns, registers' mean %.3f ns, %.3f ns from the lead of %.2f ns" \
+    $stage $lane_arrival $register_mean $offset $lane_lead]
   if {abs($offset) <= 0.05 || ($previous ne "" && ($offset > 0) != ($previous > 0))} {
     break
   }

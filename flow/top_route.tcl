@@ -38,6 +38,33 @@ proc report_corners {title} {
 
 if {$route_from ne "detail"} {
 
+  # Chains of repeaters from the placement's setup repair
+  # The placement's repair_timing strung 27 rebuffer cells in a row on the
+  # builder's candidate_key path (top 27), 3.4 ns at the slow corner, and left
+  # them there. Each rebuffer cell driven by another, or driving only
+  # another, is taken out by name ahead of the global route: taken out inside
+  # the incremental route of the repair, as top 27 did, they crashed the
+  # global router on top 28 (a segmentation fault in GlobalRouter::removeNet).
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      if {[$iterm getInst] ne $inst} {
+        lappend neighbours [[$iterm getInst] getName]
+      }
+    }
+    if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  puts "Rebuffer cells in chains taken out: [llength $chain]"
+  if {[llength $chain]} {
+    remove_buffers {*}$chain
+  }
+
   # Antenna cells at the lanes' edges
   # The lane's abstract has no antenna figures, so check_antennas sees neither
   # a top wire that charges a gate inside a lane nor the lane's drivers that
@@ -143,30 +170,6 @@ if {$route_from ne "detail"} {
   estimate_parasitics -global_routing
   report_corners "Global route, capacitance times $capacitance_scale"
   global_route -start_incremental
-  # Chains of repeaters from the placement's setup repair
-  # The placement's repair_timing strung 27 rebuffer cells in a row on the
-  # builder's candidate_key path (top 27), 3.4 ns at the slow corner, and left
-  # them there. Each rebuffer cell driven by another, or driving only
-  # another, is taken out by name ahead of the repair, inside the incremental route.
-  set chain {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    set neighbours {}
-    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
-      if {[$iterm getInst] ne $inst} {
-        lappend neighbours [[$iterm getInst] getName]
-      }
-    }
-    if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
-      lappend chain [$inst getName]
-    }
-  }
-  puts "Rebuffer cells in chains taken out: [llength $chain]"
-  if {[llength $chain]} {
-    remove_buffers {*}$chain
-  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
   # Hold is repaired on the platform's figures, since more capacitance would

@@ -22,7 +22,7 @@ define top_clock_report
 	done
 endef
 
-build/zsd_top/5_cts.sha: build/zsd_top/4_place.odb flow/top_cts.tcl $(TOP_CORNERS) \
+build/zsd_top/5_cts.sha: build/zsd_top/4_place.odb flow/top_cts.tcl flow/lane_master.tcl $(TOP_CORNERS) \
     $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) $(TOP_LANE_FILES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/5_cts.odb: build/zsd_top/5_cts.sha

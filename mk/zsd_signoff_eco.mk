@@ -1,31 +1,54 @@
 # ECO on the sign-off's parasitics
-# The routed database goes through the sign-off's parasitics check alone, which
+# A routed database goes through the sign-off's parasitics check alone, which
 # writes one SPEF file a corner; flow/signoff_eco.tcl repairs the database on
-# them and routes it again as 7_eco.odb, the level's final database. The
-# check's verdict is PARTIAL by design: only its SPEF files are used here.
-# Arguments: level, routed database, extra signoff options.
+# them and routes it again. The check's verdict is PARTIAL by design: only its
+# SPEF files are used here. The lane takes one round (7_eco.odb); the top
+# takes a second on the first's parasitics (8_eco.odb), since the first round
+# sees no wire on the nets it or the shift stage changed, and top 30's first
+# round read +1.528 ns of recovery slack on the reset tree where its sign-off
+# run read -0.852 ns.
+# Arguments: level, database to extract, extra signoff options, extra inputs,
+# extra settings of the ECO, the database the ECO starts from, the ECO's
+# output stage and the folder of the parasitics.
 define signoff_eco
-build/$(1)/eco_parasitics.sha: $(2) signoff/$(1).toml signoff/$(1).limits.toml FORCE
+build/$(1)/$(8).sha: $(2) signoff/$(1).toml signoff/$(1).limits.toml FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
-build/$(1)/eco_parasitics/parasitics/slow_1p08V_125C.spef: build/$(1)/eco_parasitics.sha
+build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef: build/$(1)/$(8).sha
 	signoff run signoff/$(1).toml -D final=$(basename $(notdir $(2))) $(3) --only parasitics \
-	  --out build/$(1)/eco_parasitics > build/$(1)/eco_parasitics.log 2>&1 \
-	  || { tail -5 build/$(1)/eco_parasitics.log; exit 1; }
-	grep -q "SIGNOFF PARTIAL" build/$(1)/eco_parasitics.log
-	test -s build/$(1)/eco_parasitics/parasitics/typ_1p20V_25C.spef
-	test -s build/$(1)/eco_parasitics/parasitics/fast_1p32V_m40C.spef
+	  --out build/$(1)/$(8) > build/$(1)/$(8).log 2>&1 \
+	  || { tail -5 build/$(1)/$(8).log; exit 1; }
+	grep -q "SIGNOFF PARTIAL" build/$(1)/$(8).log
+	test -s build/$(1)/$(8)/parasitics/typ_1p20V_25C.spef
+	test -s build/$(1)/$(8)/parasitics/fast_1p32V_m40C.spef
 
-build/$(1)/7_eco.sha: $(2) build/$(1)/eco_parasitics/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl \
+build/$(1)/$(7).sha: $(6) build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl \
     flow/via_rc.tcl flow/clock_wires.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
-build/$(1)/7_eco.odb: build/$(1)/7_eco.sha
-	{ time $$($(1)_ENV) $(5) ECO_IN=$(2) ECO_SPEF=build/$(1)/eco_parasitics/parasitics ECO_OUT=$$@ \
-	  $$(OPENROAD) flow/signoff_eco.tcl > build/$(1)/7_eco.log 2>&1; } 2>> build/$(1)/7_eco.log
+build/$(1)/$(7).odb: build/$(1)/$(7).sha
+	{ time $$($(1)_ENV) $(5) ECO_IN=$(6) ECO_SPEF=build/$(1)/$(8)/parasitics ECO_OUT=$$@ \
+	  $$(OPENROAD) flow/signoff_eco.tcl > build/$(1)/$(7).log 2>&1; } 2>> build/$(1)/$(7).log
 endef
 
-$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,))
-$(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),LANE_VIEWS=$(TOP_LANE_VIEWS)))
+$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,,build/zsd_lane/6_final.odb,7_eco,eco_parasitics))
+
+# The top's ECO starts from the shift mode's hold repair (flow/shift_hold.tcl),
+# on the routed top's SPEF files, and takes wider margins: top 26's ECO read
+# +0.031 ns of hold after repair on the link_data inputs where its sign-off run
+# read -0.049 ns, and its setup figures were 0.2 to 0.6 ns better than the
+# sign-off's on the nets it had buffered, whose new wires it does not see.
+TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
+
+build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
+    flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
+    $(TOP_LANE_FILES) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
+	{ time $(zsd_top_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_IN=build/zsd_top/6_route.odb \
+	  ECO_SPEF=build/zsd_top/eco_parasitics/parasitics SHIFT_OUT=$@ \
+	  $(OPENROAD) flow/shift_hold.tcl > build/zsd_top/6_shift.log 2>&1; } 2>> build/zsd_top/6_shift.log
 
 .PHONY: lane-eco top-eco
 lane-eco: build/zsd_lane/7_eco.odb
-top-eco: build/zsd_top/7_eco.odb
+top-eco: build/zsd_top/8_eco.odb
