@@ -217,3 +217,51 @@ the run that shows it.
      - The top's global-route stage takes out by name every rebuffer cell
        next to another before it repairs.
      - top 27 (``runs/top_cts_route.rst``)
+   * - I5
+     - In ``shift``, ``rst_n`` reaches the reset synchronizer's first stage
+       directly and is timed against the top registers' mean clock arrival.
+       Every flow stage timed the functional mode, where ``rst_n`` has no
+       hold check, so nothing saw top 26's synchronizer clocked 0.77 ns after
+       that mean: removal failed by 0.374 ns at the slow corner.
+     - serious
+     - A stage between the top's routing and its ECO (``flow/shift_hold.tcl``,
+       ``6_shift.odb``) times ``shift`` on the sign-off's parasitics and puts
+       a delay cell ahead of each pin that ``rst_n`` reaches short of 0.1 ns.
+       The other paths of ``shift`` share the functional mode's clock and
+       budgets and stay with the ECO, which sees their setup. The stage
+       does not see the functional mode's recovery on the registers that
+       ``rst_n`` also reaches in ``shift`` (I7).
+     - tops 28 and 30's whole runs: removal in ``shift`` +0.057 and +0.169 ns
+       at the fast corner (``runs/signoff_runs.rst``)
+   * - I6
+     - The top's database kept the placed lane's abstract as the lane's
+       master, 6 whole-layer obstructions, where the routed lane's LEF has
+       750 that leave its pins open; the ``macros`` check compares the two.
+       Floorplanned with the routed LEF, the top's power grid stopped on a
+       Metal1 channel under lane 0 (PDN-0179).
+     - minor
+     - The clock-tree stage reads the routed LEF as a library of its own,
+       gives each lane instance its master and deletes the placed one
+       (``flow/lane_master.tcl``).
+     - tops 28 and 30's whole runs pass ``macros``
+   * - I7
+     - The top's register tree spread over 0.578 ns at the slow corner on the
+       placement's estimate, and its lanes' registers came out after the top
+       registers' mean once routed. Lane outputs to the builder then missed
+       setup, and lane inputs fed straight from ports missed hold, at top 26's
+       sign-off. Those inputs are on ``dont_touch`` nets beside the die's north
+       edge, where no row takes a delay cell.
+     - serious
+     - Trunk buffers every 100 um instead of 200 um (spread 0.488 ns, setup
+       after the tree's repair +0.002 ns instead of -0.374 ns), and the lanes'
+       registers clocked 0.2 ns ahead of the top registers' mean at the slow
+       corner (``lane_lead`` in ``flow/top_cts.tcl``). Partly resolved: at
+       sign-off the ``link_data`` hold went from -0.037 ns (top 28) to
+       +0.034 ns (top 30), but the later top registers asked more of
+       ``rst_n`` in ``shift``, the shift stage put delay cells on six
+       registers of the reset tree, and top 30's recovery on that tree fell
+       to -0.852 ns against top 28's +0.276 ns; a second ECO round on the
+       first's extraction took it to -0.383 ns. Still open.
+     - tops 28, 29 and 30 from one placement; whole runs of tops 28 and 30
+       (``runs/signoff_runs.rst``)
+

@@ -446,8 +446,9 @@ foreach net [$block getNets] {
   }
 }
 detailed_route -output_drc ${report}_drc.rpt -verbose 1
-# Each route's result is kept, since a later route can stall for hours in one
-# of the router's guide-tile iterations, as tops 27, 28 and 29 did.
+# Each route's result is kept, since a later route can spend a long time in
+# one of the router's guide-tile iterations: top 27 over 50 minutes and tops
+# 28 and 29 over 20, when they were stopped, and top 30's second round 12.
 write_db ${report}_route_0.odb
 
 # Antennas on the detailed routes

@@ -15,8 +15,9 @@ From lane 9 on, the figures are those of the stage reached: after the tree
 for lane 9, on the global routes for lanes 10, 11 and 14, and from the
 sign-off's extraction for lanes 12 and 13 and top 25, with hold as the worst
 of the three corners. From lane 16 and top 26 on, they are the sign-off's
-own figures for the ECO database, or for top 27 the ECO's reading of the
-routed database with the sign-off's parasitics. DRC is the sign-off deck's marker count.
+own figures for the ECO database, or for tops 27 and 29 the ECO's reading of
+the routed database with the sign-off's parasitics; top 29's area is its
+routed database's. DRC is the sign-off deck's marker count.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,36 @@ routed database with the sign-off's parasitics. DRC is the sign-off deck's marke
      - 0
      -
      - 4,948,016 (76%)
+     - :doc:`top_cts_route`
+   * - top 28
+     - top
+     - top 27's flow on lane 20's views, routed lane LEF as master, shift stage, wider ECO margins; whole sign-off run
+     - -0.151
+     - -0.233
+     - -0.037
+     - 0
+     - 1 + 10,240
+     - 4,956,682 (76%)
+     - :doc:`top_cts_route`
+   * - top 29
+     - top
+     - top 28's placement, tree buffers every 100 um; ECO's route stalled
+     - -0.568
+     - -18.7
+     - -0.025
+     - 0
+     -
+     - 4,953,383 (76%)
+     - :doc:`top_cts_route`
+   * - top 30
+     - top
+     - top 29 with the lanes 0.25 ns ahead of the top's registers; two ECO rounds, a whole sign-off run after each (after the first: -0.852, -28.63, +0.034); SIGNOFF OPEN
+     - -0.383
+     - -7.27
+     - +0.107
+     - 0
+     - 1 + 10,240
+     - 4,964,320 (76%)
      - :doc:`top_cts_route`
 
 The checks of :doc:`flow_checks` and the chain map run on the placement of

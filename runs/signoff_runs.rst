@@ -191,6 +191,140 @@ typical corner (clock 6.88 mW). Static IR drop 0.099% (1.19 mV). Clock
 latency 2.26 ns, skew 0.61 ns. The top of :doc:`top_cts_route` and top 26
 below read lane 18's views and GDS; lane 20 came after them.
 
+Top 30, second ECO
+------------------
+
+Database ``build/zsd_top/8_eco.odb`` of top 30 (:doc:`top_cts_route`, the
+second ECO round), GDS ``build/zsd_top/zsd_top.gds`` with lane 20's GDS in
+each lane instance, and lane 20's routed views. The run took 52
+minutes on ``-j 4``. Verdict: SIGNOFF OPEN, 24 checks passed, every open
+item on ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - count
+     - cause
+   * - recovery and setup
+     - ``slack``
+     - recovery -0.383 ns on 30 of 2,878 registers (TNS -6.28 ns), setup
+       -0.287 ns into ``u_lane3/rst_n`` (9 endpoints, TNS -0.99 ns), both
+       on the reset tree from the top's synchronizer at the slow corner in
+       ``func`` and ``mbist``; among the 9, -0.129 ns from lane 3's
+       ``eb_dir_rdata`` to the builder and -0.056 ns at ``candidate_key[47]``
+     - the reset tree's buffers; the lanes' lead and the shift stage's cells
+       on it (top 30's first ECO read -0.852 ns)
+   * - hold and removal
+     - ``slack``
+     - pass: hold +0.107 ns (fast), removal +0.166 ns in ``shift`` (fast)
+     -
+   * - electrical
+     - ``electrical``
+     - slow corner: 50 pins over slew (5.65 ns on a lane-edge diode, against
+       2.51 ns), 19 over capacitance (799 fF against 300 fF)
+     - ``wire`` buffers that the ECO's ``repair_design`` put on long nets to
+       the lanes' inputs; with the sign-off's parasitics loaded it sees no
+       wire on the nets it makes
+   * - clock slew
+     - ``clocks``
+     - 152.05 ps against 150 ps at the typical corner on one pin
+       (``u_out_fifo.g_slot[1].addr[7]``)
+     - a FIFO slot's leaf after the second round's routes (the first
+       round's run: 185.5 ps on 3 pins)
+   * - DRC
+     - ``drc``
+     - ``M2.b`` one marker at (3758.76, 253.26) um; ``metal1_pin_Offgrid``
+       10,240 markers, 2,560 in each lane
+     - the ``M2.b`` marker stands where the first round's did, at FIFO 1's
+       south edge beside its ``A_BIST_BM[14]`` pin; the off-grid markers lie
+       inside the kit's SRAMs in the lanes (a ``tool:`` row)
+   * - LVS
+     - ``lvs``
+     - the top extracts clean; nothing shows the lane clean inside
+     - the lane has no passing whole run
+   * - levels, record
+     - ``levels``, ``record``
+     - open
+     - the lane is not signed off; no ``--record`` run
+
+Passed: lock, size, design, structure, antenna, equiv, placement, grid,
+crossings, macros, power (28.21 mW), coverage, routing, parasitics,
+corners, ir, bench (15 runs), rtl, constrained, exceptions, sdc, gatesim
+(24 items), mutants and goals.
+
+Flat timing (``make flat-timing`` with lane 20's and this run's netlists and
+parasitics): ``func`` and ``mbist`` setup -1.159 ns at the slow corner (TNS
+-15.46 ns), from ``scan_in[12]`` across the strip into lane 3's synchronizer,
+whose scan input has a delay cell of 2.24 ns inside the lane; hold -0.010 ns
+at the fast corner in every mode, +0.016 ns at the slow. IR drop added over
+both levels (``make ir-total``): VDD 0.199%, VSS 0.238% (0.299% and 0.314%
+with each level's worst added), against 3%. Scan shift through all 20 chains and
+four-state (904 cycles) pass on lane 20's and this run's netlists.
+
+Tops 28 and 30, first ECO
+-------------------------
+
+Databases ``build/zsd_top/7_eco.odb`` of tops 28 and 30
+(:doc:`top_cts_route`), each with lane 20's GDS and routed views. Both runs
+took 43 to 44 minutes on ``-j 4``, side by side. Both ended SIGNOFF FAIL
+only because ``antenna`` and ``macros`` now pass while ``signoff/pending``
+still held rows for them; those rows are gone. In ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top 28 (tree every 200 um, no lane lead)
+     - top 30 (tree every 100 um, lanes 0.25 ns ahead)
+   * - setup, slow corner, ``func`` and ``mbist``
+     - -0.151, 3 endpoints (``release_timer`` to ``candidate_key[47]``)
+     - -0.698 into ``u_lane3/rst_n`` (37 endpoints) and -0.572 from
+       ``candidate_key`` to the builder's slots
+   * - recovery, slow corner
+     - +0.276
+     - -0.852, 53 endpoints of the reset tree
+   * - hold, fast corner
+     - -0.037, 5 ``link_data`` inputs fed straight from their ports
+     - +0.034
+   * - removal in ``shift``
+     - +0.057 (fast corner)
+     - +0.169 (fast corner)
+   * - ``electrical``, slow corner
+     - 31 pins over slew (5.54 ns at a lane-edge diode), 11 over
+       capacitance (807 fF)
+     - 37 over slew (5.24 ns), 19 over capacitance (769 fF)
+   * - ``clocks``, typical corner
+     - 163.1 ps on 1 pin (``cfg_addr[0]``)
+     - 185.5 ps on 3 pins (``cfg_addr[0]``)
+   * - ``antenna``, ``macros``
+     - pass
+     - pass
+   * - ``drc``
+     - ``M2.b`` 1 at (1726.20, 253.26); ``metal1_pin_Offgrid`` 10,240
+     - ``M2.b`` 1 at (3758.76, 253.26); ``metal1_pin_Offgrid`` 10,240
+   * - ``lvs``
+     - the top extracts clean; nothing shows the lane clean inside
+     - the same
+   * - power, IR drop
+     - 27.49 mW; 0.250% (VSS)
+     - 28.21 mW; passes
+   * - passed
+     - lock, size, design, structure, placement, equiv, crossings, grid,
+       coverage, bench, parasitics, corners, routing, power, constrained,
+       exceptions, sdc, rtl, ir, gatesim, mutants, goals
+     - the same
+
+Top 30's lead took the ``link_data`` inputs' hold to +0.034 ns, but it
+clocks the top's registers 0.25 ns later, and the shift stage then put 10
+delay cells on pins that ``rst_n`` reaches, 7 of them ahead of six registers
+of the reset tree; their nets had no parasitics in the ECO, which read +1.528 ns of
+recovery where the sign-off reads -0.852 ns. Top 28's shift stage put 4 cells,
+all but one at the synchronizer. The ``M2.b`` markers stand at the south
+edges of the FIFO macros, both at y = 253.26 um, 0.025 um above the macros'
+edge.
+
 Top 26
 ------
 

@@ -118,6 +118,21 @@ session.
      - +0.022
      - -0.001 / +0.091
      - 0
+   * - top 28
+     - lane 20's views; the routed lane's LEF as the lane's master; repeater chains taken out before the global route
+     - -0.041
+     - -0.374 / +0.099
+     - 0
+   * - top 29
+     - top 28's placement; tree buffers every 100 um on the trunks
+     - -0.041
+     - +0.002 / +0.099
+     - 0
+   * - top 30
+     - top 29 with the lanes' registers clocked 0.2 ns ahead of the top's
+     - -0.041
+     - +0.002 / +0.099
+     - 0
 
 Congestion at the strip's centre
 --------------------------------
@@ -565,26 +580,172 @@ hold on ``reg_rdata`` outputs; it cloned 6 clock drivers, put 134 buffers on
 172 pins within 15% of their limits, resized to -0.239 ns of setup by its
 own count, and repaired hold to +0.022 ns with 31 buffers.
 
+Tops 28, 29 and 30
+------------------
+
+All three start from one placement (top 28's) and read lane 20's routed
+views (``build/zsd_lane/final``, copied from lane 20's run). What changed
+since top 26:
+
+- ``flow/lane_master.tcl``: the clock-tree stage swaps the lane's master in
+  the database for the routed lane's LEF (6 obstructions replaced by 750).
+  Floorplanned with the routed LEF instead, the power grid had stopped on a
+  Metal1 channel under lane 0 (PDN-0179).
+- ``flow/top_route.tcl``: the 27 rebuffer cells in a row are taken out before
+  the global route. Taken out inside the incremental route of the repair, as
+  in top 27, they crashed the global router in top 28's first try
+  (segmentation fault in ``GlobalRouter::removeNet``).
+- ``flow/shift_hold.tcl`` (``6_shift.odb``): between the routing and the
+  ECO, ``shift`` is timed on the sign-off's parasitics, and each pin that
+  ``rst_n`` reaches with less than 0.1 ns of hold gets a delay cell.
+- ``flow/signoff_eco.tcl``: setup and hold margins of 0.15 and 0.10 ns at
+  the top (0.05 and 0.03 ns stay for the lane), pins on ``dont_touch`` nets
+  and ports skipped by the delay-cell loop with a message, and up to three
+  antenna rounds.
+
+Top 29 changes the tree's buffer distance from 200 to 100 um, and top 30
+also clocks the lanes' registers 0.2 ns ahead of the top's registers' mean
+(``lane_lead``; the balance stopped one 0.1 ns stage past it, at 0.25 ns).
+At the slow corner on the placement's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - registers' insertion delay, min / mean / max (ns)
+     - spread (ns)
+     - lanes' registers against the top registers' mean (ns)
+     - tree WNS / hold (ns)
+   * - top 28
+     - 3.197 / 3.489 / 3.776
+     - 0.578
+     - about 0
+     - -0.374 / +0.099
+   * - top 29
+     - 3.154 / 3.412 / 3.642
+     - 0.488
+     - +0.014 to +0.028
+     - +0.002 / +0.099
+   * - top 30
+     - 3.452 / 3.711 / 3.940
+     - 0.488
+     - -0.271 to -0.284 (fast corner: -0.060 to -0.071)
+     - +0.002 / +0.099
+
+A tree built with ``-balance_levels`` alone and 200 um came out the same as
+top 28's.
+
+At the global route (setup / hold in ns, worst of the slow and the fast
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before repair
+     - before repair, capacitance 1.5 times
+     - after repair
+     - buffers (design, setup, hold)
+     - route time
+   * - top 28
+     - -0.935 / -0.131
+     - -3.002
+     - -0.032 / -0.131
+     - 321, 150, 5
+     - 41 min
+   * - top 29
+     - -0.608 / -0.060
+     - -2.710
+     - -0.082 / -0.027
+     - 331, 220, 13
+     - 45 min
+   * - top 30
+     - -0.795 / -0.091
+     - -2.973
+     - +0.023 / +0.002
+     - 332, 158, 0
+     - 43 min
+
+Top 28's and 29's hold misses are on lane inputs fed straight from the
+north-edge ports (``u_lane3/link_data[8]`` and the like), on ``dont_touch``
+nets that the repair does not touch. Top 30's lead takes them to +0.002 ns.
+
+The shift stage put 4 delay cells in top 28 (two ahead of the synchronizer's
+first stage) and 10 in top 30, whose later register tree asks more of
+``rst_n``; the worst removal slack in ``shift`` after it was +0.105 ns (top
+28, fast corner).
+
+The ECO (setup / hold in ns with the sign-off's parasitics; after repair by
+its own count, with no wire on the nets it changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+     - rule buffers, clock clones
+     - detailed route
+   * - top 28
+     - -1.194 / -0.039
+     - -0.512 / +0.029
+     - 116, 6
+     - 0 violations; antenna nets 16, 1 and 1 after three routes, then a
+       fourth route; the sign-off finds none
+   * - top 29
+     - -0.568 / -0.025
+     - -0.336 / -0.025
+     - 109, 8
+     - 53 violations in its first route's fifth iteration, stopped after 22
+       minutes in it
+   * - top 30
+     - -0.924 / -0.043
+     - -0.451 / +0.100
+     - 122, 10
+     - 0 violations; antenna nets 18, 2, then 0 after three routes; 72
+       minutes in all
+
+In every run the worst setup path is the builder's ``release_timer`` to
+``candidate_key[47]``: a gate of the smallest size drives 1.3 mm of strip
+wire (``_03119_``, 0.36 pF, 1.65 ns), which the ECO's rule buffering takes,
+and a chain of ten 3-input NANDs follows. The two registers are clocked
+within 0.04 ns of each other (3.830 and 3.788 ns in top 29), but the
+derating of 5% on each side of about 3.8 ns of clock tree, with little of it
+in common, takes about 0.3 ns of the path.
+
+A slow route is the router's guide-tile iteration: one worker in
+``FlexGridGraph::search`` on one thread while the others wait (top 29's
+stack). The ECO now writes the database after each of its routes, so a
+route stopped later leaves the one before it.
+
+Second ECO
+----------
+
+The first ECO times the nets it changes, and those the shift stage changed,
+without wires, and top 30's sign-off run found the reset tree 2.4 ns worse
+than the ECO had read it. A second round (``8_eco.odb``, the same script on
+the first's database and on the SPEF files of top 30's whole run, which are
+what ``signoff run --only parasitics`` writes) read -0.943 ns before repair
+(recovery on the reset tree; -0.794 ns into ``u_lane3/rst_n``, -0.728 ns in
+the builder), cloned 2 clock drivers, put 31 buffers on 35 pins within 15% of
+their limits, and ended at -0.041 ns of setup and +0.100 ns of hold by its
+own count. Its first detailed route took 57 minutes to 0 violations; the
+antenna rounds went from 25 nets to 1 and then none, and the second round's
+route spent 12 minutes in one guide-tile iteration. The round took 116
+minutes in all. A retry of its first antenna round from the saved database
+with another router seed also finished, and is not used. The same round on
+top 28 was stopped after 20 minutes in its first route's sixth iteration (43
+violations), once top 30's had finished.
+
 Not done
 --------
 
-- Top 27's ECO did not finish: its detailed route stalled in the ninth
-  iteration at 71 violations, one thread busy for over 50 minutes, and was
-  stopped. Top 26 stays the recorded top; top 27 has no sign-off run.
-- Setup at the top is not closed. Top 26's whole run reads -0.859 ns on the
-  lane outputs to the builder's entry registers; flat timing with lane 18's
-  netlist and parasitics reads -1.149 ns, so the lane's timing view is 0.29
-  ns optimistic on those outputs. Top 27's worst paths are the builder's
-  own, ``release_timer`` to ``candidate_key`` through a chain of ten 3-input
-  NANDs (-0.842 ns before its ECO).
-- The register tree is balanced on the lane's view at the slow corner, and
-  after routing the top's registers span 0.74 ns of insertion delay; the
-  reset synchronizer's clock comes 0.37 ns after the port budget's
-  reference register, which fails removal in ``shift``.
-- Hold on the ``link_data`` inputs is -0.049 ns at the fast corner in top
-  26's sign-off run, where its ECO had read +0.031 ns after hold repair and
-  so put in no delay cell; the ECO timed the top with lane 16's views, the
-  sign-off with lane 18's, and the new buffers' wires are unknown to it.
-- The top's database keeps the placed lane's abstract as its master, so
-  the ``macros`` check finds its obstructions unlike the routed lane's LEF.
+- Top 29's first ECO and top 28's second were stopped in the detailed
+  router's guide-tile iterations, after 22 and 20 minutes; neither has a
+  database after them.
+- The shift stage does not see functional recovery, and puts delay cells on
+  registers of the reset tree (top 30: six).
+- The builder's ``release_timer`` to ``candidate_key`` path keeps its chain
+  of ten 3-input NANDs, and about 0.3 ns of it is the 5% derating of two
+  long clock paths with little in common.
 - The kit's stricter antenna deck was not run on a GDS.

@@ -10,53 +10,55 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top with its four lanes (top 26)](runs/zsd_top_eco.png)
+![routed top with its four lanes (top 30)](runs/zsd_top_eco.png)
 
 <img src="runs/zsd_lane_eco.png" alt="routed lane (lane 20)" width="360">
 
 Both levels are routed at full size, repaired on the sign-off's own
 parasitics, streamed to GDS and run through the whole sign-off in every mode
-at every corner: lanes 17 to 20 and top 26 in `runs/signoff_runs.rst`. It is
-**not signed off**. Lane 20 ends SIGNOFF OPEN: every check passes but the
-mutants (25 of 30, on the open list) and the record. The top misses setup by
-0.86 ns on the lane outputs to the builder, hold by 0.05 ns on link inputs
-and removal by 0.37 ns on the reset synchronizer in `shift`, and has pins
-over slew and capacitance on long strip nets. Every open item stands in
-`signoff/pending`.
+at every corner: lanes 17 to 20 and tops 26, 28 and 30 in
+`runs/signoff_runs.rst`. It is **not signed off**. Lane 20 ends SIGNOFF OPEN:
+every check passes but the mutants (25 of 30, on the open list) and the
+record. Top 30, on lane 20's views and after two ECO rounds, passes hold and
+removal in every mode, antenna and the lane abstract check; it misses
+recovery by 0.38 ns and setup by 0.29 ns on the reset tree from its
+synchronizer and setup by up to 0.13 ns on a few data paths, has pins over
+slew and capacitance on long nets to the lanes' inputs, one clock pin at
+152 ps against 150 ps and one Metal2 spacing marker at a FIFO macro's edge.
+Every open item stands in `signoff/pending`.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of lane 20 and top 26
+Figures are from the whole sign-off runs of lane 20 and top 30
 (`runs/signoff_runs.rst`), unless a row names another run. Lane 20 is lane
 15's routed database (commit f118731) through the sign-off ECO of commit
-f2cadcf. Top 26 is the top flow of commit c6ab2b3, its global-route repair
-on the platform's wire capacitance (the 1.5 times came after it), read with
-lane 18's views and GDS.
+f2cadcf. Top 30 is the top flow of commit 76cea95 through both ECO rounds
+(`8_eco.odb`), read with lane 20's views and GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.099 ns (slow), hold +0.063 ns (fast); top: setup -0.859 ns (slow), hold -0.049 ns (fast), removal -0.374 ns in `shift` | `runs/signoff_runs.rst` |
-| flat timing across both levels | not negative in every mode and corner | lane 18 and top 26: func and mbist setup -1.149 ns (slow), hold -0.056 ns (fast); shift hold -0.440 ns (slow, the reset synchronizer's removal) | `make flat-timing` |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.099 ns (slow), hold +0.063 ns (fast); top: recovery -0.383 ns and setup -0.287 ns (slow, reset tree), -0.129 ns on lane outputs to the builder; hold +0.107 ns (fast); removal in `shift` +0.166 ns | `runs/signoff_runs.rst` |
+| flat timing across both levels | not negative in every mode and corner | lane 20 and top 30: func and mbist setup -1.159 ns (slow, a scan input across the strip into lane 3); hold -0.010 ns (fast) in every mode | `make flat-timing` |
 | hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.063 ns | lane 20 |
 | lane utilization | 52% | 53.2% (cells 386,703 um2, macros 192,189 um2, core 1,087,985 um2) | lane 20 |
 | lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
-| die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 26 |
-| DRC, LVS, antenna | none | lane 20: none, none, none; top 26: one `M2.b` marker in the strip and 10,240 off-grid markers inside the kit's SRAMs in the lanes (a `tool:` item, below), LVS clean at the top with the lane not yet signed off, 2 antenna nets | `runs/signoff_runs.rst` |
-| clock slew | 150 ps at the typical corner | lane 20: 124.7 ps (lane 19: 165.9 ps on 2 pins); top 26: 164.6 ps on 1 pin | `runs/signoff_runs.rst` |
-| static IR drop | 3% a rail | lane 20: 0.099% (1.19 mV); lane 18 and top 26 added: VDD 0.204%, VSS 0.240% (0.309% and 0.316% with each level's worst added) | `make ir-total` |
-| power | | lane 20: 15.19 mW, top 26: 27.25 mW, on the workload at the typical corner | lane 20, top 26 |
+| die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 30 |
+| DRC, LVS, antenna | none | lane 20: none, none, none; top 30: one `M2.b` marker at a FIFO macro's south edge and 10,240 off-grid markers inside the kit's SRAMs in the lanes (a `tool:` item, below), LVS clean at the top with the lane not yet signed off, antenna none | `runs/signoff_runs.rst` |
+| clock slew | 150 ps at the typical corner | lane 20: 124.7 ps; top 30: 152.05 ps on 1 pin | `runs/signoff_runs.rst` |
+| static IR drop | 3% a rail | lane 20: 0.099% (1.19 mV); lane 20 and top 30 added: VDD 0.199%, VSS 0.238% (0.299% and 0.314% with each level's worst added) | `make ir-total` |
+| power | | lane 20: 15.19 mW, top 30: 28.21 mW, on the workload at the typical corner | lane 20, top 30 |
 | link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
-| mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 20, top 26 |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 18's and top 26's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
-| four-state after reset | no control output unknown | passes on the RTL and on lane 18's and top 26's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 20: OPEN (mutants, record); top 26: FAIL | `signoff/pending` |
+| mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 20, top 30 |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 20's and top 30's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
+| four-state after reset | no control output unknown | passes on the RTL and on lane 20's and top 30's sign-off netlists (904 cycles) | `make four-state-final` |
+| sign-off | SIGNOFF PASS at both levels | lane 20: OPEN (mutants, record); top 30: OPEN (slack, electrical, clocks, drc, lvs, levels, record) | `signoff/pending` |
 
 ## Using the repository
 
@@ -85,7 +87,7 @@ Other targets:
 | `make top` | lane, its placed abstract and timing views, then the top through placement |
 | `make lane-cts` | the lane's clock tree with the early macro branch, repaired at both corners |
 | `make lane-route` | global route with repair, antennas and filler cells, detailed route and the ECO stage, to `build/zsd_lane/6_final.odb` |
-| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route, to `7_eco.odb`, each level's final database |
+| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route: the lane's final database is `7_eco.odb`; the top first repairs hold from `rst_n` in `shift` (`6_shift.odb`), and takes a second ECO on the first's parasitics, `8_eco.odb` |
 | `make lane-gds`, `make lane-views` | the lane's GDS, and its abstract and Liberty for each corner, one session a corner |
 | `make top-cts`, `make top-route` | the top's clock structure and its routing, with the routed lane's views |
 | `make top-gds` | the top's GDS with the lane's layout in each lane instance |
@@ -122,12 +124,14 @@ Build products go to `build/`, which is best made a link to a cache folder.
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short: the lane's mutants (25 of 30, the five survivors argued equivalent)
-and its record; the top's setup (0.86 ns through
-the lane's views, 1.15 ns flat), hold on the link inputs (0.05 ns), removal
-on the reset synchronizer in `shift` (0.37 ns), its slew, capacitance,
-antenna and clock slew, its database's copy of the lane abstract, one
-Metal2 spacing marker, and the lane's views (0.29 ns optimistic against
-flat timing on the lane outputs).
+and its record; at the top (top 30), recovery and setup on the reset tree
+from the top's synchronizer (-0.38 ns), setup on lane 3's outputs to the
+builder (-0.13 ns), pins over slew and capacitance where the ECO's
+`repair_design` buffered long nets to the lanes without seeing their wires,
+one clock pin at 152 ps, one Metal2 spacing marker at a FIFO macro's south
+edge, and flat timing (-1.16 ns, a scan input across the strip into lane 3,
+and -0.010 ns of hold). The top's `lvs` and `levels` wait for the lane to
+pass.
 
 One item is the sign-off command's: at the top, its DRC deck checks inside
 the kit's SRAMs that the lanes hold and finds 10,240 off-grid `metal1_pin`
