@@ -493,7 +493,11 @@ synchronizer at the clock entry, then through one retiming register inside
 each lane. With ``test_mode`` high both are bypassed, at the top and in the
 lane, so that the tester controls reset and no shifted bit can reset a chain.
 ``rst_n`` must be low whenever ``test_mode`` changes. There is one clock
-domain, so ``rst_n`` resets all of it, tables and enables included.
+domain, so ``rst_n`` resets all of it, tables and enables included. While a
+lane is in reset, every lane output that a register drives holds that
+register's reset value, which is zero for all of them, the read data of the
+directory and of the buffers included. The memories keep their contents
+through a reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``link_ready``, ``daq_valid`` and ``reg_ack`` are low. A reset in

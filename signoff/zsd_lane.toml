@@ -25,6 +25,12 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
+# A bench of the lane alone, for a reset in mid-operation
+[[extra_bench]]
+top = "zsd_lane_reset_tb"
+files = ["tb/zsd_lane_reset_tb.sv"]
+plusargs = [""]
+
 # Modes: one SDC a level, switched by SIGNOFF_MODE
 [[mode]]
 name = "func"
