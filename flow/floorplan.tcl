@@ -62,7 +62,12 @@ foreach inst $macros {
     [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $inst
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# A level may drop the narrow row ends that its macros leave, where no cell may go.
+set row_options {}
+if {[info exists narrow_row_width]} {
+  set row_options [list -row_min_width $narrow_row_width]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo {*}$row_options
 
 # Tie cells next to their loads
 set cell_library [get_name [get_property [lindex [get_lib_cells [lindex $tie_low 0]] 0] library]]

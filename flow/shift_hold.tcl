@@ -83,15 +83,85 @@ set reset_port [get_ports rst_n]
 remove_fillers
 global_route -start_incremental
 
-# A delay cell ahead of each pin from rst_n under the margin, for up to three
-# rounds. The shift period leaves these paths several ns of recovery slack,
-# and in the functional mode rst_n has 2 ns to reach its synchronizer.
+# The tester's rst_n joins the synchronizer's output at the bypass multiplexer,
+# and from there both share the reset tree. A delay cell on the tree would also
+# slow the functional reset, whose recovery is the tighter (top 30 missed it by
+# 0.383 ns with six delay cells on the tree). So a pin reached through the
+# multiplexer gets the delay on the multiplexer's rst_n input, one cell a round.
+# In the functional mode that input still ends a path from rst_n, under its
+# bound of 2 ns, so it takes two cells at most (0.64 ns each at the slow
+# corner). Beyond them, and where rst_n reaches a pin directly, the pin gets a
+# cell just ahead of it if its recovery slack can carry one. The
+# synchronizer's own reset pins are under that bound too, so a path from
+# rst_n takes two delay cells at most: top 30's synchronizer had two, and its
+# path took 1.473 ns at the slow corner against 1.783 ns.
+set direct_cells_allowed 2
+set merge_cells_allowed 2
+set merge_cell_count 0
+set merge_pins {}
+proc from_synchronizer {net} {
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return 0
+    }
+    set inst [$source getInst]
+    if {[string match "u_reset_sync.stage*" [$inst getName]]} {
+      return 1
+    }
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+proc delay_point {path_end} {
+  if {$::merge_cell_count >= $::merge_cells_allowed} {
+    return [$path_end pin]
+  }
+  foreach pin [[$path_end path] pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![$db_pin isInputSignal] || [[[$db_pin getInst] getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [[$db_pin getInst] getITerms] {
+      if {$iterm ne $db_pin && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [from_synchronizer [$iterm getNet]]} {
+        lappend ::merge_pins $pin
+        return $pin
+      }
+    }
+  }
+  return [$path_end pin]
+}
+
 set hold_cell_count 0
-for {set round 1} {$round <= 3} {incr round} {
+set path_cells {}
+for {set round 1} {$round <= 8} {incr round} {
   set pins {}
+  set short 0
   foreach path_end [find_timing_paths -from $reset_port -path_delay min -slack_max $shift_hold_margin \
       -group_path_count 1000 -sort_by_slack] {
-    set pin [$path_end pin]
+    incr short
+    set cells 0
+    foreach path_pin [[$path_end path] pins] {
+      set db_pin [sta::sta_to_db_pin $path_pin]
+      if {$db_pin ne "NULL" && [$db_pin isOutputSignal]
+          && [[[$db_pin getInst] getMaster] getName] eq $hold_cell} {
+        incr cells
+      }
+    }
+    dict set path_cells [get_full_name [$path_end pin]] $cells
+    set pin [delay_point $path_end]
     if {[lsearch -exact $pins $pin] < 0} {
       lappend pins $pin
     }
@@ -101,12 +171,21 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach pin $pins {
     set name [get_full_name $pin]
-    set setup [get_property $pin slack_max]
-    if {$setup < 1.0} {
-      puts [format "Shift: hold at %s left, its recovery slack is %.3f ns" $name $setup]
-      continue
-    }
     set db_pin [sta::sta_to_db_pin $pin]
+    if {[lsearch -exact $merge_pins $pin] >= 0} {
+      incr merge_cell_count
+    } else {
+      set setup [get_property $pin slack_max]
+      if {$setup < 1.0} {
+        puts [format "Shift: hold at %s left, its recovery slack is %.3f ns" $name $setup]
+        continue
+      }
+      set cells [dict get $path_cells $name]
+      if {$cells >= $direct_cells_allowed} {
+        puts "Shift: hold at $name left, its path from rst_n has $cells delay cells"
+        continue
+      }
+    }
     lassign [$db_pin getAvgXY] found x y
     set net [[$db_pin getNet] getName]
     insert_buffer -net $net -load_pins [list $pin] -buffer_cell $hold_cell \
@@ -115,7 +194,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "Shift: a delay cell ahead of %s" $name]
     incr hold_cell_count
   }
-  puts "Shift: hold round $round, [llength $pins] pins from rst_n under the margin"
+  puts "Shift: hold round $round, $short pins from rst_n under the margin, [llength $pins] delay cells"
 }
 puts "Shift: $hold_cell_count delay cells for hold"
 detailed_placement

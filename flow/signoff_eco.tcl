@@ -261,7 +261,13 @@ set hold_margin 0.03
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-repair_design -slew_margin 15 -cap_margin 15 -verbose
+# A level may leave repair_design out. With the sign-off's parasitics loaded it
+# sees no wire on the nets it makes, and on top 30 its wire buffers on long
+# nets to the lanes' inputs drove up to 0.8 pF once routed, against 0.3 pF;
+# the scan below judges the routed wires themselves.
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
+}
 
 # Pins that repair_design leaves over their limits
 # With the sign-off's parasitics loaded, repair_design gives a net it has

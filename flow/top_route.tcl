@@ -69,8 +69,8 @@ if {$route_from ne "detail"} {
   # The lane's abstract has no antenna figures, so check_antennas sees neither
   # a top wire that charges a gate inside a lane nor the lane's drivers that
   # would discharge a top gate. A diode goes beside each lane input that a top
-  # cell drives and beside each top gate that a lane output drives. An input
-  # fed straight from a port has only the port's short wire.
+  # cell drives, in the rows under the lane or above it, whichever edge has
+  # the pin, and beside each top gate that a lane output drives.
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diode_count 0
   proc add_diode {net x y} {
@@ -83,7 +83,7 @@ if {$route_from ne "detail"} {
   }
   foreach name $lanes {
     set lane [$block findInst $name]
-    set lane_bottom [[$lane getBBox] yMin]
+    set lane_box [$lane getBBox]
     foreach iterm [$lane getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
@@ -100,7 +100,11 @@ if {$route_from ne "detail"} {
           continue
         }
         lassign [$iterm getAvgXY] found x y
-        add_diode $net $x [expr {$lane_bottom - 8.0 * $dbu}]
+        if {2 * $y > [$lane_box yMin] + [$lane_box yMax]} {
+          add_diode $net $x [expr {[$lane_box yMax] + 8.0 * $dbu}]
+        } else {
+          add_diode $net $x [expr {[$lane_box yMin] - 8.0 * $dbu}]
+        }
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {

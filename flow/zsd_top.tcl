@@ -2,7 +2,7 @@
 
 set design zsd_top
 set clock_period 7.518
-set threads 4
+set threads 8
 
 # Synthesis
 # The lane is a hardened block, read from its abstract and timing views.
@@ -13,6 +13,15 @@ set hard_blocks {zsd_lane}
 set block_dir(zsd_lane) build/zsd_lane
 if {[info exists ::env(LANE_VIEWS)]} {
   set block_dir(zsd_lane) $::env(LANE_VIEWS)
+}
+
+# Recovery and removal
+# The reset tree from the synchronizer reaches about 2,900 registers, and
+# sign-off times its recovery. Without these checks every repair in the flow
+# left the tree to repair_design, whose chains of sg13g2_buf_1 missed recovery
+# by 0.383 ns at the slow corner (top 30).
+if {[info commands sta::set_recovery_removal_checks_enabled] ne ""} {
+  sta::set_recovery_removal_checks_enabled 1
 }
 
 # Latest clock arrival at the lane's registers after its clk pin, from its view, in ns
@@ -34,8 +43,14 @@ proc lane_insertion_delay {corner} {
 # a lane, for the final utilization of its own cells and FIFO macros, and is
 # at least tall enough for the FIFOs and the builder's rows under them.
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set lane_north_gap 10.0
+# Seven rows stand between the lanes' halo and the north edge, for the link
+# ports' buffers and the delay cells of their hold repair. With three, the
+# grid's TopMetal1 stripes found no room there (PDN-0179).
+set lane_north_gap 40.0
 set lane_channel 40.0
+# The rows beside lane 0 and lane 3, 11 um wide, are blocked to cells, and the
+# grid can't reach their rails under the lanes' TopMetal1.
+set narrow_row_width 20.0
 set utilization 0.52
 set area_growth 1.36
 set hold_cells_per_macro_input 2
@@ -77,7 +92,8 @@ set chain_end_exclude *reset_sync*
 set scan_first_chain 16
 
 # Placement
-set direct_port_distance 50.0
+# Every port gets a buffer, those of the links in the rows above their lane.
+set direct_port_distance 0.0
 set place_density 0.60
 # Routability-driven placement inflated the strip's cells by 266% and scattered
 # the builder over the strip, so the top is placed for timing alone.

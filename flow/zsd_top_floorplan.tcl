@@ -59,10 +59,11 @@ foreach name $lanes {
   incr index
 }
 
-# Only the strip takes cells
+# Only the strip and the rows above the lanes take cells
 odb::dbBlockage_create $block [expr {round($core_margin_x * $dbu)}] \
   [expr {round(($lane_y - $macro_halo) * $dbu)}] \
-  [expr {round(($die_width - $core_margin_x) * $dbu)}] [expr {round($die_height * $dbu)}]
+  [expr {round(($die_width - $core_margin_x) * $dbu)}] \
+  [expr {round(($lane_y + $lane_height + $macro_halo) * $dbu)}]
 
 # FIFO macros
 # They stand unturned, so their pins face south. FIFO 0 stands between lane 0's

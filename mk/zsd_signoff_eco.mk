@@ -35,8 +35,9 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,,build/zsd_lane/
 # on the routed top's SPEF files, and takes wider margins: top 26's ECO read
 # +0.031 ns of hold after repair on the link_data inputs where its sign-off run
 # read -0.049 ns, and its setup figures were 0.2 to 0.6 ns better than the
-# sign-off's on the nets it had buffered, whose new wires it does not see.
-TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10
+# sign-off's on the nets it had buffered, whose new wires it does not see. Its
+# electrical repair is the stage's own scan of the routed wires alone.
+TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
 

@@ -27,15 +27,19 @@ if {$timing_clock eq "core_clk"} {
   set_output_delay {*}$outside -min 0.0 $control_outputs
 
   # Scan ends, west edge
-  # Outside shift the chain ends carry nothing. They count from the clock edge, which
-  # gives them the hold check of shift, and their setup side takes a bound of one core
-  # period, tighter than the shift budget. The bound waits for the flow to stitch the
+  # Outside shift the chain ends carry nothing, since scan_en holds every scan flop
+  # on its data input. They count from the clock edge, which gives them the hold
+  # check of shift, and their setup side takes the bound that shift leaves them, the
+  # shift period less the tester's 40%. The bound ignores the clock's latency, so one
+  # core period was missed by 1.16 ns in flat timing, through a lane's hold delay
+  # cells ahead of its first scan flop. The bound waits for the flow to stitch the
   # chains, since until then the RTL ties the ends off and it would match no path.
+  set scan_bound [expr {0.6 * 40.0}]
   set_input_delay {*}$outside 0.0 [get_ports scan_in*]
   set_output_delay {*}$outside 0.0 [get_ports scan_out*]
   if {[llength [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]]} {
-    set_max_delay -ignore_clock_latency $timing_period -from [get_ports scan_in*]
-    set_max_delay -ignore_clock_latency $timing_period -to [get_ports scan_out*]
+    set_max_delay -ignore_clock_latency $scan_bound -from [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency $scan_bound -to [get_ports scan_out*]
   }
 
   # Reset
