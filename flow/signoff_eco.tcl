@@ -251,6 +251,43 @@ foreach net $slow_clock_nets {
 }
 global_connect
 
+# Net repair of the routed wires
+# ECO_NET_REPAIR=1 (the top, see mk/zsd_signoff_eco.mk) turns on the edits
+# below that were made for the long nets to the lanes' inputs: diodes taken
+# back from buffers of their own, resizing of weak buffers over their limits,
+# a buffer beside other far drivers, diodes kept with their lane pins, and
+# fanout groups. Without it the stage does what it did for lane 20.
+set net_repair [expr {[info exists ::env(ECO_NET_REPAIR)] && $::env(ECO_NET_REPAIR)}]
+
+# Antenna diodes on a buffer of their own
+# An earlier round could give a diode that stood over its slew limit a
+# buffer of its own, away from the pin it protects. Such a diode goes back to
+# the buffer's input net and the buffer is removed.
+set rejoined_count 0
+foreach inst [$block getInsts] {
+  if {!$net_repair || [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
+      || ![string match electrical_buffer* [[$source getInst] getName]]} {
+    continue
+  }
+  set buffer [$source getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  [$inst findITerm A] connect $input_net
+  puts "ECO: [$inst getName] back on [$input_net getName]"
+  incr rejoined_count
+}
+puts "ECO: $rejoined_count antenna diodes back beside their pins"
+
 # Repair
 # A level's ECO may widen the margins (see mk/zsd_signoff_eco.mk).
 set setup_margin 0.05
@@ -352,12 +389,49 @@ foreach name $violators {
     } else {
       dict set plan [$net getName] [list driver [lmap iterm $loads {get_full_name [sta_pin $iterm]}] [location $source]]
     }
-  } else {
-    set over {}
+  } elseif {$net_repair && $source ne "" && [regexp {^sg13g2_buf_([0-9]+)$} [[[$source getInst] getMaster] getName] -> drive]
+            && $drive < 16} {
+    # A buffer whose far loads are over takes the strongest size. Top 31's
+    # second round put a buffer beside each far load instead, and the weak
+    # driver then gave those buffers' inputs 4.2 ns.
+    dict set plan [$net getName] [list resize {} [[$source getInst] getName]]
+  } elseif {$net_repair && $source ne ""} {
+    lassign [location $source] source_x source_y
+    set far {}
     foreach iterm $loads {
-      if {[lsearch -exact $violators [get_full_name [sta_pin $iterm]]] >= 0} {
-        lappend over [list [get_full_name [sta_pin $iterm]] [location $iterm]]
+      lassign [location $iterm] load_x load_y
+      if {abs($load_x - $source_x) + abs($load_y - $source_y) > 100.0} {
+        lappend far [get_full_name [sta_pin $iterm]]
       }
+    }
+    if {![llength $far]} {
+      set far [lmap iterm $loads {get_full_name [sta_pin $iterm]}]
+    }
+    dict set plan [$net getName] [list driver $far [location $source]]
+  } else {
+    # On a port's net, a load over its limit takes every load within 20 um
+    # of it onto its buffer, so that a lane pin and the antenna diode beside
+    # it stay on one net. Top 31's first round buffered such diodes alone,
+    # which left the lane pins unprotected.
+    set over {}
+    set taken {}
+    foreach iterm $loads {
+      set name [get_full_name [sta_pin $iterm]]
+      if {[lsearch -exact $violators $name] < 0 || [lsearch -exact $taken $name] >= 0} {
+        continue
+      }
+      lassign [location $iterm] load_x load_y
+      set group {}
+      foreach other $loads {
+        lassign [location $other] other_x other_y
+        set other_name [get_full_name [sta_pin $other]]
+        if {($net_repair || $other_name eq $name) && [lsearch -exact $taken $other_name] < 0
+            && abs($other_x - $load_x) + abs($other_y - $load_y) <= 20.0} {
+          lappend group $other_name
+          lappend taken $other_name
+        }
+      }
+      lappend over [list $group [location $iterm]]
     }
     dict set plan [$net getName] [list loads $over {}]
   }
@@ -365,7 +439,12 @@ foreach name $violators {
 set electrical_buffer_count 0
 dict for {net_name entry} $plan {
   lassign $entry kind pins at
-  if {$kind eq "driver"} {
+  if {$kind eq "resize"} {
+    set inst [$block findInst $at]
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "ECO: $net_name over its limit at its loads, $at takes sg13g2_buf_16"
+    incr electrical_buffer_count
+  } elseif {$kind eq "driver"} {
     insert_buffer -net $net_name -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 -location $at \
       -buffer_name electrical_buffer -net_name electrical_buffer_net
     puts [format "ECO: %s over its limit at its driver, a buffer at (%.1f, %.1f) for %d loads" \
@@ -373,15 +452,75 @@ dict for {net_name entry} $plan {
     incr electrical_buffer_count
   } else {
     foreach load $pins {
-      lassign $load load_name load_at
-      insert_buffer -net $net_name -load_pins [get_pins $load_name] -buffer_cell sg13g2_buf_4 \
+      lassign $load load_names load_at
+      insert_buffer -net $net_name -load_pins [get_pins $load_names] -buffer_cell sg13g2_buf_4 \
         -location $load_at -buffer_name electrical_buffer -net_name electrical_buffer_net
-      puts "ECO: $load_name over its slew limit, buffered beside it"
+      puts "ECO: [join $load_names {, }] over its slew limit or beside such a pin, buffered there"
       incr electrical_buffer_count
     }
   }
 }
 puts "ECO: [llength $violators] pins within 15% of their limits or over, $electrical_buffer_count buffers"
+
+# Fanout
+# Sign-off holds each driver to 8 loads, antenna diodes aside, and top 31's
+# second round left three with 12 to 17 on nets to the lanes' pins. The
+# loads of such a net, in order along the strip, go in groups of up to 7
+# onto buffers at their centres, each with the diodes within 20 um of its
+# loads.
+set fanout_buffer_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [driver $net] eq ""} {
+    continue
+  }
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes [list $x $y $iterm]
+    } else {
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {!$net_repair || [llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 0 $loads]
+  set groups [expr {([llength $loads] + 6) / 7}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set net_name [$net getName]
+  set taken {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set names {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load x y iterm
+      lappend names [get_full_name [sta_pin $iterm]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      foreach diode $diodes {
+        lassign $diode diode_x diode_y diode_iterm
+        set diode_name [get_full_name [sta_pin $diode_iterm]]
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= 20 * $dbu && [lsearch -exact $taken $diode_name] < 0} {
+          lappend names $diode_name
+          lappend taken $diode_name
+        }
+      }
+    }
+    set at [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    insert_buffer -net $net_name -load_pins [get_pins $names] -buffer_cell sg13g2_buf_8 -location $at \
+      -buffer_name fanout_buffer -net_name fanout_buffer_net
+    incr fanout_buffer_count
+  }
+  puts "ECO: $net_name has [llength $loads] loads, $groups buffers take them"
+}
+puts "ECO: $fanout_buffer_count buffers for fanout"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

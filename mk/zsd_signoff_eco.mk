@@ -37,9 +37,10 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,,build/zsd_lane/
 # read -0.049 ns, and its setup figures were 0.2 to 0.6 ns better than the
 # sign-off's on the nets it had buffered, whose new wires it does not see. Its
 # electrical repair is the stage's own scan of the routed wires alone.
-TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0
+TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0 ECO_NET_REPAIR=1
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
 
 build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
