@@ -5,7 +5,7 @@
 
 PYTHON_EXE ?= python3
 LANE_DB ?= build/zsd_lane/7_eco.odb
-TOP_DB ?= build/zsd_top/8_eco.odb
+TOP_DB ?= build/zsd_top/9_jogs.odb
 VIEW_CORNERS := slow typ fast
 HANDOFF_MODES := func mbist shift
 

@@ -40,7 +40,7 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,,build/zsd_lane/
 TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0 ECO_NET_REPAIR=1
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
-$(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_CHAIN=1,build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
 
 build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
@@ -51,6 +51,22 @@ build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
 	  ECO_SPEF=build/zsd_top/eco_parasitics/parasitics SHIFT_OUT=$@ \
 	  $(OPENROAD) flow/shift_hold.tcl > build/zsd_top/6_shift.log 2>&1; } 2>> build/zsd_top/6_shift.log
 
-.PHONY: lane-eco top-eco
+# Metal2 jogs at the SRAM pins (flow/pin_jogs.tcl): the top's last stage
+# straightens the router's short steps into the FIFO macros' pins, editing
+# wires only: 9_jogs.odb on the second ECO's database, and 10_jogs.odb on
+# the third's (make top-eco3).
+build/zsd_top/9_jogs.sha: build/zsd_top/8_eco.odb flow/pin_jogs.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_top/9_jogs.odb: build/zsd_top/9_jogs.sha
+	{ time JOG_IN=build/zsd_top/8_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
+	  > build/zsd_top/9_jogs.log 2>&1; } 2>> build/zsd_top/9_jogs.log
+build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
+	{ time JOG_IN=build/zsd_top/9_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
+	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
+
+.PHONY: lane-eco top-eco top-eco3
 lane-eco: build/zsd_lane/7_eco.odb
-top-eco: build/zsd_top/8_eco.odb
+top-eco: build/zsd_top/9_jogs.odb
+top-eco3: build/zsd_top/10_jogs.odb

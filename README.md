@@ -87,7 +87,7 @@ Other targets:
 | `make top` | lane, its placed abstract and timing views, then the top through placement |
 | `make lane-cts` | the lane's clock tree with the early macro branch, repaired at both corners |
 | `make lane-route` | global route with repair, antennas and filler cells, detailed route and the ECO stage, to `build/zsd_lane/6_final.odb` |
-| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route: the lane's final database is `7_eco.odb`; the top first repairs hold from `rst_n` in `shift` (`6_shift.odb`), and takes a second ECO on the first's parasitics, `8_eco.odb` |
+| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route: the lane's final database is `7_eco.odb`; the top first repairs hold from `rst_n` in `shift` (`6_shift.odb`), takes a second ECO on the first's parasitics, `8_eco.odb`, and straightens the Metal2 jogs at the FIFO pins, `9_jogs.odb`; `make top-eco3` adds a third round with repeater chains, `9_eco.odb` and `10_jogs.odb` |
 | `make lane-gds`, `make lane-views` | the lane's GDS, and its abstract and Liberty for each corner, one session a corner |
 | `make top-cts`, `make top-route` | the top's clock structure and its routing, with the routed lane's views |
 | `make top-gds` | the top's GDS with the lane's layout in each lane instance |
