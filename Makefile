@@ -173,7 +173,7 @@ runs/%_place.png: build/%/4_place.odb flow/image.tcl
 # The final pictures show each level's last sign-off ECO database.
 define final_picture
 runs/$(1)_eco.png: build/$(1)/$(2).odb flow/image.tcl
-	DESIGN=$(1) BUILD=build/$(1) IMAGE_STAGE=$(2) QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl \
+	DESIGN=$(1) BUILD=build/$(1) IMAGE_STAGE=$(2) IMAGE_NAME=eco QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/image.tcl \
 	  > build/$(1)/image_final.log 2>&1
 	convert $$@ -colors 16 $$@
 endef

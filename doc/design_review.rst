@@ -261,7 +261,111 @@ the run that shows it.
        ``rst_n`` in ``shift``, the shift stage put delay cells on six
        registers of the reset tree, and top 30's recovery on that tree fell
        to -0.852 ns against top 28's +0.276 ns; a second ECO round on the
-       first's extraction took it to -0.383 ns. Still open.
+       first's extraction took it to -0.383 ns. Closed with I9 and I10 from
+       top 31 on: top 32's runs after its second ECO pass recovery, removal, setup and
+       hold in every mode at every corner.
      - tops 28, 29 and 30 from one placement; whole runs of tops 28 and 30
        (``runs/signoff_runs.rst``)
-
+   * - I8
+     - The link ports fed the lanes' inputs straight, on ``dont_touch``
+       nets, since no row lay between the lanes and the die's north edge:
+       sign-off's ``electrical`` check wants a buffer at every port (72
+       ports without one on tops 26 to 30). The antenna diode of each lane
+       input was put under the lane, so once the ports were buffered the
+       nets crossed the lane, and the repair's wire buffers landed on it
+       (DPL-0036).
+     - serious
+     - The lanes stand 40 um below the north edge, and seven rows above
+       their halo take the link ports' buffers and hold cells; the narrow
+       row ends beside lanes 0 and 3 are dropped, since the grid can't reach
+       them. Every port is buffered, and a lane input's diode stands at
+       whichever edge holds its pin.
+     - top 31's placement: the 72 link port buffers all in the rows above
+       the lanes; top 32's whole runs: no port without a buffer, and the
+       lane pins' diodes back on the pins' nets; ``electrical`` still fails
+       on the configuration bus (I15)
+   * - I9
+     - Sign-off times recovery and removal, and no flow stage did, so no
+       repair saw the reset tree from the top's synchronizer. Its fanout
+       trees of ``sg13g2_buf_1`` took about 6 ns at the slow corner, and
+       recovery failed by 0.383 ns on top 30.
+     - serious
+     - The top's settings turn on recovery and removal checks in every
+       stage (``flow/zsd_top.tcl``).
+     - top 32's runs of ``9_jogs`` and ``7_eco``: recovery and removal pass
+       in every mode at every corner (setup, recovery included, +0.245 ns
+       at the slow corner)
+   * - I10
+     - The shift stage's delay cells for ``rst_n`` stood on registers of the
+       reset tree, which the functional reset shares, and cost recovery
+       there (I5, I7).
+     - serious
+     - A pin reached through the synchronizer's bypass multiplexer gets its
+       delay on the multiplexer's ``rst_n`` input, which only ``shift``
+       uses, two cells at most under the functional bound of 2 ns from
+       ``rst_n``; a pin reached directly gets up to two on its path.
+     - top 32's shift stage: 5 delay cells, 2 ahead of each synchronizer
+       stage and 1 on the multiplexer's input; removal in ``shift`` passes
+       in its whole runs
+   * - I11
+     - The ECO's ``repair_design`` sees no wire on the nets it makes, and on
+       top 30 its wire buffers drove up to 0.8 pF once routed.
+     - serious
+     - The top's ECO leaves ``repair_design`` out and repairs slew and
+       capacitance by its own scan of the routed wires
+       (``ECO_REPAIR_DESIGN=0``).
+     - top 32: the ECO rounds' own scan buffered 183 and 74 pins; its runs
+       have no pin over capacitance after the second round, and 15 over
+       slew, all on the configuration bus (I15)
+   * - I12
+     - Outside ``shift`` the scan inputs were bound to one core period,
+       ignoring the clock's latency, and flat timing failed a lane's first
+       scan flop behind its hold delay cells by 1.159 ns.
+     - minor
+     - The bound is what ``shift`` leaves those paths, 60% of its 40 ns
+       period; ``scan_en`` holds every scan flop on its data input outside
+       ``shift``.
+     - ``make flat-timing`` on lane 20 and top 32 (``9_jogs``): the scan
+       inputs meet their bound in every mode; func and mbist setup
+       -0.026 ns, inside lane 2 (``signoff/pending``)
+   * - I13
+     - The directory's capture register could lose its reset with no bench
+       noticing (a surviving mutant), since only a lane's ports show it and
+       the top's bench may not reach inside the design.
+     - minor
+     - A bench of the lane alone (``tb/zsd_lane_reset_tb.sv``) resets it in
+       mid-operation with read data set up through the BIST port and checks
+       every registered output at zero in reset, then an access in the
+       first cycle after; the specification now states those reset values.
+     - lane 20's whole run: mutants 26 of 30; the bench fails on the
+       mutant's RTL and on a lane whose ``cfg_ack`` is not reset
+   * - I14
+     - Sign-off's deck read one Metal2 notch (``M2.b``) at a FIFO macro's
+       south edge in tops 26, 30 and 32: the router reaches a pin that lies
+       between two Metal2 tracks through a step of 0.24 um just inside the
+       macro's edge, and the step's inner corner stands 0.2099 um from the
+       corner where the last wire meets the pin. The technology LEF gives
+       the router no such rule.
+     - minor
+     - The top's last stage (``flow/pin_jogs.tcl``) moves each such step
+       down by one track onto the horizontal wire that the net already has
+       there, so the last vertical runs straight into the pin; it edits
+       wires only.
+     - top 32: two steps moved on ``7_eco`` and on ``8_eco``; DRC, LVS and
+       routing pass on both results, and the whole run of ``9_jogs`` finds
+       no DRC marker
+   * - I15
+     - The configuration bus reaches lanes 1 to 3 along the strip, 1.0 to
+       3.4 mm from the register port. The ECO's rule buffering put one
+       ``sg13g2_buf_8`` beside the driver for all far loads, and the lanes'
+       antenna diodes saw up to 3.685 ns at the slow corner (top 32 after
+       its second round).
+     - serious
+     - A third ECO round (``ECO_CHAIN=1``) splits a net whose loads lie in
+       groups over 200 um apart into a chain: a buffer at each group, the
+       farthest first, each driving its group and the next group's buffer
+       on the same side of the driver.
+     - not closed: top 32's third round put 46 chain buffers on 15 nets, and
+       its first detailed route stayed over 30 minutes in one guide-tile
+       iteration (96 violations) and was stopped; ``electrical`` stays on
+       ``signoff/pending``

@@ -6,8 +6,13 @@ set stage 4_place
 if {[info exists ::env(IMAGE_STAGE)]} {
   set stage $::env(IMAGE_STAGE)
 }
+# The picture is named after the stage, or IMAGE_NAME.
+set name [regsub {^[0-9]+_} $stage {}]
+if {[info exists ::env(IMAGE_NAME)]} {
+  set name $::env(IMAGE_NAME)
+}
 read_db $build/$stage.odb
 set die [[ord::get_db_block] getDieArea]
 set width [expr {min(1400, round([$die dx] / 1500.0))}]
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  runs/${design}_[string range $stage 2 end].png
+  runs/${design}_$name.png

@@ -382,6 +382,36 @@ routed database's. DRC is the sign-off deck's marker count.
      - 1 + 10,240
      - 4,964,320 (76%)
      - :doc:`top_cts_route`
+   * - lane 20, rebuilt
+     - lane
+     - the lane flow from a clean checkout; whole sign-off run, SIGNOFF PASS with lane 20's record
+     - +0.098
+     -
+     - +0.063
+     - 0
+     - 0
+     - 578,892 (53%)
+     - :doc:`signoff_runs`
+   * - top 31
+     - top
+     - link ports buffered above the lanes, recovery timed in every stage, shift cells on the bypass input; two ECO rounds; whole run cut short by the machine's stop, its files lost
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`top_cts_route`
+   * - top 32
+     - top
+     - top 31's flow from a clean build with the ECO's net repair and the Metal2 jog stage; SIGNOFF OPEN (electrical); a third ECO round stopped in its route
+     - +0.245
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 4,963,820 (74%)
+     - :doc:`top_cts_route`
 
 The checks of :doc:`flow_checks` and the chain map run on the placement of
 lane 8 and on top 10. Pictures of those placements: ``zsd_lane_place.png`` and

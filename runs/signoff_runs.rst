@@ -8,6 +8,86 @@ lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
 that failed only on a row of ``signoff/pending`` that it no longer needed is
 counted here as passed; those rows are gone from the list.
 
+Top 32
+------
+
+Top 32 (:doc:`top_cts_route`, "Tops 31 and 32") on lane 20's views and GDS
+as rebuilt from a clean checkout (below), with signoff 1.6d. Its DRC and
+LVS take the lane as a black box, whose inside the lane's own passing run
+stands for, and the kit's SRAMs as the kit's black boxes; a whole run took
+10 to 16 minutes on ``-j 6`` or ``-j 8``. Two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - verdict
+     - failed
+     - setup / hold (ns)
+   * - ``7_eco`` (first ECO round), a run of its own outside the build
+       folder
+     - FAIL, 26 passed
+     - ``slack``: hold -0.046 ns (fast) from a FIFO data register into
+       ``u_out_fifo.write_index[4]``'s scan input, 1 of 6,478 endpoints;
+       ``clocks``: 155.67 ps against 150 ps on 2 pins (typical);
+       ``electrical``: 8 pins over slew at the slow corner (lane-edge diodes,
+       up to 3.326 ns), one over capacitance (302.4 fF); ``drc``: ``M2.b``
+       at (4253.40, 253.26) um
+     - +0.251 / -0.046
+   * - ``9_jogs`` (second round and the jog stage), ``--record``
+     - FAIL, 29 passed
+     - ``electrical``: 15 pins over slew at the slow corner, 6 at the
+       typical and 2 at the fast one, all antenna diodes at lanes 1 to 3 on
+       the configuration bus (up to 3.685 ns); ``record``, on a row of
+       ``signoff/pending`` that the recorded run no longer needed
+     - +0.245 / +0.065
+
+``9_jogs`` is the top's final database: the third ECO round did not
+finish (:doc:`top_cts_route`). Its recorded run's figures are in
+``runs/signoff.csv``. A second whole run of ``9_jogs`` with that record and
+``signoff/pending`` as committed in 0021ae6 ends **SIGNOFF OPEN**: 30
+checks passed, ``record`` among them, and ``electrical`` open. Setup
++0.276 ns and recovery +0.245 ns (slow), hold +0.065 ns (fast, a FIFO
+scan input), removal +0.290 ns in ``shift`` (fast); clock slew 111.96 ps;
+port skew 0.357 ns; IR drop 0.231% (VSS); power 88.73 mW.
+
+In both runs LVS passes with the lane inside taken from its passing run,
+and so does ``levels``. DRC finds no ``metal1_pin_Offgrid`` marker any more,
+since the SRAMs inside the lanes are no longer read at the top, and that
+row is gone from ``signoff/pending``. Mutants: the top passes, with 25
+mutants set aside by the tool's rule and 2 survivors among those drawn
+for the whole design and 5 among the control set, as the run lists them.
+
+Lane 20 rebuilt
+---------------
+
+Every build product was lost with the machine, and the lane was built again
+from a clean checkout at commit 2ab690d (``make lane-eco lane-gds
+lane-views``, 4 threads, about an hour). Its whole run (``make signoff-lane``,
+10 minutes on ``-j 4``) ends **SIGNOFF PASS**, 30 checks passed, ``record``
+among them: every figure equals lane 20's (setup +0.098463 ns, hold
++0.063047 ns, 21,061 synthesized cells, 15.186 mW). The lane's database,
+GDS and views are lane 20's, built again.
+
+Lane 20 with its reset bench
+----------------------------
+
+Lane 20's database, GDS and views as in "Lanes 17 to 20" below, with the
+lane's own reset bench (``tb/zsd_lane_reset_tb.sv``, an ``[[extra_bench]]``)
+of commit d11e283, run with ``--record``. The run took 25 minutes on
+``-j 4``. Verdict: **SIGNOFF PASS**, 29 checks passed; ``frozen``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable, the last
+since this run wrote the level's 17 figures to ``runs/signoff.csv``.
+
+- Mutants: 26 of 30 (87%), control 20 of 20. The new bench catches the
+  directory capture register without its reset; the four survivors are
+  ``cfg_write`` without its reset, the decoder's fit test at offset 2, its
+  ``word_present`` guard and the resolver's past-the-word test. A release
+  counts the design's own bench alone, which catches 25 of 30.
+- Coverage: lines 99.46% (554 of 557), branches 99.05% (208 of 210).
+- Setup +0.098 ns (slow), hold +0.063 ns (fast), power 15.19 mW, IR drop
+  and DRC, LVS and antenna as in "Lanes 17 to 20".
+
 Lane 13
 -------
 

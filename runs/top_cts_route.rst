@@ -133,6 +133,16 @@ session.
      - -0.041
      - +0.002 / +0.099
      - 0
+   * - top 31
+     - link ports buffered in seven rows above the lanes; recovery timed in every stage
+     - +0.090
+     - +0.029 / +0.100
+     - 0
+   * - top 32
+     - top 31's flow from a clean build, with the ECO's net repair and a third ECO round
+     - +0.090
+     - +0.029 / +0.100
+     - 0
 
 Congestion at the strip's centre
 --------------------------------
@@ -737,14 +747,117 @@ with another router seed also finished, and is not used. The same round on
 top 28 was stopped after 20 minutes in its first route's sixth iteration (43
 violations), once top 30's had finished.
 
+Tops 31 and 32
+--------------
+
+Top 31 is the flow of commit d863f6d on lane 20's views: the lanes stand 40
+um below the die's north edge, and the seven rows above their halo take the
+72 link ports' buffers (every port is buffered now); recovery and removal are
+timed in every stage; the shift stage puts its delay cells on the reset
+synchronizer's bypass multiplexer; the ECO leaves ``repair_design`` out and
+scans the routed wires itself; outside ``shift`` the scan inputs are bound
+to 24 ns. The die is 4784.64 x 1408.36 um. Placement read +0.090 ns of
+setup, the tree +0.029 ns of setup and +0.100 ns of hold, the global route
+after repair +0.123 and +0.055 ns; the detailed route ended with no
+violation. On the sign-off's parasitics the routed top read -0.670 ns of
+setup (an ``sg13g2_a21oi_2`` driving 0.48 pF) and -0.059 ns of hold, and the
+shift stage put 5 delay cells. Both ECO rounds ran (``7_eco``: +0.083 ns of
+setup and +0.097 ns of hold by its own count). The whole run of its
+``8_eco`` was cut short when the machine stopped, and its files were lost
+with it; the checks that had reported by then passed, slack and clocks among
+them, but for ``electrical`` (75 pins over slew at the slow corner: 38
+inputs of the ECO's buffers at 4.18 ns on broadcast nets driven by small
+wire buffers, 34 antenna diodes on such nets, and 3 lane-edge diodes that
+the first round had given buffers of their own, away from the lane pins
+they protect; 3 drivers over the fanout of 8, up to 17) and ``lvs`` (the
+lane's passing run had been copied from another build folder, and did not
+count for the GDS that the top read).
+
+Top 32 is top 31's flow built again from a clean checkout at commit
+2ab690d, the lane included: the lane came out as lane 20 (its whole run
+passes its record, every figure equal), and top 32's placement, tree, routes
+and shift stage gave top 31's figures (route 11 minutes on 8 threads). Its
+ECO takes ``ECO_NET_REPAIR=1`` (``flow/signoff_eco.tcl``):
+
+- an antenna diode that an earlier round gave a buffer of its own goes back
+  to the pin it protects;
+- a buffer of size under 16 whose loads are over their limits takes size 16,
+  and any other driver a buffer beside it for its loads over 100 um away;
+- on a port's net, a load over its limit takes every load within 20 um onto
+  its buffer, so a lane pin and its diode stay together;
+- a net with more than 8 loads, diodes aside, is split into groups of up to
+  7 along the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - edits
+     - setup / hold by its own count (ns)
+     - antenna nets after each route
+     - time
+   * - ``7_eco``
+     - 183 pins within 15% of their limits: 117 buffers, 8 of them resized to
+       size 16; 6 buffers for two nets of 17 loads (``cfg_ack[1]``,
+       ``net11520``); 4 clock drivers cloned; 170 hold buffers
+     - +0.083 / +0.097
+     - 17, 4, 0
+     - 40 min
+   * - ``8_eco``
+     - 74 pins: 38 buffers; 1 clock driver cloned
+     - +0.116 / +0.100
+     - 12, 1, 0
+     - 36 min
+   * - ``9_eco``
+     - ``ECO_CHAIN=1``: 46 chain buffers on the configuration nets; 57 pins: 50 buffers
+     - +0.184 / +0.101
+     - none: its first detailed route stayed over 30 minutes in the 9th
+       guide-tile iteration, at 96 violations, and was stopped
+     - stopped
+
+A whole run of ``7_eco`` (``runs/signoff_runs.rst``) left hold at one FIFO
+scan input (-0.046 ns, fast corner), clock slew on 2 pins (155.67 ps), 8
+pins over slew and one over capacitance, and one ``M2.b`` marker; the second
+round took all but the slew, and the run of its database (with the jog
+stage below) left 15 pins over slew at the slow corner, all of them antenna
+diodes at lanes 1 to 3 on the configuration bus (up to 3.685 ns): its
+``driver`` plan had put one ``sg13g2_buf_8`` beside the register port for
+loads 1.0 to 3.4 mm away. The third round (``ECO_CHAIN=1``) splits a net
+whose loads lie in groups over 200 um apart, or over 1 mm from the driver,
+into a chain: a buffer at each group, the farthest first, each driving its
+group and the next group's buffer on the same side of the driver. It put 46
+chain buffers on 15 nets (a first try chained both sides of the driver
+into one and was stopped before routing), but its route did not finish, so
+the top's final database stays ``9_jogs`` and the slew stays open.
+
+The ``M2.b`` marker of tops 26, 30 and 32 is the router's way into a FIFO
+pin that lies between two Metal2 tracks: a vertical wire on the track, a
+step of 0.24 um at y = 253.26 um (0.025 um inside the macro's edge), and a
+last vertical into the pin. The step's inner corner and the corner where the
+last wire meets the pin stand 0.2099 um apart. ``flow/pin_jogs.tcl``, the
+top's last stage, moves such a step down onto the horizontal wire that the
+net already has one track below, so the last vertical runs straight into
+the pin; the new metal lies inside the old jog's outline. On ``8_eco`` it
+moved two steps (``net154``, ``net186``, both tie nets of FIFO 1's BIST
+pins), and the sign-off's DRC, LVS and routing checks passed on the result.
+Moving every such step (seven on ``7_eco``, some of them 10 um down) was
+not done, since a longer vertical takes a column that other nets may use.
+
 Not done
 --------
+
+- Top 32's third ECO round (repeater chains on the configuration bus) has no
+  routed database: its first detailed route stalled in one guide-tile
+  iteration. A retry from its repaired placement with the saved global
+  routes, or the chains placed before the second round's route, is the next
+  step.
 
 - Top 29's first ECO and top 28's second were stopped in the detailed
   router's guide-tile iterations, after 22 and 20 minutes; neither has a
   database after them.
-- The shift stage does not see functional recovery, and puts delay cells on
-  registers of the reset tree (top 30: six).
+- The shift stage still does not time functional recovery; since top 31 it
+  puts its cells on the synchronizer's bypass multiplexer input, which only
+  ``shift`` uses, or on direct pins with recovery slack of 1 ns or more.
 - The builder's ``release_timer`` to ``candidate_key`` path keeps its chain
   of ten 3-input NANDs, and about 0.3 ns of it is the 5% derating of two
   long clock paths with little in common.

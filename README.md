@@ -10,55 +10,57 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top with its four lanes (top 30)](runs/zsd_top_eco.png)
+![routed top with its four lanes (top 32)](runs/zsd_top_eco.png)
 
 <img src="runs/zsd_lane_eco.png" alt="routed lane (lane 20)" width="360">
 
 Both levels are routed at full size, repaired on the sign-off's own
 parasitics, streamed to GDS and run through the whole sign-off in every mode
-at every corner: lanes 17 to 20 and tops 26, 28 and 30 in
-`runs/signoff_runs.rst`. It is **not signed off**. Lane 20 ends SIGNOFF OPEN:
-every check passes but the mutants (25 of 30, on the open list) and the
-record. Top 30, on lane 20's views and after two ECO rounds, passes hold and
-removal in every mode, antenna and the lane abstract check; it misses
-recovery by 0.38 ns and setup by 0.29 ns on the reset tree from its
-synchronizer and setup by up to 0.13 ns on a few data paths, has pins over
-slew and capacitance on long nets to the lanes' inputs, one clock pin at
-152 ps against 150 ps and one Metal2 spacing marker at a FIFO macro's edge.
-Every open item stands in `signoff/pending`.
+at every corner (`runs/signoff_runs.rst`). Lane 20, built again from a clean
+checkout, ends **SIGNOFF PASS** with its record. The top is **not signed
+off**: top 32, on lane 20's views and GDS, after two ECO rounds and the
+Metal2 jog stage (`9_jogs.odb`), passes every check but `electrical`:
+15 antenna diodes beside lanes 1 to 3 on the configuration bus see up to
+3.685 ns of slew at the slow corner against 2.507 ns. Timing, clocks, DRC,
+LVS, antenna, the lane check (`levels`), mutants and the record pass. A
+third ECO round with repeater chains for that bus did not finish its
+route. The project's own flat timing misses setup by 0.026 ns inside lane
+2. Every open item stands in `signoff/pending`.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of lane 20 and top 30
-(`runs/signoff_runs.rst`), unless a row names another run. Lane 20 is lane
-15's routed database (commit f118731) through the sign-off ECO of commit
-f2cadcf. Top 30 is the top flow of commit 76cea95 through both ECO rounds
-(`8_eco.odb`), read with lane 20's views and GDS.
+Figures are from the whole sign-off runs of lane 20 and top 32
+(`runs/signoff_runs.rst`), unless a row names another run. Lane 20 is the
+lane flow of commit 2ab690d from a clean checkout; its figures equal those
+of the first lane 20 (lane 15's routed database through the ECO of commit
+f2cadcf). Top 32 is the top flow of commit 0021ae6 through both ECO rounds
+and the jog stage (`9_jogs.odb`), read with lane 20's views and GDS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.099 ns (slow), hold +0.063 ns (fast); top: recovery -0.383 ns and setup -0.287 ns (slow, reset tree), -0.129 ns on lane outputs to the builder; hold +0.107 ns (fast); removal in `shift` +0.166 ns | `runs/signoff_runs.rst` |
-| flat timing across both levels | not negative in every mode and corner | lane 20 and top 30: func and mbist setup -1.159 ns (slow, a scan input across the strip into lane 3); hold -0.010 ns (fast) in every mode | `make flat-timing` |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.098 ns (slow), hold +0.063 ns (fast); top: setup +0.276 ns and recovery +0.245 ns (slow), hold +0.065 ns (fast), removal +0.290 ns in `shift` (fast) | `runs/signoff_runs.rst` |
+| flat timing across both levels | not negative in every mode and corner | lane 20 and top 32: func and mbist setup -0.026 ns (slow, inside lane 2, TNS -0.104 ns); hold +0.028 ns (fast); shift passes | `make flat-timing` |
 | hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.063 ns | lane 20 |
 | lane utilization | 52% | 53.2% (cells 386,703 um2, macros 192,189 um2, core 1,087,985 um2) | lane 20 |
 | lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
-| die | about 4:1 | 4784.64 x 1378.36 um, 3.5 to 1 | top 30 |
-| DRC, LVS, antenna | none | lane 20: none, none, none; top 30: one `M2.b` marker at a FIFO macro's south edge and 10,240 off-grid markers inside the kit's SRAMs in the lanes (a `tool:` item, below), LVS clean at the top with the lane not yet signed off, antenna none | `runs/signoff_runs.rst` |
-| clock slew | 150 ps at the typical corner | lane 20: 124.7 ps; top 30: 152.05 ps on 1 pin | `runs/signoff_runs.rst` |
-| static IR drop | 3% a rail | lane 20: 0.099% (1.19 mV); lane 20 and top 30 added: VDD 0.199%, VSS 0.238% (0.299% and 0.314% with each level's worst added) | `make ir-total` |
-| power | | lane 20: 15.19 mW, top 30: 28.21 mW, on the workload at the typical corner | lane 20, top 30 |
+| die | about 4:1 | 4784.64 x 1408.36 um, 3.4 to 1 | top 32 |
+| DRC, LVS, antenna | none | lane 20: none, none, none; top 32: none, none (the lane inside taken from its passing run), none | `runs/signoff_runs.rst` |
+| clock slew | 150 ps at the typical corner | lane 20: 124.7 ps; top 32: 111.96 ps | `runs/signoff_runs.rst` |
+| slew, capacitance, fanout | the kit's limits | lane 20: pass; top 32: 15 pins over slew at the slow corner (3.685 ns against 2.507 ns), capacitance and fanout pass | `runs/signoff_runs.rst` |
+| static IR drop | 3% a rail | lane 20: 0.099% (1.19 mV); top 32: VDD 0.210%, VSS 0.231%; lane 20 and top 32 added: VDD 0.210%, VSS 0.231% (0.309% and 0.307% with each level's worst added) | `make ir-total` |
+| power | | lane 20: 15.19 mW, top 32: 88.73 mW with its four lanes, on the workload at the typical corner | lane 20, top 32 |
 | link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
-| mutants | 85% caught | lane 25 of 30 (83%, the five survivors argued equivalent); top passes | lane 20, top 30 |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 20's and top 30's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
-| four-state after reset | no control output unknown | passes on the RTL and on lane 20's and top 30's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 20: OPEN (mutants, record); top 30: OPEN (slack, electrical, clocks, drc, lvs, levels, record) | `signoff/pending` |
+| mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top passes | lane 20, top 32 |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 20's and top 32's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
+| four-state after reset | no control output unknown | passes on the RTL and on lane 20's and top 32's sign-off netlists (904 cycles) | `make four-state-final` |
+| sign-off | SIGNOFF PASS at both levels | lane 20: PASS; top 32: OPEN (electrical) | `signoff/pending` |
 
 ## Using the repository
 
@@ -77,7 +79,7 @@ top, and holds the placed lane to its floorplan and scan targets.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 whole sign-off, lane first, then the own checks. It runs outside CI and takes
-four to five hours on four threads.
+about three and a half hours: the lane on four threads, the top on eight.
 
 Other targets:
 
