@@ -56,8 +56,8 @@ and the jog stage (`9_jogs.odb`), read with lane 20's views and GDS.
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
-| coverage | 90% of lines and branches | lane 99.5% and 99.0% | `make ci` |
-| mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top passes | lane 20, top 32 |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | `make ci` |
+| mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top 28 of 30 (93%), control 15 of 20 | lane 20, top 32 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 20's and top 32's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on lane 20's and top 32's sign-off netlists (904 cycles) | `make four-state-final` |
 | sign-off | SIGNOFF PASS at both levels | lane 20: PASS; top 32: OPEN (electrical) | `signoff/pending` |
