@@ -1,5 +1,6 @@
 # Top routing: antenna cells at the lanes' edges, global route, antennas, filler cells and detailed route
-# ROUTE_FROM=detail starts again from the filled database of an earlier run.
+# ROUTE_FROM=detail starts again from the filled database of an earlier run,
+# and ROUTE_TO=global stops after the global route's repair.
 source flow/load_corners.tcl
 foreach block $hard_blocks {
   read_lef $block_dir($block)/$block.lef
@@ -173,8 +174,14 @@ if {$route_from ne "detail"} {
   scale_capacitance $capacitance_scale
   estimate_parasitics -global_routing
   report_corners "Global route, capacitance times $capacitance_scale"
+  # Long nets get repeaters every 1,000 um at most. Top 32's configuration
+  # bus ran 3.4 mm from one sg13g2_buf_8 to lanes 1 to 3 along the strip:
+  # the estimate here saw no pin over its slew limit on it, and sign-off's
+  # extraction read 3.02 ns against 2.51 at its far end, a wire's delay that
+  # grows with the square of its length and that no larger driver mends.
+  set max_wire_length 1000
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
   # Hold is repaired on the platform's figures, since more capacitance would
   # hide hold misses.
@@ -196,6 +203,10 @@ if {$route_from ne "detail"} {
     error [format "setup slack of %.3f ns at the global route" [expr {$setup_slack * 1e9}]]
   }
   write_db $build/6_1_global.odb
+  # ROUTE_TO=global stops here, to judge a change at the global route.
+  if {[info exists ::env(ROUTE_TO)] && $::env(ROUTE_TO) eq "global"} {
+    exit
+  }
 
   # Antennas
   repair_antennas sg13g2_antennanp -iterations 5

@@ -2,7 +2,8 @@
 # A routed database goes through the sign-off's parasitics check alone, which
 # writes one SPEF file a corner; flow/signoff_eco.tcl repairs the database on
 # them and routes it again. The check's verdict is PARTIAL by design: only its
-# SPEF files are used here. The lane takes one round (7_eco.odb); the top
+# SPEF files are used here. The ECO's settings are stamped with its inputs.
+# The lane takes one round (7_eco.odb); the top
 # takes a second on the first's parasitics (8_eco.odb), since the first round
 # sees no wire on the nets it or the shift stage changed, and top 30's first
 # round read +1.528 ns of recovery slack on the reset tree where its sign-off
@@ -21,15 +22,22 @@ build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef: build/$(1)/$(8).sha
 	test -s build/$(1)/$(8)/parasitics/typ_1p20V_25C.spef
 	test -s build/$(1)/$(8)/parasitics/fast_1p32V_m40C.spef
 
+build/$(1)/$(7).settings: FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$(5)' | cmp -s - $$@ || echo '$(5)' > $$@
 build/$(1)/$(7).sha: $(6) build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl \
-    flow/via_rc.tcl flow/clock_wires.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) FORCE
+    flow/via_rc.tcl flow/clock_wires.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) build/$(1)/$(7).settings FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 build/$(1)/$(7).odb: build/$(1)/$(7).sha
 	{ time $$($(1)_ENV) $(5) ECO_IN=$(6) ECO_SPEF=build/$(1)/$(8)/parasitics ECO_OUT=$$@ \
 	  $$(OPENROAD) flow/signoff_eco.tcl > build/$(1)/$(7).log 2>&1; } 2>> build/$(1)/$(7).log
 endef
 
-$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,,build/zsd_lane/6_final.odb,7_eco,eco_parasitics))
+# The lane's round repairs setup to a margin of 0.2 ns. Lane 20's round, at
+# 0.05 ns, left next_ok[4] at -0.064 ns once its new wires were extracted
+# (the kit's Liberty), and flat timing read -0.026 ns there in every lane.
+LANE_ECO_ENV := ECO_SETUP_MARGIN=0.2
+$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,$(LANE_ECO_ENV),build/zsd_lane/6_final.odb,7_eco,eco_parasitics))
 
 # The top's ECO starts from the shift mode's hold repair (flow/shift_hold.tcl),
 # on the routed top's SPEF files, and takes wider margins: top 26's ECO read
