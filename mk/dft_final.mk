@@ -1,7 +1,7 @@
 # Scan shift and four-state runs on the final netlists of both levels
 # The chain map is traced again from the routed databases, and the four-state
 # run takes the netlists that the whole sign-off runs wrote.
-FINAL_LANE_DB := build/zsd_lane/7_eco.odb
+FINAL_LANE_DB := build/zsd_lane/8_eco.odb
 FINAL_TOP_DB := build/zsd_top/9_jogs.odb
 FINAL_CHAIN_MAP := build/dft/chain_map_final.tsv
 

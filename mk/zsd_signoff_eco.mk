@@ -3,9 +3,9 @@
 # writes one SPEF file a corner; flow/signoff_eco.tcl repairs the database on
 # them and routes it again. The check's verdict is PARTIAL by design: only its
 # SPEF files are used here. The ECO's settings are stamped with its inputs.
-# The lane takes one round (7_eco.odb); the top
-# takes a second on the first's parasitics (8_eco.odb), since the first round
-# sees no wire on the nets it or the shift stage changed, and top 30's first
+# Both levels take a second round on the first's parasitics (8_eco.odb),
+# since the first round sees no wire on the nets it or the top's shift stage
+# changed, and top 30's first
 # round read +1.528 ns of recovery slack on the reset tree where its sign-off
 # run read -0.852 ns.
 # Arguments: level, database to extract, extra signoff options, extra inputs,
@@ -38,6 +38,10 @@ endef
 # (the kit's Liberty), and flat timing read -0.026 ns there in every lane.
 LANE_ECO_ENV := ECO_SETUP_MARGIN=0.2
 $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,$(LANE_ECO_ENV),build/zsd_lane/6_final.odb,7_eco,eco_parasitics))
+# A second round on the first's parasitics: the first round reads no wire on
+# the nets it buffers or resizes, and lane 21's round, which read +0.098 ns,
+# left next_start[3] at -0.0002 ns with the kit's Liberty once extracted.
+$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/7_eco.odb,,,$(LANE_ECO_ENV),build/zsd_lane/7_eco.odb,8_eco,eco2_parasitics))
 
 # The top's ECO starts from the shift mode's hold repair (flow/shift_hold.tcl),
 # on the routed top's SPEF files, and takes wider margins: top 26's ECO read
@@ -75,6 +79,6 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
 
 .PHONY: lane-eco top-eco top-eco3
-lane-eco: build/zsd_lane/7_eco.odb
+lane-eco: build/zsd_lane/8_eco.odb
 top-eco: build/zsd_top/9_jogs.odb
 top-eco3: build/zsd_top/10_jogs.odb

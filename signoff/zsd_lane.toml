@@ -2,10 +2,10 @@ include = "signoff/zsd_lane.limits.toml"
 design = "designs/zsd_lane.json"
 
 # Flow outputs
-# The final database is the sign-off ECO's; the ECO itself reads the
-# parasitics of the routed one, with -D final=6_final.
+# The final database is the second sign-off ECO round's; each round reads the
+# parasitics of the database before it, with -D final=6_final and 7_eco.
 [vars]
-final = "7_eco"
+final = "8_eco"
 
 [files]
 synth = "build/zsd_lane/1_synth.v"
