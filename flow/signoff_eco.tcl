@@ -9,6 +9,8 @@
 #   - clock drivers whose register pins see more than ECO_CLOCK_SLEW at the
 #     typical corner are cloned: the clone drives the far half of the sinks
 #     from the same input net, so no sink gains a stage;
+#   - with ECO_PORT_SKEW, clock buffers with high slew ahead of port
+#     registers late on the tree take size 16;
 #   - repair_design with margins, and a buffer beside each driver or load
 #     that it leaves over its slew or capacitance limit;
 #   - setup repair with a margin, hold repair,
@@ -49,6 +51,7 @@ read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/via_rc.tcl
 source flow/clock_wires.tcl
+source flow/clock_arrival.tcl
 set_dont_use $dont_use_cells
 file mkdir $build/reports
 set report $build/reports/[file rootname [file tail $::env(ECO_OUT)]]
@@ -250,6 +253,90 @@ foreach net $slow_clock_nets {
   clone_driver $net
 }
 global_connect
+
+# Port registers late on the clock tree
+# ECO_PORT_SKEW (the top's third round) is the spread allowed between the
+# mean clock arrival of the registers on port paths and the latest of them,
+# at the slow corner; sign-off allows 0.5 ns with macros. Top 33's second
+# round left u_reg_port.wdata_q[10] 0.509 ns after the mean, behind an
+# sg13g2_buf_8 of the register tree that drove 0.339 pF with 0.279 ns of
+# slew. On each late register's clock path every buffer under size 16 whose
+# output slew is over 0.15 ns takes size 16.
+set port_skew_count 0
+if {[info exists ::env(ECO_PORT_SKEW)]} {
+  set port_skew_target $::env(ECO_PORT_SKEW)
+  set slow_scene [sta::find_scenes slow]
+  # Register clock pins by instance. The lanes and the SRAMs count too: the
+  # lanes' pins, about 1.3 ns at the slow corner, take the mean 0.17 ns
+  # earlier on top 33, as sign-off's mean of 3.771 ns shows.
+  set register_clock {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clock [get_full_name [$pin instance]] $pin
+  }
+  # Registers that a path from an input port ends at, or a path to an output
+  # port starts from
+  set port_registers {}
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [[$path_end pin] instance]]
+    if {[dict exists $register_clock $name] && [lsearch -exact $port_registers $name] < 0} {
+      lappend port_registers $name
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+    if {[dict exists $register_clock $name] && [lsearch -exact $port_registers $name] < 0} {
+      lappend port_registers $name
+    }
+  }
+  set arrivals {}
+  foreach name $port_registers {
+    set clock_pin [dict get $register_clock $name]
+    set arrival [rise_arrival $clock_pin]
+    if {$arrival ne ""} {
+      lappend arrivals [list $clock_pin $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "ECO_PORT_SKEW: no register on a port path has a clock arrival"
+  }
+  set mean_arrival [mean [lmap item $arrivals {lindex $item 1}]]
+  puts [format "ECO: %d port registers, mean clock arrival %.3f ns" [llength $arrivals] $mean_arrival]
+  set buffer_16 [[ord::get_db] findMaster sg13g2_buf_16]
+  set resized {}
+  foreach item $arrivals {
+    lassign $item clock_pin arrival
+    if {$arrival <= $mean_arrival + $port_skew_target} {
+      continue
+    }
+    puts [format "ECO: port register %s at %.3f ns, %.3f after the mean" \
+      [get_full_name [$clock_pin instance]] $arrival [expr {$arrival - $mean_arrival}]]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    while {1} {
+      set source [driver [$iterm getNet]]
+      if {$source eq ""} {
+        break
+      }
+      set inst [$source getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set vertex [lindex [[sta_pin $source] vertices] 0]
+      set slew [$vertex slew_scenes_string rise $slow_scene max 0 4]
+      if {$master ne "sg13g2_buf_16" && $slew > 0.15 && [lsearch -exact $resized $inst] < 0} {
+        $inst swapMaster $buffer_16
+        lappend resized $inst
+        puts [format "ECO: clock buffer %s (%s, %.3f ns of slew) takes size 16" [$inst getName] $master $slew]
+      }
+      set iterm [$inst findITerm A]
+    }
+  }
+  set port_skew_count [llength $resized]
+  puts "ECO: $port_skew_count clock buffers resized for port skew"
+}
 
 # Net repair of the routed wires
 # ECO_NET_REPAIR=1 (the top, see mk/zsd_signoff_eco.mk) turns on the edits

@@ -2,7 +2,7 @@
 # The chain map is traced again from the routed databases, and the four-state
 # run takes the netlists that the whole sign-off runs wrote.
 FINAL_LANE_DB := build/zsd_lane/8_eco.odb
-FINAL_TOP_DB := build/zsd_top/9_jogs.odb
+FINAL_TOP_DB := build/zsd_top/10_jogs.odb
 FINAL_CHAIN_MAP := build/dft/chain_map_final.tsv
 
 .PHONY: chain-map-final scan-shift-final four-state-final dft-final

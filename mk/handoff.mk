@@ -5,7 +5,7 @@
 
 PYTHON_EXE ?= python3
 LANE_DB ?= build/zsd_lane/8_eco.odb
-TOP_DB ?= build/zsd_top/9_jogs.odb
+TOP_DB ?= build/zsd_top/10_jogs.odb
 VIEW_CORNERS := slow typ fast
 HANDOFF_MODES := func mbist shift
 

@@ -26,7 +26,7 @@ build/$(1)/$(7).settings: FORCE
 	@mkdir -p $$(dir $$@)
 	@echo '$(5)' | cmp -s - $$@ || echo '$(5)' > $$@
 build/$(1)/$(7).sha: $(6) build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl \
-    flow/via_rc.tcl flow/clock_wires.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) build/$(1)/$(7).settings FORCE
+    flow/via_rc.tcl flow/clock_wires.tcl flow/clock_arrival.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) build/$(1)/$(7).settings FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 build/$(1)/$(7).odb: build/$(1)/$(7).sha
 	{ time $$($(1)_ENV) $(5) ECO_IN=$(6) ECO_SPEF=build/$(1)/$(8)/parasitics ECO_OUT=$$@ \
@@ -52,7 +52,11 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/7_eco.odb,,,$(LANE_ECO_ENV),bu
 TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0 ECO_NET_REPAIR=1
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
-$(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_CHAIN=1,build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
+# A third round on the second's parasitics repairs what the second round's
+# own route left: top 33's second round left one FIFO output at 65.14 fF
+# against 64 and port registers up to 0.509 ns after the mean clock arrival
+# (ECO_PORT_SKEW, flow/signoff_eco.tcl).
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_PORT_SKEW=0.40,build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
 
 build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
@@ -65,8 +69,8 @@ build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
 
 # Metal2 jogs at the SRAM pins (flow/pin_jogs.tcl): the top's last stage
 # straightens the router's short steps into the FIFO macros' pins, editing
-# wires only: 9_jogs.odb on the second ECO's database, and 10_jogs.odb on
-# the third's (make top-eco3).
+# wires only: 9_jogs.odb on the second ECO's database, and 10_jogs.odb, the
+# top's final database, on the third's.
 build/zsd_top/9_jogs.sha: build/zsd_top/8_eco.odb flow/pin_jogs.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/9_jogs.odb: build/zsd_top/9_jogs.sha
@@ -78,7 +82,6 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	{ time JOG_IN=build/zsd_top/9_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
 
-.PHONY: lane-eco top-eco top-eco3
+.PHONY: lane-eco top-eco
 lane-eco: build/zsd_lane/8_eco.odb
-top-eco: build/zsd_top/9_jogs.odb
-top-eco3: build/zsd_top/10_jogs.odb
+top-eco: build/zsd_top/10_jogs.odb

@@ -19,10 +19,11 @@ gds = "build/zsd_top/zsd_top.gds"
 # lane's, with -D lane_views=build/zsd_lane/final.
 [vars]
 lane_views = "build/zsd_lane"
-# The final database is the second sign-off ECO's with the Metal2 jogs at
+# The final database is the third sign-off ECO's with the Metal2 jogs at
 # the SRAM pins straightened (flow/pin_jogs.tcl); each ECO reads the
-# parasitics of the database before it, with -D final=6_route and 7_eco.
-final = "9_jogs"
+# parasitics of the database before it, with -D final=6_route, 7_eco and
+# 8_eco.
+final = "10_jogs"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
