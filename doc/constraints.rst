@@ -234,3 +234,24 @@ tighter than the 24 ns that ``shift`` leaves them, so a flow that times
 scan pin of each chain constrained. The RTL ties the scan ends off until the
 flow stitches the chains, so the bound is set only once ``scan_in`` reaches
 a register. Before that it would match no path.
+
+Cell libraries
+--------------
+
+The flow, the lane's timing views and the project's own checks (flat timing
+among them) time the standard cells with the kit's Liberty in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision 0.1.4. The
+sign-off's timing reads the copy under the flow's IHP SG13G2 platform
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), revision 0.1.3, which its
+configuration for the kit names. On the same database and the same
+parasitics the two differ by a few per cent of a cell's delay: on lane 20,
+``next_ok[4]`` met setup by +0.098 ns in the sign-off's run and missed it by
+0.064 ns with the kit's Liberty (OpenSTA, the sign-off's own SPEF file of
+the slow corner). The design is closed against the slower reading: the
+lane's ECO rounds repair to a setup margin of 0.2 ns with the kit's
+Liberty, and lane 21 meets setup by +0.065 ns with it (OpenSTA on its
+sign-off run's database and SPEF file) and by +0.232 ns in its sign-off
+run. At the top the gap is larger on the builder's longest path: flat timing
+of lane 21 and top 33 (``make flat-timing``) reads +0.080 ns from
+``release_timer[21]`` to ``candidate_key[63]``, which top 33's sign-off run
+reads at +0.315 ns.

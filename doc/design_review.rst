@@ -327,7 +327,8 @@ the run that shows it.
        ``shift``.
      - ``make flat-timing`` on lane 20 and top 32 (``9_jogs``): the scan
        inputs meet their bound in every mode; func and mbist setup
-       -0.026 ns, inside lane 2 (``signoff/pending``)
+       -0.026 ns, inside lane 2 (I16); on lane 21 and top 33
+       (``10_jogs``) every mode passes at both corners
    * - I13
      - The directory's capture register could lose its reset with no bench
        noticing (a surviving mutant), since only a lane's ports show it and
@@ -359,13 +360,44 @@ the run that shows it.
        3.4 mm from the register port. The ECO's rule buffering put one
        ``sg13g2_buf_8`` beside the driver for all far loads, and the lanes'
        antenna diodes saw up to 3.685 ns at the slow corner (top 32 after
-       its second round).
+       its second round). The global route's estimate had seen no pin over
+       its limit on these nets.
      - serious
-     - A third ECO round (``ECO_CHAIN=1``) splits a net whose loads lie in
-       groups over 200 um apart into a chain: a buffer at each group, the
-       farthest first, each driving its group and the next group's buffer
-       on the same side of the driver.
-     - not closed: top 32's third round put 46 chain buffers on 15 nets, and
-       its first detailed route stayed over 30 minutes in one guide-tile
-       iteration (96 violations) and was stopped; ``electrical`` stays on
-       ``signoff/pending``
+     - The top's global-route repair puts a repeater on every wire over
+       1,000 um (``repair_design -max_wire_length``,
+       ``flow/top_route.tcl``), so each configuration net runs through one
+       segment a lane, with its lane pin and diode. A third ECO round with
+       repeater chains (``ECO_CHAIN=1``) was tried on top 32 and did not
+       route; the flow no longer sets it.
+     - top 33: 1,522 repeaters on 1,267 nets at the global route; 5 pins
+       over slew on the routed top's parasitics (24 on top 32), none after
+       the ECO rounds; the whole runs of ``10_jogs`` pass ``electrical`` at
+       every corner
+   * - I16
+     - Sign-off times the cells with the flow platform's copy of the kit's
+       Liberty (revision 0.1.3), the flow and the project's flat timing
+       with the kit's own (revision 0.1.4), which is slower on some arcs:
+       lane 20 met setup by +0.098 ns in its sign-off run, missed it by
+       0.064 ns with the kit's Liberty, and flat timing missed by 0.026 ns
+       inside each lane. A single ECO round also misses the wires of the
+       cells it changes, and lost 0.1 ns to them on the lane.
+     - serious
+     - The lane's ECO repairs setup to a margin of 0.2 ns and runs twice,
+       the second round on the first's parasitics (``8_eco``); the design
+       is closed against the slower Liberty (Timing constraints, "Cell
+       libraries").
+     - lane 21: sign-off setup +0.232 ns; the kit's Liberty on its
+       sign-off SPEF +0.065 ns; ``make flat-timing`` on lane 21 and top
+       33: setup +0.080 ns (slow), hold +0.033 ns (fast), every mode
+       passes
+   * - I17
+     - The register tree put the register port's ``wdata_q`` behind an
+       ``sg13g2_buf_8`` that drove 0.339 pF with 0.279 ns of slew, and
+       sign-off read those port registers 0.509 ns after the mean clock
+       arrival against 0.5 ns (top 33 after its second round).
+     - minor
+     - A third top ECO round (``ECO_PORT_SKEW=0.40``) gives every clock
+       buffer under size 16 with over 0.15 ns of output slew on a late port
+       register's clock path size 16.
+     - top 33's ``10_jogs``: one buffer resized; port skew 0.369 ns at the
+       slow corner, ``clocks`` passes

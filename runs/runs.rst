@@ -412,6 +412,26 @@ routed database's. DRC is the sign-off deck's marker count.
      - 0
      - 4,963,820 (74%)
      - :doc:`top_cts_route`
+   * - lane 21
+     - lane
+     - lane 20's routed database (``6_final``) through two sign-off ECO rounds at a setup margin of 0.2 ns; SIGNOFF PASS, recorded
+     - +0.232
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 579,367 (53%)
+     - :doc:`signoff_runs`
+   * - top 33
+     - top
+     - top 32's placement on lane 21's views; repeaters every 1,000 um at the global route; three ECO rounds, the third with port-skew repair, and the jog stage (``10_jogs``); whole runs after the second round (FAIL: port skew, one capacitance) and the third
+     - +0.235
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 4,987,568 (75%)
+     - :doc:`top_cts_route`
 
 The checks of :doc:`flow_checks` and the chain map run on the placement of
 lane 8 and on top 10. Pictures of those placements: ``zsd_lane_place.png`` and

@@ -8,6 +8,76 @@ lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
 that failed only on a row of ``signoff/pending`` that it no longer needed is
 counted here as passed; those rows are gone from the list.
 
+Top 33
+------
+
+Top 33 (:doc:`top_cts_route`, "Top 33") on lane 21's views and GDS, with
+signoff 1.6d, ``-j 6`` to ``-j 8``, 13 to 16 minutes a run. Three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - verdict
+     - failed
+     - setup / hold (ns)
+   * - ``9_jogs`` (second round and the jog stage)
+     - FAIL, 28 passed
+     - ``clocks``: port skew 0.509 ns against 0.5 at the slow corner (13 of
+       157 port registers, the register port's ``wdata_q``);
+       ``electrical``: FIFO 1's ``A_DOUT[2]`` at 65.14 fF against 64 fF,
+       no pin over slew; ``record``: cell area +6.6%, wire length +4.3%,
+       130 excepted endpoints for 134
+     - +0.235 / +0.099
+   * - ``10_jogs`` (third round and the jog stage), ``--record``
+     - FAIL, 29 passed, ``record`` not applicable
+     - ``electrical``'s row of ``signoff/pending`` only, under which nothing
+       failed any more; the row was removed
+     - +0.235 / +0.095
+   * - ``10_jogs`` with the empty ``signoff/pending`` and the new record
+     - **SIGNOFF PASS**, 31 passed, ``record`` among them
+     - none
+     - +0.235 / +0.095
+
+Figures of ``10_jogs``'s recorded run, which are the top's record in
+``runs/signoff.csv``: setup +0.315 ns and recovery +0.235 ns (slow, the
+reset synchronizer's first stage), hold +0.095 ns (fast), removal +0.272 ns
+(``shift``, fast); shift setup +17.979 ns. Clock slew 119.37 ps at the
+typical corner; port skew 0.369 ns (slow), 0.249 ns (typical), 0.184 ns
+(fast). No pin over slew, capacitance or fanout at any corner: the worst
+slew is a FIFO input at 0.456 ns against 0.595 ns (slow), the worst
+capacitance a FIFO output at 62.24 fF against 64 fF. DRC (590 rules, the
+lane and the kit's SRAMs as black boxes), LVS and antenna clean; ``levels``
+passes on lane 21's run. IR drop VDD 0.207% (2.48 mV), VSS 0.219%
+(2.63 mV). Power 89.19 mW with four lanes. Coverage lines 99.23% (1,295 of
+1,305), branches 98.27% (453 of 461). Mutants 28 of 30 (93%, 2 others
+proved equivalent), control 15 of 20 (75%). Cell area 377,867 um2, wire
+length 3.22 m.
+
+Own checks on lane 21 and top 33 (``make flat-timing ir-total dft-final
+check-floorplan``), all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func and mbist
+     - setup +0.080 ns (slow, the builder's ``release_timer[21]`` to
+       ``candidate_key[63]``, which sign-off reads at +0.315 ns with its
+       Liberty), hold +0.048 ns (slow, ``mbist_start``) and +0.033 ns (fast)
+   * - flat timing, shift
+     - setup +13.798 ns (slow), hold +0.048 ns (slow) and +0.033 ns (fast)
+   * - IR drop, lane and top added
+     - VDD 0.207%, VSS 0.219%, both at lane 3's pins (0.307% and 0.295% with
+       each level's worst added)
+   * - scan shift on the final netlists
+     - 20 chains, 5,040 bits through each
+   * - four-state after reset
+     - no control output unknown, RTL and netlists, 904 cycles
+   * - floorplan and scan targets
+     - both placed levels pass
+
 Top 32
 ------
 
@@ -58,6 +128,56 @@ row is gone from ``signoff/pending``. Mutants: the top passes with 28 of
 30 caught (93%, 2 others proved equivalent) and 15 of 20 in the control set
 (75%); the run lists its 7 survivors. Coverage at the top: lines 99.23%
 (1,295 of 1,305), branches 98.27% (453 of 461).
+
+Lane 21
+-------
+
+Lane 20's routed database (``6_final.odb``) through two sign-off ECO rounds
+at a setup margin of 0.2 ns (commits f13adcc and 633f233): ``7_eco`` on the
+routed database's parasitics, and ``8_eco`` on ``7_eco``'s. Lane 20's round,
+at 0.05 ns, met setup in the sign-off's run (+0.098 ns), but flat timing,
+which times the cells with the kit's Liberty (Timing constraints,
+"Cell libraries"), missed by 0.026 ns inside each lane on ``next_ok[4]``,
+and the lane alone missed there by 0.064 ns with that Liberty on the
+sign-off's SPEF file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ECO's own reading (ns)
+     - sign-off run
+     - setup / hold, sign-off (ns)
+     - setup / hold, kit's Liberty (ns)
+   * - ``7_eco`` (first round at 0.2 ns)
+     - +0.098
+     - SIGNOFF PASS, 30 checks
+     - +0.171 / +0.069
+     - -0.0002 (``next_start[3]``) / not read
+   * - ``8_eco`` (second round), then ``--record``
+     - +0.202
+     - SIGNOFF PASS, 30 checks; with ``--record`` 29 and ``record`` not
+       applicable
+     - +0.232 / +0.070
+     - +0.065 / +0.037
+
+The kit's-Liberty figures are OpenSTA's worst slack in ``func`` at the slow
+corner (setup) and the fast one (hold), on the sign-off run's database and
+SPEF file of that corner, read outside the flow; flat timing ("Top 33"
+above) times the lane within the top with the same Liberty. The first round
+read +0.098 ns on the parasitics it started from and lost 0.1 ns on the wires of the cells it resized and the
+buffers of its electrical repair, which it does not see; the second round
+sees them, and lost 0.03 ns. ``8_eco`` is the lane's final database.
+
+Lane 21's whole run (``make signoff-lane``, 13 minutes on ``-j 4``):
+setup +0.232 ns (slow), hold +0.070 ns (fast), +0.201 ns (slow); shift
+setup +13.879 ns; clock slew 114.5 ps at the typical corner, skew
+0.623 ns; IR drop 0.101% (1.21 mV); power 15.20 mW; DRC, LVS and antenna
+clean; coverage lines 99.46% (554 of 557), branches 99.05% (208 of 210);
+mutants 26 of 30 (86.7%, 1 other proved equivalent), control 20 of 20.
+Cell area 387,178 um2, macros 192,189 um2, 579,367 um2 in a core of
+1,087,985 um2 (53.3%). Its figures are the lane's record in
+``runs/signoff.csv``.
 
 Lane 20 rebuilt
 ---------------

@@ -843,14 +843,90 @@ pins), and the sign-off's DRC, LVS and routing checks passed on the result.
 Moving every such step (seven on ``7_eco``, some of them 10 um down) was
 not done, since a longer vertical takes a column that other nets may use.
 
+Top 33
+------
+
+Top 33 is top 32's placement (``4_place``, unchanged) through the tree, the
+routes and three ECO rounds on lane 21's views (:doc:`signoff_runs`), with
+two changes to the flow (commits f13adcc and 2f37582):
+
+- The global route's ``repair_design`` puts a repeater on every wire over
+  1,000 um (``-max_wire_length``, ``flow/top_route.tcl``). Top 32's
+  configuration bus ran 3.4 mm from one ``sg13g2_buf_8`` to lanes 1 to 3,
+  and the global route's estimate had seen no pin over its slew limit there
+  while the sign-off's extraction read 3.02 ns against 2.51. The repair
+  found 1,084 long wires and put 1,522 buffers on 1,267 nets; each
+  configuration net now runs through three segments, each with its lane pin
+  and diode. A trial on top 32's tree (``ROUTE_TO=global``, the route stage
+  stopped after its global route) read setup +0.126 ns and hold +0.031 ns
+  there, against +0.123 and +0.055 ns before, for 1,245 more cells.
+- A third ECO round (``9_eco``, ``ECO_PORT_SKEW=0.40``) on the second's
+  parasitics, and the jog stage after it (``10_jogs``, the final database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - time
+   * - tree (``5_cts``)
+     - setup +0.029 ns, hold +0.100 ns
+     - 2 min
+   * - global route after repair
+     - setup -0.103 ns (TNS -0.196 ns) on the estimate, hold +0.051 ns; no
+       overflow
+     - in the route
+   * - detailed route (``6_route``)
+     - no violation; on the sign-off's parasitics setup +0.043 ns, hold
+       -0.043 ns, 3 pins over slew (one net at 2.63 ns) and 2 FIFO inputs
+       over their 0.60 ns (24 pins over slew on top 32)
+     - 13 min
+   * - shift stage
+     - 5 delay cells on ``rst_n``'s paths
+     - 22 s
+   * - ``7_eco``
+     - 25 pins within 15% of their limits: 22 buffers; 6 fanout buffers; 4
+       clock drivers cloned; 133 hold buffers; antenna nets after each
+       route 13, 1, 0
+     - 13 min
+   * - ``8_eco``
+     - 3 pins: 3 buffers; 2 clock drivers cloned; antenna nets 11, 0
+     - 9 min
+   * - ``9_eco``
+     - 13 port registers up to 0.537 ns after the mean clock arrival of 65
+       (its own count, the kit's Liberty): ``clkbuf_5_2_1_clk_regs``
+       (``sg13g2_buf_8``, 0.282 ns of slew into 0.339 pF) takes size 16;
+       2 pins: 2 buffers (``buf_rdata[57]`` and FIFO 1's ``A_DOUT[2]``);
+       antenna nets 7, 0
+     - 11 min
+   * - ``10_jogs``
+     - one Metal2 step at FIFO 1's pins moved
+     - 1 s
+
+The whole run of ``9_jogs`` (the second round and the jog stage) failed on
+``clocks``, ``record`` and one ``electrical`` item, and had no pin over
+slew at any corner: FIFO 1's ``A_DOUT[2]`` at 65.14 fF against 64 fF, port
+registers up to 0.509 ns after the mean (13 of 157, the register port's
+``wdata_q`` behind ``clkbuf_5_2_1_clk_regs``), and the record's cell area
+(+6.6%) and wire length (+4.3%), which the repeaters changed. Setup
++0.235 ns (recovery), hold +0.099 ns. The third round took the first two,
+and ``10_jogs``'s runs (:doc:`signoff_runs`) pass them: port skew
+0.369 ns, capacitance at most 62.24 fF.
+
+The port registers' set that the round counts (65, from paths to and from
+the ports in ``find_timing_paths``) is not the sign-off's (157); both means
+take the lanes' clock pins, about 1.3 ns at the slow corner, so the round's
+mean of 3.985 ns (the kit's Liberty) lies near sign-off's 3.771 ns.
+
 Not done
 --------
 
-- Top 32's third ECO round (repeater chains on the configuration bus) has no
-  routed database: its first detailed route stalled in one guide-tile
-  iteration. A retry from its repaired placement with the saved global
-  routes, or the chains placed before the second round's route, is the next
-  step.
+- Top 32's third ECO round (repeater chains on the configuration bus,
+  ``ECO_CHAIN=1``) has no routed database: its first detailed route stalled
+  in one guide-tile iteration. Top 33 puts repeaters on long wires at the
+  global route instead, and no rule of the flow sets ``ECO_CHAIN`` now; the
+  code stays in ``flow/signoff_eco.tcl`` and has not run to a routed
+  result.
 
 - Top 29's first ECO and top 28's second were stopped in the detailed
   router's guide-tile iterations, after 22 and 20 minutes; neither has a
