@@ -18,6 +18,7 @@
     "rtl/zsd_out_fifo.sv",
     "rtl/zsd_event_builder.sv",
     "rtl/zsd_mbist_ctrl.sv",
+    "rtl/zsd_lane_pair.sv",
     "rtl/zsd_reg_port.sv",
     "rtl/zsd_top.sv"
   ],

@@ -267,8 +267,8 @@ and ``test_mode``; outputs leave from registers through at most a select.
      - sticky fail bits: buffer 0, buffer 1, directory
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 1, 1, 8, 32
-     - one-cycle register request
+     - 1, 1, 8, 13
+     - one-cycle register request; ``cfg_wdata`` is ``reg_wdata[12:0]``
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 1, 32
@@ -279,6 +279,12 @@ from registers. After it pulses ``eb_release[b]`` it ignores ``eb_full[b]``
 and the fields of buffer ``b`` for four cycles, the round trip of the
 release. A read on ``eb_buf_`` returns at edge 4 of the seven-cycle table in
 the specification.
+
+At the top, lanes 0 and 1 and lanes 2 and 3 are read in pairs. Each pair
+selects the ``eb_buf_rdata`` and the ``eb_dir_rdata`` of the lane whose read
+returns in that cycle, and ORs its lanes' ``cfg_rdata``, each gated by its
+own ``cfg_ack``. A lane's read data is therefore taken only in the cycle of
+its own return, and its ``cfg_rdata`` only with its ``cfg_ack``.
 
 Registers
 ---------

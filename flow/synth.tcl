@@ -30,13 +30,21 @@ foreach file $sources {
 foreach macro [lsort -unique $named_macros] {
   read_liberty -lib -overwrite [sram_lib $macro slow]
 }
+# Modules that stay whole come out of the front end as one module for each
+# instance, named after the module and the instance.
 set slang_args [list -D SYNTHESIS --top $design --ignore-assertions]
+if {$kept_modules ne {}} {
+  lappend slang_args --best-effort-hierarchy
+}
 foreach module $blackbox_modules {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design
+foreach module $kept_modules {
+  setattr -mod -set keep_hierarchy 1 $module$*
+}
 
 # Generic synthesis, flat
 synth -flatten -top $design -run :fine

@@ -28,13 +28,15 @@ module zsd_event_builder
   output logic             dir_buf,
   output logic [4:0]       dir_channel,
   input  logic [3:0]       dir_rvalid,
-  input  logic [3:0][31:0] dir_rdata,
+  output logic             dir_pair_select,
+  input  logic [1:0][31:0] dir_pair_rdata,
 
   // Buffer reads, shared address
   output logic [3:0]       buf_req,
   output logic             buf_sel,
   output logic [7:0]       buf_addr,
-  input  logic [3:0][47:0] buf_rdata,
+  output logic             buf_pair_select,
+  input  logic [1:0][47:0] buf_pair_rdata,
 
   // Output FIFO
   output logic             fifo_write,
@@ -479,6 +481,10 @@ module zsd_event_builder
   assign dir_channel = tag_channel[0];
 
   // Directory return, edge 4
+  // The lane pairs select their lane by the low bit of the lane number, and
+  // the entries take the west or the east pair by the high bit.
+  assign dir_pair_select = tag_lane[3][0];
+
   // The ring entries are the arrival registers for directory data. An entry
   // takes the data of every read made for it and becomes ready with the
   // first valid one.
@@ -538,7 +544,7 @@ module zsd_event_builder
       if (!rst_n) begin
         data <= '0;
       end else begin
-        data <= dir_rdata[tag_lane[3]];
+        data <= dir_pair_rdata[tag_lane[3][1]];
       end
     end
 
@@ -847,6 +853,8 @@ module zsd_event_builder
   end
 
   // Buffer return register, edge 4
+  assign buf_pair_select = stage_lane[3][0];
+
   logic read_return_clock;
 
   zsd_clock_gate u_read_return_gate (
@@ -860,7 +868,7 @@ module zsd_event_builder
     if (!rst_n) begin
       read_return <= '0;
     end else begin
-      read_return <= buf_rdata[stage_lane[3]];
+      read_return <= buf_pair_rdata[stage_lane[3][1]];
     end
   end
 

@@ -62,7 +62,7 @@ module zsd_lane
   input  logic [7:0]  cfg_addr,
   // Lane registers are at most 13 bits wide.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] cfg_wdata,
+  input  logic [12:0] cfg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata
@@ -127,7 +127,7 @@ module zsd_lane
       cfg_request <= cfg_req;
       cfg_write <= cfg_we;
       cfg_address <= cfg_addr;
-      cfg_data <= cfg_wdata[12:0];
+      cfg_data <= cfg_wdata;
     end
   end
 

@@ -22,9 +22,9 @@ module zsd_reg_port
   output logic [3:0]       cfg_req,
   output logic             cfg_we,
   output logic [7:0]       cfg_addr,
-  output logic [31:0]      cfg_wdata,
+  output logic [12:0]      cfg_wdata,
   input  logic [3:0]       cfg_ack,
-  input  logic [3:0][31:0] cfg_rdata,
+  input  logic [1:0][31:0] cfg_pair_rdata,
 
   // Builder and FIFO status
   input  logic [3:0]       lane_active,
@@ -144,20 +144,14 @@ module zsd_reg_port
   end
 
   // Lane answer
-  // Only the lane being served acknowledges, so each lane's data is gated by
-  // its own acknowledge and the four are ORed. The select then travels with
-  // the data from each lane instead of fanning out along the strip.
+  // Only the lane being served acknowledges, and each lane pair gates its
+  // lanes' data by their own acknowledges, so the two pairs' answers are ORed.
   logic        lane_wait;
   logic        cfg_ack_q;
   logic [31:0] cfg_rdata_q;
   logic [31:0] lane_answer;
 
-  always_comb begin
-    lane_answer = '0;
-    for (int i = 0; i < 4; i++) begin
-      lane_answer = lane_answer | (cfg_rdata[i] & {32{cfg_ack[i]}});
-    end
-  end
+  assign lane_answer = cfg_pair_rdata[0] | cfg_pair_rdata[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,7 +196,7 @@ module zsd_reg_port
           cfg_req[lane] <= 1'b1;
           cfg_we <= write_q;
           cfg_addr <= address_q[7:0];
-          cfg_wdata <= wdata_q;
+          cfg_wdata <= wdata_q[12:0];
         end else begin
           reg_ack <= 1'b1;
           reg_rdata <= top_page ? top_data : '0;

@@ -99,9 +99,14 @@ module zsd_top
   logic [3:0]       cfg_req;
   logic             cfg_we;
   logic [7:0]       cfg_addr;
-  logic [31:0]      cfg_wdata;
+  logic [12:0]      cfg_wdata;
   logic [3:0]       cfg_ack;
   logic [3:0][31:0] cfg_rdata;
+  logic             dir_pair_select;
+  logic [1:0][31:0] dir_pair_rdata;
+  logic             buf_pair_select;
+  logic [1:0][47:0] buf_pair_rdata;
+  logic [1:0][31:0] cfg_pair_rdata;
 
   // Lanes, west to east
   zsd_lane u_lane0 (
@@ -300,6 +305,21 @@ module zsd_top
     .cfg_rdata       (cfg_rdata[3])
   );
 
+  // Lane pairs, west and east of the builder
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    zsd_lane_pair u_pair (
+      .buf_select (buf_pair_select),
+      .buf_rdata  (buf_rdata[2*pair +: 2]),
+      .buf_data   (buf_pair_rdata[pair]),
+      .dir_select (dir_pair_select),
+      .dir_rdata  (dir_rdata[2*pair +: 2]),
+      .dir_data   (dir_pair_rdata[pair]),
+      .cfg_ack    (cfg_ack[2*pair +: 2]),
+      .cfg_rdata  (cfg_rdata[2*pair +: 2]),
+      .cfg_data   (cfg_pair_rdata[pair])
+    );
+  end
+
   // Event builder
   logic        fifo_write;
   logic [63:0] fifo_wdata;
@@ -329,11 +349,13 @@ module zsd_top
     .dir_buf         (dir_buf),
     .dir_channel     (dir_channel),
     .dir_rvalid      (dir_rvalid),
-    .dir_rdata       (dir_rdata),
+    .dir_pair_select (dir_pair_select),
+    .dir_pair_rdata  (dir_pair_rdata),
     .buf_req         (buf_req),
     .buf_sel         (buf_sel),
     .buf_addr        (buf_addr),
-    .buf_rdata       (buf_rdata),
+    .buf_pair_select (buf_pair_select),
+    .buf_pair_rdata  (buf_pair_rdata),
     .fifo_write      (fifo_write),
     .fifo_wdata      (fifo_wdata),
     .fifo_read_words (fifo_read_words),
@@ -417,7 +439,7 @@ module zsd_top
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
     .cfg_ack       (cfg_ack),
-    .cfg_rdata     (cfg_rdata),
+    .cfg_pair_rdata(cfg_pair_rdata),
     .lane_active   (active),
     .builder_busy  (builder_busy),
     .fifo_occupied (fifo_occupied),

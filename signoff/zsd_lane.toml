@@ -127,8 +127,3 @@ driver = "sg13g2_buf_4"
 what = "constant_output"
 names = ["cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]"]
 reason = "no lane register has bits 15 to 13: the code tables are at most 13 bits wide, and CTRL, STATUS, ERRORS and ESCAPE leave them zero (Asana-ZSD interface, section Lane page)"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the lane's widest register, a LIMIT entry, has 13 bits, so bits 31 to 13 of a write are ignored (Asana-ZSD interface, section Lane page)"

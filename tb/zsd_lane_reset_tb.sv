@@ -46,7 +46,7 @@ module zsd_lane_reset_tb;
   logic        cfg_req = 1'b0;
   logic        cfg_we = 1'b0;
   logic [7:0]  cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
+  logic [12:0] cfg_wdata = '0;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
   logic [3:0]  scan_out;
@@ -177,7 +177,7 @@ module zsd_lane_reset_tb;
     cfg_req = 1'b1;
     cfg_we = write;
     cfg_addr = address;
-    cfg_wdata = data;
+    cfg_wdata = data[12:0];
     tick();
     for (int i = 1; i < 4 && !cfg_ack; i++)
       tick();
