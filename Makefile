@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 KIT := flow/kit.tcl flow/load.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all lane top abstract study ci ci-function ci-function-zsd_lane ci-function-zsd_top ci-flow ci-early check-floorplan images clean FORCE
+.PHONY: all lane top abstract study ci ci-function ci-function-zsd_lane ci-function-zsd_top ci-flow ci-early check-floorplan check-floorplan-final strip-demand images clean FORCE
 all: top
 
 # Stamps
@@ -112,7 +112,7 @@ build/zsd_lane/6_final.odb: build/zsd_lane/6_final.sha
 
 # Lane views, one session a corner
 # With several corners loaded, every view would get the slow corner's clock-to-output.
-build/zsd_lane/views.sha: build/zsd_lane/4_place.odb flow/abstract.tcl $(KIT) flow/zsd_lane.tcl \
+build/zsd_lane/views.sha: build/zsd_lane/4_place.odb flow/abstract.tcl flow/timing_model.tcl $(KIT) flow/zsd_lane.tcl \
     $(zsd_lane_SDC) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_lane/zsd_lane_%.lib: build/zsd_lane/views.sha
@@ -163,6 +163,17 @@ ci-flow: build/zsd_lane/4_place.odb
 check-floorplan: build/zsd_lane/4_place.odb build/zsd_top/4_place.odb
 	$(zsd_lane_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 	$(zsd_top_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same targets on the final databases, with the lane's placed cells
+check-floorplan-final:
+	$(zsd_lane_ENV) CHECK_DB=$(FINAL_LANE_DB) CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
+	$(zsd_top_ENV) CHECK_DB=$(FINAL_TOP_DB) CHECK_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+# Nets crossing vertical cuts of the placed top's strip, by lane bus
+strip-demand: build/zsd_top/4_place.odb
+	$(zsd_top_ENV) $(OPENROAD) scripts/strip_demand.tcl > build/zsd_top/strip_demand.txt 2>&1 \
+	  || { tail -5 build/zsd_top/strip_demand.txt; exit 1; }
+	sed -n '/^database/,$$p' build/zsd_top/strip_demand.txt
 
 # Pictures of the placed levels
 images: runs/zsd_lane_place.png runs/zsd_top_place.png

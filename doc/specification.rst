@@ -557,13 +557,32 @@ crossed the directory to the registers north of it. Over a macro only Metal4
 between its supply stripes runs north-south. The lane's global route kept
 703 of overflow with both faults and 73 with the directory's alone.
 
-In the strip, the two FIFO macros stand unturned with their pins facing
-south, one between the south pins of lanes 0 and 1 and one between those of
-lanes 2 and 3, and no cell stands between a FIFO and the lanes. At the
-centre, where all four lanes' builder buses meet, they had held the builder
-short of horizontal tracks (global-route overflow 16,977 with the FIFOs side
-by side, none with them apart). The MBIST controller, the register port and
-the scan ports sit at the west end.
+The strip's height is set by its horizontal tracks, since every lane bus
+runs along it to the builder at the centre and nothing of the top can cross
+a lane. We count the nets that cross vertical cuts of the placed strip with
+``make strip-demand`` (run record "Strip demand"). Two changes bring the
+count at the centre from 916 to 563:
+
+* The lanes are read in pairs. The builder reads one lane at a time on each
+  bus, and the register port serves one request at a time, so lanes 0 and 1
+  share one buffer-read, one directory-read and one register-answer bus to
+  the centre, and so do lanes 2 and 3. The pair's select (``zsd_lane_pair``)
+  is combinational between edge 3 and edge 4 of the read, takes bit 0 of the
+  lane number from the builder's stage register and is placed beside the
+  pair's pins. Synthesis keeps the module whole, because flattened it merged
+  into four-lane selects at the builder.
+* ``cfg_wdata`` carries 13 bits, the width of the widest lane register.
+
+The two FIFO macros stand unturned with their pins facing south under the
+macro stacks of lanes 0 and 1, where a lane has no bus pin, 40 um below the
+lanes. No cell stands between a FIFO and the lanes except at each lane's
+clock pins. Under a lane's bus pins a FIFO would leave the buses no vertical
+track, and between lane 1's and lane 2's pins it would take the tracks where
+all four lanes' buses meet (global-route overflow 16,977 with the FIFOs side
+by side there). Under lanes 0 and 1 only the west ports' buses and lane 0's
+pass them. The DAQ port stands on the south edge between the FIFOs, and
+``clk`` and ``rst_n`` at the south edge's centre. The MBIST controller, the
+register port and the scan ports sit at the west end.
 
 Sizes and margins
 -----------------
@@ -576,19 +595,22 @@ value reaches 16,000. At 2 a lane resolves up to two samples a cycle, and
 one link word a cycle as long as each word holds at most two code starts.
 
 The lane's outline is set for 52% utilization from the synthesized cell
-area. The cells grow by a factor of 1.36 for scan, the clock tree and
-repair, and each of the 359 macro inputs driven by logic gets two hold
-cells of 16.33 um2::
+area. The cells grow by a factor of 1.41 for scan, the clock tree, repair
+and the sign-off ECO rounds (lane 21 grew from 265,349 to 387,178 um2), and
+each of the 359 macro inputs driven by logic gets two hold cells of
+16.33 um2::
 
-    (265,349 x 1.36 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,086,131 um2
+    (265,349 x 1.41 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,111,645 um2
 
-which gives a lane core of 1146.72 by 948.78 um on the plan's aspect, a
-lane of 1156.32 by 956.34 um with its margins. With four lanes at a pitch of
-the lane's width plus a 40 um channel, and a strip of 408.24 um for the
-top's logic, the FIFO macros and the rows under them, the die is 4784.64 by
-1378.36 um, 3.5 to 1. The strip is taller than the top's own area needs
-(184 um at 52%), because the builder's buses need the horizontal tracks.
-These figures come from lane 13 and top 25 in the runs table.
+The die is four times as wide as tall. Its width is four lane pitches (the
+lane's width and a 40 um channel), and its height is the strip, the lane and
+40 um of rows north of the lanes for the link ports' buffers. So a lane is
+wider than tall by the strip's height and the top's 3.78 um south margin.
+For a strip of 290 um that gives a lane core of 1210.56 by 918.54 um and a
+lane of 1220.16 by 926.10 um with its margins (1,129,990 um2). The die is
+then 5040.00 by 1257.16 um (4.01 to 1, 6,336,086 um2) with a strip of
+287.28 um. The top's own cells need 182 um of it at 52%, and the FIFOs
+with their gap and 100 um of rows under them 267 um.
 
 The budgets of the slow corner:
 

@@ -110,6 +110,10 @@ proc fresh_name {base} {
 set name_serial 0
 
 remove_fillers
+if {[llength $hard_blocks]} {
+  source flow/top_channels.tcl
+  close_lane_channels
+}
 global_route -start_incremental
 
 # Output ports driven by anything but a buffer
@@ -449,55 +453,6 @@ set violators [electrical_violators]
 # Limits above every cell's give the cells' own back.
 set_max_capacitance 10.0 [current_design]
 set_max_transition 10.0 [current_design]
-# Repeater chains
-# ECO_CHAIN=1 (the top's third round) takes a net whose loads lie in groups
-# more than 200 um apart, or in one group over 1 mm from the driver: top 32's
-# second round put one sg13g2_buf_8 beside the register port for the
-# configuration bus's loads at lanes 1 to 3, 1.0 to 3.4 mm away, and the
-# lanes' diodes saw 3.7 ns. Each group gets a buffer at its centre, the
-# farthest first, and each buffer drives its group and the buffer of the
-# next group out on the same side of the driver.
-set chain_repair [expr {$net_repair && [info exists ::env(ECO_CHAIN)] && $::env(ECO_CHAIN)}]
-# Groups of a net's loads along the strip: {pins x y distance} each
-proc load_groups {source loads} {
-  lassign [location $source] source_x source_y
-  set points {}
-  foreach iterm $loads {
-    lassign [location $iterm] x y
-    lappend points [list $x $y [get_full_name [sta_pin $iterm]]]
-  }
-  set groups {}
-  set group {}
-  set last_x ""
-  foreach point [lsort -real -index 0 $points] {
-    lassign $point x y name
-    if {$last_x ne "" && $x - $last_x > 200.0} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $point
-    set last_x $x
-  }
-  if {[llength $group]} {
-    lappend groups $group
-  }
-  set result {}
-  foreach group $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    set names {}
-    foreach point $group {
-      lassign $point x y name
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend names $name
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    lappend result [list $names $x $y [expr {abs($x - $source_x) + abs($y - $source_y)}]]
-  }
-  return $result
-}
 set plan {}
 foreach name $violators {
   set pin [get_pins -quiet $name]
@@ -511,10 +466,7 @@ foreach name $violators {
   }
   set source [driver $net]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [expr {$chain_repair && $source ne "" ? [load_groups $source $loads] : {}}]
-  if {[llength $groups] > 1 || ([llength $groups] == 1 && [lindex $groups 0 3] > 1000.0)} {
-    dict set plan [$net getName] [list chain $groups {}]
-  } elseif {$source ne "" && [lsearch -exact $violators [get_full_name [sta_pin $source]]] >= 0} {
+  if {$source ne "" && [lsearch -exact $violators [get_full_name [sta_pin $source]]] >= 0} {
     lassign [location $source] source_x source_y
     set far {}
     foreach iterm $loads {
@@ -578,24 +530,7 @@ foreach name $violators {
 set electrical_buffer_count 0
 dict for {net_name entry} $plan {
   lassign $entry kind pins at
-  if {$kind eq "chain"} {
-    # One chain on each side of the driver, the farthest group first
-    set next_east {}
-    set next_west {}
-    set source_x [lindex [location [driver [$block findNet $net_name]]] 0]
-    foreach group [lsort -real -decreasing -index 3 $pins] {
-      lassign $group names x y distance
-      set side [expr {$x >= $source_x ? "east" : "west"}]
-      set next [set next_$side]
-      insert_buffer -net $net_name -load_pins [get_pins [concat $names $next]] -buffer_cell sg13g2_buf_8 \
-        -location [list $x $y] -buffer_name chain_buffer -net_name chain_buffer_net
-      set buffer [[driver [[sta::sta_to_db_pin [get_pins [lindex $names 0]]] getNet]] getInst]
-      set next_$side [list "[$buffer getName]/A"]
-      puts [format "ECO: %s, %d loads at (%.1f, %.1f), %.0f um %s of its driver, take %s" \
-        $net_name [llength $names] $x $y $distance $side [$buffer getName]]
-      incr electrical_buffer_count
-    }
-  } elseif {$kind eq "resize"} {
+  if {$kind eq "resize"} {
     set inst [$block findInst $at]
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
     puts "ECO: $net_name over its limit at its loads, $at takes sg13g2_buf_16"

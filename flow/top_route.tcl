@@ -2,6 +2,7 @@
 # ROUTE_FROM=detail starts again from the filled database of an earlier run,
 # and ROUTE_TO=global stops after the global route's repair.
 source flow/load_corners.tcl
+source flow/top_channels.tcl
 foreach block $hard_blocks {
   read_lef $block_dir($block)/$block.lef
   foreach corner $corners {
@@ -127,6 +128,7 @@ if {$route_from ne "detail"} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  close_lane_channels
   pin_access
   if {[catch {global_route -congestion_iterations 50 -verbose \
       -congestion_report_file $build/reports/6_congestion.rpt} message]} {

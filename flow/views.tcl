@@ -2,6 +2,7 @@
 # With several corners loaded, every timing model would get the slow corner's delays.
 
 source flow/kit.tcl
+source flow/timing_model.tcl
 source flow/$::env(DESIGN).tcl
 set build $::env(BUILD)
 set corner $::env(CORNER)
@@ -59,18 +60,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Timing model
-# The model includes the clock's source latency, which the top gives itself.
-set_clock_latency -source 0 [all_clocks]
 set model $out/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
-
-# The model's area statement lacks its semicolon, which stricter Liberty readers refuse.
-set channel [open $model]
-set text [read $channel]
-close $channel
-set channel [open $model w]
-puts -nonewline $channel [regsub -line {^(\s*area : [0-9.]+) *$} $text {\1;}]
-close $channel
+write_block_model $model
 
 # Arcs of the model
 # An input that the constraints time to a register or macro needs its setup or
@@ -165,9 +156,9 @@ if {[info exists slower($corner)]} {
 }
 
 # Abstract
-# The obstruction that covers each occupied layer keeps a notch around each
-# signal pin, so that the top's router reaches the pin along its own track.
-# A notch ends short of the neighbouring tracks, whose wires the abstract hides.
+# Each occupied layer is obstructed whole, less a notch at each pin on its own layer.
+# The notch ends at the layer's minimum spacing from the pin, so the top's wire fits
+# on the pin alone, and the level's own spacing keeps other nets' metal out of it.
 if {$corner ne "slow"} {
   exit
 }
@@ -178,16 +169,14 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set notches [dict create]
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
+  set signal [expr {[$bterm getSigType] ni {POWER GROUND}}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set gap [expr {[$layer getPitch] - [$layer getWidth]}]
-      if {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
+      set gap [$layer getSpacing]
+      if {$signal && [$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
           && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]} {
-        error "pin [$bterm getName] lies inside the outline, where no notch reaches it"
+        error "signal pin [$bterm getName] lies inside the outline, where no notch reaches it"
       }
       dict lappend notches [$layer getName] [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
         [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
@@ -234,9 +223,13 @@ close $channel
 if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
   error "$abstract has no obstructions"
 }
+set boxes [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $obstructions]
+if {[llength $boxes] / 6 != [regexp -all {RECT} $obstructions]} {
+  error "$abstract has obstructions of more than one box a layer"
+}
 set written "\n  OBS\n"
 set cut_pins 0
-foreach {-> layer x1 y1 x2 y2} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $obstructions] {
+foreach {-> layer x1 y1 x2 y2} $boxes {
   set outer {}
   foreach value [list $x1 $y1 $x2 $y2] {
     lappend outer [expr {round($value * $micron)}]

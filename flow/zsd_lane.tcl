@@ -7,19 +7,29 @@ set threads 4
 # Synthesis
 set sram_macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set blackbox_modules {}
+set kept_modules {}
 set hard_blocks {}
 
 # Outline
 # The core is sized from the synthesized cell area for the final utilization.
-# Scan, the clock tree and repair multiply the synthesized area by 1.36, and
-# hold repair adds two delay cells for each macro input pin.
+# Scan, the clock tree, repair and the sign-off ECO rounds multiply the
+# synthesized area by 1.41 (lane 21: 265,349 um2 synthesized, 387,178 um2
+# routed with hold cells), and hold repair adds two delay cells for each
+# macro input pin.
 set utilization 0.52
-set area_growth 1.36
+set area_growth 1.41
 set hold_cells_per_macro_input 2
 set hold_cell sg13g2_dlygate4sd3_1
-set aspect_ratio [expr {950.0 / 1150.0}]
 set core_margin_x 4.80
 set core_margin_y 3.78
+
+# The top stands the four lanes over its strip at 4:1, so its lane pitch
+# (lane width and channel) equals its height (strip, lane height, north rows
+# and the south margin). A lane is therefore wider than tall by the strip's
+# height and the top's south margin.
+set top_strip_height 290.0
+set top_core_margin_y 3.78
+set width_over_height [expr {$top_strip_height + $top_core_margin_y}]
 
 # Macro stack at the south-west corner, from the south edge up: name,
 # orientation and the channel under the macro. Buffer 0 stands mirrored on the

@@ -10,7 +10,8 @@ set hold_area [expr {$macro_inputs * $hold_cells_per_macro_input \
 set planned_area [expr {$cell_area * $area_growth + $hold_area + $macro_area}]
 set core_area [expr {$planned_area / $utilization}]
 odb::dbDoubleProperty_create $block planned_cell_area [expr {$cell_area * $area_growth + $hold_area}]
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
+set core_excess [expr {$width_over_height - 2 * $core_margin_x + 2 * $core_margin_y}]
+set core_width [snap [expr {($core_excess + sqrt($core_excess * $core_excess + 4 * $core_area)) / 2}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
 puts [format "Lane core: (%.0f x %.2f + %d x %d x %.2f + %.0f) / %.2f = %.0f um2, %.2f x %.2f um" \
   $cell_area $area_growth $macro_inputs $hold_cells_per_macro_input \

@@ -8,6 +8,10 @@ set threads 8
 # The lane is a hardened block, read from its abstract and timing views.
 set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set blackbox_modules {zsd_lane}
+# The lane pairs' selects stay whole, so placement puts them beside the pairs'
+# pins. Flattened, they merged into four-lane selects at the builder, and every
+# lane's read data crossed the strip to the centre.
+set kept_modules {zsd_lane_pair}
 set hard_blocks {zsd_lane}
 # LANE_VIEWS names another folder of lane views, such as the routed lane's.
 set block_dir(zsd_lane) build/zsd_lane
@@ -39,10 +43,10 @@ proc lane_insertion_delay {corner} {
 
 # Outline
 # Four lanes stand in a row below the north edge, lane i in quarter i, and the
-# top's own logic fills the strip along the south edge. The strip is sized like
-# a lane, for the final utilization of its own cells and FIFO macros, and is
-# at least tall enough for the FIFOs and the builder's rows under them.
+# top's own logic fills the strip along the south edge. The die is four times
+# as wide as tall, and the strip takes the height that the lanes leave.
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set aspect_ratio 4.0
 # Seven rows stand between the lanes' halo and the north edge, for the link
 # ports' buffers and the delay cells of their hold repair. With three, the
 # grid's TopMetal1 stripes found no room there (PDN-0179).
@@ -58,16 +62,17 @@ set hold_cell sg13g2_dlygate4sd3_1
 set core_margin_x 4.80
 set core_margin_y 3.78
 
-# FIFO macros beside the builder, pins facing south
-# The builder between lanes 1 and 2 takes all four lanes' buses, about 1,400
-# nets, and the strip's rows under the FIFOs give it the horizontal tracks for
-# them. With 200 um under the FIFOs the global route overflowed there by 3,447
-# after the clock tree, and by 645 with 260 um. The FIFOs stand 40 um below the
-# lanes, and the rows between are kept free of cells, which leaves the buses a
-# channel past the FIFOs' ends and tops.
+# FIFO macros under lanes 0 and 1, pins facing south
+# The builder between lanes 1 and 2 takes all four lanes' buses, and the
+# strip's whole height there gives it the horizontal tracks for them (run
+# record "Strip demand"). The FIFOs stand under the lanes' macro stacks, 40 um
+# below the lanes, and the rows between are kept free of cells except at each
+# lane's clock pins, which leaves lane 0's buses a channel past the FIFOs' tops.
 set fifo_macros {u_out_fifo.g_macro[0].u_sram.u_macro u_out_fifo.g_macro[1].u_sram.u_macro}
+set fifo_lanes {0 1}
+set fifo_offset_x 4.80
 set fifo_gap 40.0
-set logic_below_fifo 240.0
+set logic_below_fifo 100.0
 set macro_halo 4.0
 
 # Pins
@@ -75,7 +80,8 @@ set pin_layers_vertical {Metal2 Metal4}
 # Pins stand at least four tracks apart on each layer, so they spread over their edge.
 set pin_spacing_tracks 4
 set pin_layers_horizontal {Metal3 Metal5}
-set south_centre_pins {clk rst_n daq_*}
+set south_centre_pins {clk rst_n}
+set south_fifo_pins {daq_*}
 set west_pins {reg_* mbist_* scan_* test_mode}
 
 # Routing and power grid

@@ -25,16 +25,24 @@ set lane_pitch [expr {floor(($lane_width + $lane_channel) / $site_width + 1e-9) 
 set die_width [expr {4 * $lane_pitch}]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 
-# Strip height from the own area, or from the FIFOs and the rows under them
+# Height from the outline
+# The strip takes the rows that the lanes and their north rows leave under the
+# die's height, and must hold the top's own cells at the final utilization and
+# the FIFOs with the rows under them.
 set planned_area [expr {$cell_area * $area_growth + $hold_area + $own_macro_area}]
 odb::dbDoubleProperty_create $block planned_cell_area [expr {$cell_area * $area_growth + $hold_area}]
-set strip_height [expr {max($planned_area / $utilization / $core_width,
-  $fifo_gap + $fifo_height + 2 * $macro_halo + $logic_below_fifo)}]
-set strip_height [snap $strip_height $row_height]
-puts [format "Top strip: (%.0f x %.2f + %d x %d x %.2f + %.0f) / %.2f / %.2f um, %.2f um tall" \
-  $cell_area $area_growth $macro_inputs $hold_cells_per_macro_input \
+set strip_height [expr {floor(($die_width / $aspect_ratio - $lane_height - $lane_north_gap - $core_margin_y)
+  / $row_height + 1e-9) * $row_height}]
+set area_height [expr {$planned_area / $utilization / $core_width}]
+set stack_height [expr {$fifo_gap + $fifo_height + 2 * $macro_halo + $logic_below_fifo}]
+puts [format "Top strip: %.2f um tall; (%.0f x %.2f + %d x %d x %.2f + %.0f) / %.2f / %.2f = %.2f um for the area, %.2f um for the FIFOs" \
+  $strip_height $cell_area $area_growth $macro_inputs $hold_cells_per_macro_input \
   [expr {$hold_area / max($macro_inputs, 1) / $hold_cells_per_macro_input}] $own_macro_area \
-  $utilization $core_width $strip_height]
+  $utilization $core_width $area_height $stack_height]
+if {$strip_height < max($area_height, $stack_height)} {
+  error [format "the %.2f um strip that the outline leaves is lower than the %.2f um it needs" \
+    $strip_height [expr {max($area_height, $stack_height)}]]
+}
 
 set lane_y [expr {$core_margin_y + $strip_height}]
 set die_height [expr {$lane_y + $lane_height + $lane_north_gap}]
@@ -66,11 +74,12 @@ odb::dbBlockage_create $block [expr {round($core_margin_x * $dbu)}] \
   [expr {round(($lane_y + $lane_height + $macro_halo) * $dbu)}]
 
 # FIFO macros
-# They stand unturned, so their pins face south. FIFO 0 stands between lane 0's
-# and lane 1's south pins and FIFO 1 between lane 2's and lane 3's. A FIFO
-# under a lane's pins leaves its buses no vertical track on Metal2 and Metal4,
-# and one between lane 1's and lane 2's pins takes the horizontal tracks where
-# all four lanes' buses meet the builder, so that gap has no macro.
+# They stand unturned, so their pins face south, under the macro stacks of the
+# lanes in fifo_lanes, where the lanes have no bus pins. Under a lane's pins a
+# FIFO would leave its buses no vertical track on Metal2 and Metal4, and
+# between lane 1's and lane 2's pins it would take the horizontal tracks where
+# all four lanes' buses meet the builder. Under lanes 0 and 1 only the west
+# ports' buses and lane 0's cross them.
 proc south_pin_span {master skip} {
   set low {}
   set high {}
@@ -89,20 +98,18 @@ proc south_pin_span {master skip} {
 }
 lassign [south_pin_span $lane_master {clk rst_n}] pins_low pins_high
 set fifo_y [expr {floor(($lane_y - $fifo_gap - $fifo_height) / $manufacturing_grid) * $manufacturing_grid}]
-set gaps [list [list [expr {$lane_x(0) + $pins_high}] [expr {$lane_x(1) + $pins_low}]] \
-  [list [expr {$lane_x(2) + $pins_high}] [expr {$lane_x(3) + $pins_low}]]]
-foreach name $fifo_macros gap $gaps {
-  lassign $gap low high
-  if {$high - $low < $fifo_width + 2 * $macro_halo} {
-    error [format "FIFO macro of %.2f um does not fit between lane pins at %.2f and %.2f um" \
-      $fifo_width $low $high]
+foreach name $fifo_macros index $fifo_lanes {
+  set x [expr {$lane_x($index) + $fifo_offset_x}]
+  if {$x + $fifo_width + $macro_halo > $lane_x($index) + $pins_low} {
+    error [format "FIFO macro under lane %d ends at %.2f um, over the lane's first bus pin at %.2f um" \
+      $index [expr {$x + $fifo_width}] [expr {$lane_x($index) + $pins_low}]]
   }
-  set x [expr {round(($low + $high - $fifo_width) / 2 / $site_width) * $site_width}]
   set inst $macro_by_name($name)
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($fifo_y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "FIFO macro %s at (%.2f, %.2f), between lane pins at %.2f and %.2f um" $name $x $fifo_y $low $high]
+  puts [format "FIFO macro %s at (%.2f, %.2f), under lane %d, whose bus pins start at %.2f um" \
+    $name $x $fifo_y $index [expr {$lane_x($index) + $pins_low}]]
 }
 
 # No cells between a FIFO and the lanes
@@ -141,8 +148,9 @@ foreach name $fifo_macros {
 set centre [expr {$die_width / 2}]
 
 # Pins
-# Links go north over their lane, the DAQ port, clock and reset south at the
-# centre, and the register, MBIST and test ports west beside the strip.
+# Links go north over their lane, the DAQ port south between the FIFOs, clock
+# and reset south at the centre, and the register, MBIST and test ports west
+# beside the strip.
 proc ports_matching {patterns} {
   set names {}
   foreach port [get_ports *] {
@@ -161,8 +169,11 @@ foreach index {0 1 2 3} {
     -region top:$lane_x($index)-[expr {$lane_x($index) + $lane_width}]
 }
 set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
-set_io_pin_constraint -pin_names [ports_matching daq_*] \
-  -region bottom:[expr {$centre - $fifo_width}]-[expr {$centre + $fifo_width}]
+# The DAQ pins stand together between the FIFOs, so the port registers beside
+# them stay within the port skew.
+set daq_low [expr {$lane_x([lindex $fifo_lanes 0]) + $fifo_offset_x + $fifo_width + $macro_halo}]
+set daq_high [expr {$lane_x([lindex $fifo_lanes end]) + $fifo_offset_x - $macro_halo}]
+set_io_pin_constraint -pin_names [ports_matching $south_fifo_pins] -region bottom:$daq_low-$daq_high
 set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:0-$lane_y
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks

@@ -17,7 +17,7 @@ signoff:
 	$(MAKE) signoff-top
 	status=0; \
 	$(MAKE) -j3 flat-timing || status=1; \
-	$(MAKE) -k ir-total dft-final check-floorplan || status=1; \
+	$(MAKE) -k ir-total dft-final check-floorplan check-floorplan-final || status=1; \
 	exit $$status
 
 signoff-lane:

@@ -29,7 +29,7 @@ build/zsd_top/5_cts.odb: build/zsd_top/5_cts.sha
 	{ time $(TOP_ENV) $(OPENROAD) flow/top_cts.tcl > build/zsd_top/5_cts.log 2>&1; } 2>> build/zsd_top/5_cts.log
 	$(call top_clock_report,5_cts.odb)
 
-build/zsd_top/6_route.sha: build/zsd_top/5_cts.odb flow/top_route.tcl $(TOP_CORNERS) \
+build/zsd_top/6_route.sha: build/zsd_top/5_cts.odb flow/top_route.tcl flow/top_channels.tcl $(TOP_CORNERS) \
     $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) $(TOP_LANE_FILES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/6_route.odb: build/zsd_top/6_route.sha

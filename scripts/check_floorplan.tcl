@@ -27,8 +27,8 @@ set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $in
 
 # Utilization of the lane
 # Before the clock tree and repair the cells still have to grow to the planned
-# area, so the check takes the larger of the placed and the planned cell area.
-# The tolerance of 2 points covers the outline's rounding to rows and sites.
+# area, so a placed database is held at the larger of the placed and the
+# planned cell area, and a final one (CHECK_FINAL=1) at its placed cells.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -53,9 +53,21 @@ set projected_utilization [expr {(max($cell_area, $planned_area) + $macro_area) 
 puts [format "utilization: placed %.1f%%, projected %.1f%% (cells %.0f, planned %.0f, macros %.0f, core %.0f um2)" \
   [expr {100 * $placed_utilization}] [expr {100 * $projected_utilization}] \
   $cell_area $planned_area $macro_area $core_area]
-if {$design eq "zsd_lane" && abs($projected_utilization - $utilization) > 0.02} {
-  fail [format "lane utilization %.1f%% is not within 2 points of %.0f%%" \
-    [expr {100 * $projected_utilization}] [expr {100 * $utilization}]]
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
+set checked_utilization [expr {$final ? $placed_utilization : $projected_utilization}]
+if {$design eq "zsd_lane" && abs($checked_utilization - $utilization) > 0.01} {
+  fail [format "lane utilization %.1f%% (%s) is not within 1 point of %.0f%%" \
+    [expr {100 * $checked_utilization}] [expr {$final ? "placed" : "projected"}] [expr {100 * $utilization}]]
+}
+
+# Outline of the top
+if {$design eq "zsd_top"} {
+  set die_ratio [expr {double([$die dx]) / [$die dy]}]
+  puts [format "outline: %.2f x %.2f um, %.3f to 1, %.0f um2" \
+    [um [$die dx]] [um [$die dy]] $die_ratio [expr {[um [$die dx]] * [um [$die dy]]}]]
+  if {$die_ratio < 3.8 || $die_ratio > 4.2} {
+    fail [format "die is %.3f to 1, outside 3.8 to 4.2" $die_ratio]
+  }
 }
 
 # Macros unturned (mirrored ones allowed), with their keep-outs and no rows under them
@@ -126,7 +138,7 @@ proc expected_side {name} {
     }
     return south
   }
-  foreach pattern $::south_centre_pins {
+  foreach pattern [concat $::south_centre_pins $::south_fifo_pins] {
     if {[string match $pattern $name]} {
       return south
     }
@@ -139,6 +151,20 @@ proc expected_side {name} {
   return north
 }
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+if {$design eq "zsd_top"} {
+  set fifo_boxes [lmap inst $macros {expr {[[$inst getMaster] getName] ne "zsd_lane" ? [$inst getBBox] : [continue]}}]
+  set fifo_boxes [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $fifo_boxes]
+  set daq_low [[lindex $fifo_boxes 0] xMax]
+  set daq_high [[lindex $fifo_boxes end] xMin]
+}
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -160,8 +186,11 @@ foreach bterm [$block getBTerms] {
       fail "pin $name is not over lane $lane"
     }
   }
-  if {$design eq "zsd_top" && $expected eq "south" && abs($x - $die_centre) > [$die dx] / 6} {
+  if {$design eq "zsd_top" && [matches $name $south_centre_pins] && abs($x - $die_centre) > [$die dx] / 6} {
     fail "pin $name is not in the centre third of the south edge"
+  }
+  if {$design eq "zsd_top" && [matches $name $south_fifo_pins] && ($x < $daq_low || $x > $daq_high)} {
+    fail "pin $name is not between the FIFO macros"
   }
 }
 

@@ -29,3 +29,8 @@ min = 0.99
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 2.0
+
+# outline of one lane at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1150000

@@ -87,3 +87,9 @@ min = 0.99
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline: four lanes at 52% utilization with 40 um channels, the top strip
+# along the south edge, at about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 6400000

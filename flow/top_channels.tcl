@@ -1,0 +1,33 @@
+# No global route beside the lanes
+# The channels between the lanes and the die's east and west edges beside
+# them have no rows, and nothing of the top belongs there. Left open, the
+# global route took about 30 strip nets up a channel, along the rows north of
+# the lanes and down another, and repair_design's repeaters on those detours
+# stood in the channels, where no legal site lies within reach (top 35's
+# trial route, DPL-0036). With the channels closed the same route kept no
+# overflow.
+proc close_lane_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::hard_blocks} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set boxes [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set die [$block getDieArea]
+  set low [expr {[[lindex $boxes 0] yMin] / double($dbu)}]
+  set high [expr {[[lindex $boxes 0] yMax] / double($dbu)}]
+  set edges [list [expr {[$die xMin] / double($dbu)}]]
+  foreach box $boxes {
+    lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+  lappend edges [expr {[$die xMax] / double($dbu)}]
+  foreach {left right} $edges {
+    foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+      set_global_routing_region_adjustment [list $left $low $right $high] -layer $layer -adjustment 1.0
+    }
+  }
+  puts "Channels beside the lanes closed to the global route: [expr {[llength $edges] / 2}]"
+}
