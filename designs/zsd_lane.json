@@ -35,6 +35,7 @@
       "rtl/zsd_out_fifo.sv",
       "rtl/zsd_event_builder.sv",
       "rtl/zsd_mbist_ctrl.sv",
+      "rtl/zsd_lane_pair.sv",
       "rtl/zsd_reg_port.sv",
       "rtl/zsd_top.sv",
       "tb/zsd_tb.sv"
@@ -48,9 +49,11 @@
     "plusargs": [
       "+test=workload",
       "+test=escape",
+      "+test=decode_edges",
       "+test=malformed",
       "+test=enable",
       "+test=reset",
+      "+test=lane_reset",
       "+test=mbist",
       "+test=mbist_behind",
       "+test=mbist_catch_up",

@@ -353,12 +353,13 @@ class Scenario:
         self.settle()
 
     def send(self, lane, event, blocks, table=None, pause_at=None, dense=False, full=False, many=False,
-             starve=0.0, declared=None, first_word=None):
+             starve=0.0, declared=None, first_word=None, dry=()):
         """Encode one event on a link and return the link number of its last word.
 
         With starve the link goes quiet, long enough for the lane to run out of words, before each
         payload word that starts no code or ends an escape, before words that end another code at twice
-        that rate, and for a few cycles before other payload words at that rate."""
+        that rate, and for a few cycles before other payload words at that rate. With dry it goes quiet
+        before every word after the first, for a number of cycles drawn from dry."""
         if table is None:
             table = self.lanes[lane].decoder.table
         encoded = encode_event(table, event, blocks, declared, first_word)
@@ -372,6 +373,9 @@ class Scenario:
                     gaps[k] = self.rng.randint(14, 20)
                 elif roll < starve:
                     gaps[k] = self.rng.randint(3, 8)
+        if dry:
+            for k in range(1, len(encoded.words)):
+                gaps[k] = self.rng.choice(dry)
         last = None
         for k, value in enumerate(encoded.words):
             if k == pause_at:
@@ -780,6 +784,97 @@ def coverage_blocks(rng, table, spc, most=12):
     return chosen
 
 
+def edge_blocks(rng, table, flush):
+    """Blocks that put a code of every length, and the escape, at every bit offset of a word. Every
+    second block ends exactly at a word boundary when flush is set, so that its next header follows
+    no padding. Channels repeat every 32 blocks."""
+    plain = sorted({n for i, n in enumerate(table.lengths) if i != table.escape})
+    escape_bits = table.lengths[table.escape] + 12
+    units = plain + [escape_bits]
+
+    fill = {0: []}
+    for bits in range(1, 64):
+        for n in reversed(plain):
+            if bits - n in fill:
+                fill[bits] = fill[bits - n] + [n]
+                break
+
+    targets = [(offset, unit) for offset in range(16) for unit in units]
+    rng.shuffle(targets)
+
+    sequences = []
+    lengths = []
+    position = 0
+
+    def close():
+        nonlocal lengths, position
+        if flush and len(sequences) % 2 == 0 and position % 16:
+            end = (position + 15) // 16 * 16
+            while end - position not in fill:
+                end += 16
+            lengths += fill[end - position]
+        assert len(lengths) <= 32
+        sequences.append(lengths)
+        lengths = []
+        position = 0
+
+    for offset, unit in targets:
+        while True:
+            boundary = (position + 15) // 16 * 16
+            while boundary + offset - position not in fill:
+                boundary += 16
+            piece = fill[boundary + offset - position] + [unit]
+            if len(lengths) + len(piece) <= 28:
+                break
+            close()
+        lengths += piece
+        position = boundary + offset + unit
+    if lengths:
+        close()
+
+    out = []
+    for k, sequence in enumerate(sequences):
+        zigzags = []
+        escapes = set()
+        for j, n in enumerate(sequence):
+            if n == escape_bits:
+                zigzags.append(rng.randrange(4096))
+                escapes.add(j)
+            else:
+                zigzags.append(table.values[rng.choice([i for i, m in enumerate(table.lengths)
+                                                        if m == n and i != table.escape])])
+        out.append(Block(k % 32, samples_of(zigzags), 0, escapes=escapes))
+    return out
+
+
+def case_decode_edges(spc):
+    """Codes of every length and escapes at every bit offset, on links that go quiet before every word:
+    codes that end exactly at a word's end or one bit past it, escapes whose raw value covers the whole
+    next word, and blocks that end exactly at a word boundary."""
+    s = Scenario("decode_edges", 14114, spc)
+    rng = s.rng
+    tables = [make_table(rng, 48, 2, 12, escape_length=12, force=tuple(range(2, 13)), long_codes=3),
+              make_table(rng, 40, 1, 12, escape_length=8, force=(1,) + tuple(range(3, 13)), long_codes=2),
+              make_table(rng, 56, 2, 12, escape_length=5, reserve=128, force=tuple(range(2, 13)), long_codes=3),
+              make_table(rng, 32, 1, 12, escape_length=1, force=(1,) + tuple(range(3, 13)), long_codes=2)]
+    start(s, tables)
+    event = 500
+    for dry in ((8,), (1, 2, 3), (0, 1, 8, 20)):
+        blocks = [edge_blocks(rng, table, flush=True) for table in tables]
+        for r in range(0, max(len(b) for b in blocks), 8):
+            for i in range(4):
+                if blocks[i][r:r + 8]:
+                    s.send(i, event, blocks[i][r:r + 8], dry=dry)
+                else:
+                    s.send(i, event, [])
+            event += 1
+    s.wait_built()
+    for i in range(4):
+        s.lane_read(i, LANE_ERRORS, 0)
+    s.read(TOP_ERRORS, 0)
+    return s.end()
+
+
 def case_escape(spc):
     """Escapes at every bit offset, back to back, long codes at offsets 14 and 15, escape codes of every
     length from 1 to 12 bits, words with more codes than a cycle resolves, and links that run dry in
@@ -1056,6 +1151,13 @@ def case_enable(spc):
     s.load_table(2, new_table)
     s.check_table(2)
     s.lane_read(2, LANE_ERRORS, 0)
+
+    # bits 31:13 of a write to the widest table register are not stored
+    limit = s.regs[2][LANE_LIMIT1 + 11]
+    s.lane_write(2, LANE_LIMIT1 + 11, 0xFFFFE000 | (limit ^ 0x1555))
+    s.lane_read(2, LANE_LIMIT1 + 11)
+    s.lane_write(2, LANE_LIMIT1 + 11, 0xFFFFE000 | limit)
+    s.lane_read(2, LANE_LIMIT1 + 11, limit)
     s.enable(2)
     for i in (0, 1, 3):
         s.go(i)
@@ -1253,6 +1355,169 @@ def case_reset(spc):
             s.cut(lane_address(lane, register), 1 if register == LANE_CTRL else 0x1ABC, delay)
             s.lane_read(lane, register, 0)
             s.lane_read(lane, LANE_ERRORS, 0)
+    return s.end()
+
+
+def full_table(rng):
+    """A table with a 1-bit code and 64 symbols, whose table registers are all nonzero but BASE1,
+    which a canonical table with a 1-bit code keeps at zero."""
+    while True:
+        table = make_table(rng, 64, 1, 12, reserve=64, force=(1,))
+        if all(value for register, value in table.registers() if register != LANE_BASE1):
+            return table
+
+
+def case_lane_reset(spc):
+    """rst_n with lane 0 in mid-block, while an MBIST run waits for lane 0, and with both of lane 0's
+    buffers full while the builder reads one; accesses follow in the first cycles after each reset."""
+    s = Scenario("lane_reset", 13113, spc)
+    rng = s.rng
+
+    # Every table register of lanes 0 and 1 holds a nonzero value when reset comes. Lane 1 has no
+    # 1-bit code, so its BASE1 takes any value without changing a decode.
+    tables = standard_tables(rng)
+    tables[0] = full_table(rng)
+    for i in range(4):
+        s.pause(i)
+    for i in range(4):
+        s.load_table(i, tables[i])
+    assert tables[1].limit[1] == 0
+    s.lane_write(1, LANE_BASE1, 0x2A)
+    for i in range(4):
+        s.enable(i)
+    for i in range(4):
+        s.go(i)
+    for event in range(60, 63):
+        send_round(s, event, blocks=4)
+    s.wait_built()
+
+    # Lane 0 waits in mid-block with its error bits set, while lanes 1 to 3 hold events 63 and 64.
+    s.mark(1)
+    s.raw(0, [0x5003])
+    s.lane_write(0, LANE_LIMIT1 + 3, 0x155)
+    s.send(0, 63, random_blocks(rng, tables[0], 3, full=True), pause_at=6)
+    ends = {}
+    for i in (1, 2, 3):
+        s.send(i, 63, random_blocks(rng, tables[i], 3))
+        _, ends[i] = s.send(i, 64, random_blocks(rng, tables[i], 3))
+    s.wait_pause(0)
+    for i in ends:
+        s.wait_words(i, ends[i] + 1)
+    s.wait(40)
+    s.lane_read(0, LANE_STATUS, 63 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS)
+    s.lane_read(1, LANE_STATUS, 64 << 16 | 0x35, 0xFFFF003F)
+    s.lane_read(1, LANE_BASE1, 0x2A)
+
+    # A table write meets the first cycle after reset, and every lane register is back at its reset value.
+    s.reset(min_events=s.segment_events, request=RESET_REQUEST_AT_RELEASE)
+    s.lane_write(0, LANE_ESCAPE, 0x2A)
+    s.lane_read(0, LANE_ESCAPE)
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, 0x2)
+    for i in (0, 1):
+        s.lane_read(i, LANE_CTRL, 0)
+        s.lane_read(i, LANE_ERRORS, 0)
+        for register in sorted(TABLE_WIDTHS):
+            if (i, register) != (0, LANE_ESCAPE):
+                s.lane_read(i, register, 0)
+    s.read(TOP_STATUS, 0x10F0, 0xFFFF)
+    s.read(TOP_LAST_EVENT, 0)
+    s.read(TOP_EVENT_COUNT, 0)
+    s.read(TOP_ERRORS, 0)
+
+    # Lane 1 alone takes event 100. Lanes 0, 2 and 3 are then enabled without a header since reset,
+    # so an MBIST run stops them at once although the stop event is 100.
+    tables = standard_tables(rng)
+    for i in range(4):
+        s.pause(i)
+    for i in range(4):
+        s.load_table(i, tables[i])
+    s.enable(1)
+    s.go(1)
+    s.send(1, 100, random_blocks(rng, tables[1], 3))
+    s.pause(1)
+    s.wait_built()
+    s.wait_pause(1)
+    for i in (0, 2, 3):
+        s.enable(i)
+    s.mbist()
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, (100 if i == 1 else 0) << 16 | 0x05, 0xFFFF003F)
+    release(s)
+    for event in range(101, 104):
+        send_round(s, event, blocks=4)
+    s.wait_built()
+    s.read(TOP_LAST_EVENT)
+
+    # rst_n while an MBIST run waits for lane 0, which is in mid-block, and holds the disabled lanes stopped
+    s.mark(2)
+    hold(s)
+    for i in (1, 2, 3):
+        s.enable(i, False)
+    s.send(0, 210, random_blocks(rng, tables[0], 2, full=True), pause_at=5)
+    s.go(0)
+    s.wait_pause(0)
+    s.mbist()
+    s.wait(100)
+    s.lane_read(0, LANE_STATUS, 210 << 16 | 0x05, 0xFFFF000F)
+    for i in (1, 2, 3):
+        s.lane_read(i, LANE_STATUS, 0x0A, 0x0F)
+    s.read(TOP_STATUS, 0x0100, 0x0700)
+    s.reset(min_events=s.segment_events, request=RESET_REQUEST_AT_RELEASE)
+    s.read(TOP_STATUS, 0x10F0, 0x1FFF)
+    for i in range(4):
+        s.lane_read(i, LANE_STATUS, 0x2)
+    s.read(TOP_BIST_FAIL, 0)
+    tables = standard_tables(rng)
+    start(s, tables)
+    for event in range(211, 214):
+        send_round(s, event, blocks=4)
+    hold(s)
+    s.mbist()
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+    release(s)
+    send_round(s, 214, blocks=4)
+    s.wait_built()
+
+    # Lane 0 has both buffers full and its queue full, and the builder stops in lane 0's fragment
+    # because daq_ready is low. A table write raised during reset is served once reset ends, and
+    # lane 0's link offers its next header in the first cycle after reset.
+    s.mark(3)
+    s.daq_mode(DAQ_LOW)
+    for event in range(300, 305):
+        s.send(0, event, random_blocks(rng, tables[0], 32, full=True, escape_rate=0.05))
+    for event in range(300, 305):
+        for i in (1, 2, 3):
+            s.send(i, event, random_blocks(rng, tables[i], 2))
+    s.wait(3000)
+    s.lane_read(0, LANE_STATUS, 0x35, 0x3F)
+    s.read(TOP_STATUS, 0x0800, 0x1800)
+    s.reset(min_events=0, request=RESET_REQUEST_DURING)
+    s.lane_write(0, LANE_LIMIT1 + 11, 0x1000)
+    s.lane_read(0, LANE_LIMIT1 + 11)
+    s.lane_read(0, LANE_STATUS, 0x2)
+    s.daq_mode(DAQ_HIGH)
+    tables = standard_tables(rng)
+    for i in (1, 2, 3):
+        s.pause(i)
+    s.send(0, 400, random_blocks(rng, tables[0], 6), table=tables[0])
+    for i in range(4):
+        s.load_table(i, tables[i])
+    for i in (1, 2, 3, 0):
+        s.enable(i)
+    for i in (1, 2, 3):
+        s.go(i)
+    for i in (1, 2, 3):
+        s.send(i, 400, random_blocks(rng, tables[i], 3))
+    for event in range(401, 404):
+        send_round(s, event, blocks=3)
+    s.wait_built()
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
     return s.end()
 
 
@@ -1582,9 +1847,9 @@ def case_workload(spc):
     return s.end()
 
 
-CASES_ALL = [case_basic, case_wrap, case_escape, case_daq_stall, case_malformed, case_enable,
-             case_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up, case_mbist_fault,
-             case_workload]
+CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_stall, case_malformed,
+             case_enable, case_reset, case_lane_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up,
+             case_mbist_fault, case_workload]
 
 
 def main():

@@ -1,9 +1,9 @@
 #!/bin/sh
-# Builds the bench once under build/tb and runs one case: tb/run.sh NAME [+plusarg ...], or tb/run.sh all
+# Builds the bench once under build/tb/sim, or BENCH_OUT, and runs one case: tb/run.sh NAME [+plusarg ...], or tb/run.sh all
 set -e
 cd "$(dirname "$0")/.."
 
-out=build/tb/sim
+out=${BENCH_OUT:-build/tb/sim}
 binary=$out/zsd_tb
 sources="rtl/zsd_pkg.sv $(ls rtl/*.sv | grep -v '/zsd_pkg.sv$') tb/models/*.v tb/zsd_tb.sv"
 
@@ -16,7 +16,8 @@ fi
 
 if [ "$1" = all ]; then
     status=0
-    for name in basic wrap escape daq_stall malformed enable reset mbist mbist_traffic mbist_behind mbist_catch_up workload; do
+    for name in basic wrap escape decode_edges daq_stall malformed enable reset lane_reset mbist mbist_traffic \
+        mbist_behind mbist_catch_up workload; do
         printf '%-14s ' "$name"
         "$binary" +test=$name +period_ns=7.518 > "$out/$name.log" 2>&1 || true
         grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1
