@@ -1,7 +1,7 @@
 # GDS, routed views and hand-off folders of both levels
 # Each level reads its routed database, or the one named by LANE_DB or TOP_DB.
 
-.PHONY: lane-gds top-gds lane-views top-views handoff-lane handoff-top
+.PHONY: lane-gds top-gds lane-views top-views handoff handoff-lane handoff-top check-handoff
 
 PYTHON_EXE ?= python3
 LANE_DB ?= build/zsd_lane/8_eco.odb
@@ -44,7 +44,7 @@ define views
 $(1)_FINAL := build/$(1)/final
 $(1)_VIEW_ENV := $$($(1)_ENV) TIMING_VIEW=1 VIEWS_DB=$(2) BLOCK_VIEWS=build/zsd_lane/final
 
-build/$(1)/final.sha: $(2) flow/views.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(3) FORCE
+build/$(1)/final.sha: $(2) flow/views.tcl flow/timing_model.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(3) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 build/$(1)/final/$(1)_slow.lib: build/$(1)/final.sha
 build/$(1)/final/$(1)_typ.lib: build/$(1)/final/$(1)_slow.lib
@@ -77,7 +77,7 @@ $(1)_HANDOFF_FILES := $(1).gds $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),
 handoff-$(2): $$(addprefix build/handoff/$(1)/,$$($(1)_HANDOFF_FILES))
 	cd build/handoff/$(1) && sha256sum $$($(1)_HANDOFF_FILES) > SHA256SUMS
 
-build/$(1)/handoff.sha: $(3) flow/handoff.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) build/$(1)/final/$(1)_typ.spef FORCE
+build/$(1)/handoff.sha: $(3) flow/handoff.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) build/$(1)/final/$(1)_typ.spef $(4) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 build/handoff/$(1)/$(1)_%.sdc: build/$(1)/handoff.sha
 	@mkdir -p $$(dir $$@)
@@ -95,7 +95,17 @@ build/handoff/$(1)/%: build/$(1)/final/%
 endef
 
 $(eval $(call handoff,zsd_lane,lane,$(LANE_DB)))
-$(eval $(call handoff,zsd_top,top,$(TOP_DB)))
+$(eval $(call handoff,zsd_top,top,$(TOP_DB),build/zsd_lane/final/zsd_lane_typ.lib))
 
 # The top's netlist instantiates the lane, whose views the lane's folder holds.
 handoff-top: handoff-lane
+handoff: handoff-lane handoff-top
+
+# Both folders read afresh, one session a mode
+# The check reads the folders as they stand and builds nothing, so it runs after make handoff.
+check-handoff:
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(OPENROAD) scripts/check_handoff.tcl 2>&1 | tee build/handoff/check_$$mode.log || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,219 @@
+# Outline, port placement and supply pins of the top's database, for the integration notes
+#
+# TOP_DB and OUTLINE_DOC name other files, such as an older database and a
+# scratch copy of the document.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top_database [setting TOP_DB build/zsd_top/10_jogs.odb]
+set document [setting OUTLINE_DOC doc/outline.rst]
+
+proc fail {message} {
+  puts "outline: FAIL $message"
+  exit 1
+}
+
+if {![file readable $top_database]} {
+  fail "database $top_database is missing"
+}
+set db [odb::dbDatabase_create]
+odb::read_db $db $top_database
+set block [[$db getChip] getBlock]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+proc um {value} {
+  return [format %.2f [expr {$value / $::micron}]]
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {[$die dx] / $micron}]
+set height [expr {[$die dy] / $micron}]
+if {$width <= 0 || $height <= 0} {
+  fail "$top_database has no die area"
+}
+
+# Lanes and FIFO macros
+set placed {}
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3 {u_out_fifo.g_macro[0].u_sram.u_macro} {u_out_fifo.g_macro[1].u_sram.u_macro}} {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || ![$inst isPlaced]} {
+    fail "$top_database has no placed $name"
+  }
+  set box [$inst getBBox]
+  lappend placed [list $name [[$inst getMaster] getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Ports by group, each on the edge that its pins touch
+set port_groups {
+  {link 0} {link0_*}
+  {link 1} {link1_*}
+  {link 2} {link2_*}
+  {link 3} {link3_*}
+  {DAQ} {daq_*}
+  {clock and reset} {clk rst_n}
+  {register port} {reg_*}
+  {MBIST} {mbist_*}
+  {scan} {scan_* test_mode}
+}
+proc edge_of {box} {
+  global die
+  set edges {}
+  if {[$box xMin] <= [$die xMin]} { lappend edges west }
+  if {[$box xMax] >= [$die xMax]} { lappend edges east }
+  if {[$box yMin] <= [$die yMin]} { lappend edges south }
+  if {[$box yMax] >= [$die yMax]} { lappend edges north }
+  return $edges
+}
+
+set rows {}
+set grouped [dict create]
+foreach {group patterns} $port_groups {
+  set edges {}
+  set layers {}
+  set low ""
+  set high ""
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    if {[dict exists $grouped $name]} {
+      fail "port $name is in the groups [dict get $grouped $name] and $group"
+    }
+    dict set grouped $name $group
+    incr count
+    set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+    if {![llength $boxes]} {
+      fail "port $name has no pin shape"
+    }
+    foreach box $boxes {
+      set edge [edge_of $box]
+      if {[llength $edge] != 1} {
+        fail "port $name touches [expr {[llength $edge] ? [join $edge { and }] : {no edge}}]"
+      }
+      lappend edges $edge
+      lappend layers [[$box getTechLayer] getName]
+      set along [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      if {$low eq "" || $along < $low} { set low $along }
+      if {$high eq "" || $along > $high} { set high $along }
+    }
+  }
+  if {!$count} {
+    fail "no port of $top_database matches the group $group"
+  }
+  lappend rows [list $group $count [lsort -unique $edges] [lsort -unique $layers] [um $low] [um $high]]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $grouped [$bterm getName]]} {
+    fail "port [$bterm getName] is in no group"
+  }
+}
+
+# Supply pins
+set supplies {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "$top_database has no supply port $name"
+  }
+  set boxes [lsort -index 1 -real [lmap box [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]] {
+    list [[$box getTechLayer] getName] [$box yMin] [$box getDY] [$box xMin] [$box xMax]
+  }]]
+  if {![llength $boxes]} {
+    fail "supply port $name has no pin shape"
+  }
+  set pitches {}
+  foreach previous [lrange $boxes 0 end-1] next [lrange $boxes 1 end] {
+    lappend pitches [um [expr {[lindex $next 1] - [lindex $previous 1]}]]
+  }
+  lappend supplies [list $name [llength $boxes] [lsort -unique [lmap box $boxes {lindex $box 0}]] \
+    [lsort -unique -real [lmap box $boxes {um [lindex $box 2]}]] [lsort -unique -real $pitches] \
+    [um [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]]] [um [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]]]
+}
+
+# Document
+proc cell {text} {
+  return "     - $text"
+}
+set stream [open $document w]
+puts $stream ".. Generated by scripts/outline.tcl (make outline) from $top_database. Do not edit."
+puts $stream ""
+puts $stream "The die is [format %.2f $width] by [format %.2f $height] um, [format %.2f [expr {$width / $height}]] to 1, with its origin at the"
+puts $stream "south-west corner. The core spans ([um [$core xMin]], [um [$core yMin]]) to ([um [$core xMax]], [um [$core yMax]]) um."
+puts $stream ""
+puts $stream ".. list-table:: Lanes and FIFO macros (um)"
+puts $stream "   :header-rows: 1"
+puts $stream ""
+puts $stream "   * - instance"
+puts $stream "     - master"
+puts $stream "     - orientation"
+puts $stream "     - lower left"
+puts $stream "     - upper right"
+foreach row $placed {
+  lassign $row name master orientation x1 y1 x2 y2
+  puts $stream "   * - ``$name``"
+  puts $stream [cell "``$master``"]
+  puts $stream [cell $orientation]
+  puts $stream [cell "$x1, $y1"]
+  puts $stream [cell "$x2, $y2"]
+}
+puts $stream ""
+puts $stream "Every signal pin lies on the die edge. A span runs along its edge, as x on"
+puts $stream "the north and south edges and as y on the west edge, from the centre of the"
+puts $stream "first pin to that of the last."
+puts $stream ""
+puts $stream ".. list-table:: Port groups"
+puts $stream "   :header-rows: 1"
+puts $stream ""
+puts $stream "   * - group"
+puts $stream "     - pins"
+puts $stream "     - edge"
+puts $stream "     - layers"
+puts $stream "     - span (um)"
+foreach row $rows {
+  lassign $row group count edges layers low high
+  puts $stream "   * - $group"
+  puts $stream [cell $count]
+  puts $stream [cell [join $edges ", "]]
+  puts $stream [cell [join $layers ", "]]
+  puts $stream [cell "$low to $high"]
+}
+puts $stream ""
+puts $stream ".. list-table:: Supply pins"
+puts $stream "   :header-rows: 1"
+puts $stream ""
+puts $stream "   * - net"
+puts $stream "     - stripes"
+puts $stream "     - layer"
+puts $stream "     - width (um)"
+puts $stream "     - pitch (um)"
+puts $stream "     - from x to x (um)"
+foreach row $supplies {
+  lassign $row name count layers widths pitches low high
+  puts $stream "   * - ``$name``"
+  puts $stream [cell $count]
+  puts $stream [cell [join $layers ", "]]
+  puts $stream [cell [join $widths ", "]]
+  puts $stream [cell [join $pitches ", "]]
+  puts $stream [cell "$low to $high"]
+}
+close $stream
+puts "outline: PASS, [format %.2f $width] by [format %.2f $height] um, [dict size $grouped] ports, written to $document"
