@@ -81,10 +81,6 @@ set shift_hold_margin 0.10
 set reset_port [get_ports rst_n]
 
 remove_fillers
-if {[llength $hard_blocks]} {
-  source flow/top_channels.tcl
-  close_lane_channels
-}
 global_route -start_incremental
 
 # The tester's rst_n joins the synchronizer's output at the bypass multiplexer,

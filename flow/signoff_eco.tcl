@@ -110,10 +110,6 @@ proc fresh_name {base} {
 set name_serial 0
 
 remove_fillers
-if {[llength $hard_blocks]} {
-  source flow/top_channels.tcl
-  close_lane_channels
-}
 global_route -start_incremental
 
 # Output ports driven by anything but a buffer

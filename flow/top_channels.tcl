@@ -1,11 +1,11 @@
-# No global route beside the lanes
+# No route beside the lanes
 # The channels between the lanes and the die's east and west edges beside
 # them have no rows, and nothing of the top belongs there. Left open, the
 # global route took about 30 strip nets up a channel, along the rows north of
 # the lanes and down another, and repair_design's repeaters on those detours
 # stood in the channels, where no legal site lies within reach (top 35's
-# trial route, DPL-0036). With the channels closed the same route kept no
-# overflow.
+# trial route, DPL-0036). The channels are obstructed on every signal layer,
+# and the same global route kept no overflow without them.
 proc close_lane_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -26,8 +26,10 @@ proc close_lane_channels {} {
   lappend edges [expr {[$die xMax] / double($dbu)}]
   foreach {left right} $edges {
     foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-      set_global_routing_region_adjustment [list $left $low $right $high] -layer $layer -adjustment 1.0
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
     }
   }
-  puts "Channels beside the lanes closed to the global route: [expr {[llength $edges] / 2}]"
+  puts "Channels beside the lanes obstructed: [expr {[llength $edges] / 2}]"
 }

@@ -25,7 +25,7 @@ build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef: build/$(1)/$(8).sha
 build/$(1)/$(7).settings: FORCE
 	@mkdir -p $$(dir $$@)
 	@echo '$(5)' | cmp -s - $$@ || echo '$(5)' > $$@
-build/$(1)/$(7).sha: $(6) build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl flow/top_channels.tcl \
+build/$(1)/$(7).sha: $(6) build/$(1)/$(8)/parasitics/slow_1p08V_125C.spef flow/signoff_eco.tcl \
     flow/via_rc.tcl flow/clock_wires.tcl flow/clock_arrival.tcl $$(KIT) flow/$(1).tcl $$($(1)_SDC) $(4) build/$(1)/$(7).settings FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^))
 build/$(1)/$(7).odb: build/$(1)/$(7).sha
@@ -59,7 +59,7 @@ $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LA
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_PORT_SKEW=0.40,build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
 
 build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
-    flow/shift_hold.tcl flow/top_channels.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
+    flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
     $(TOP_LANE_FILES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
