@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and worked concrete cases through it. Findings R1 to R12 come from the first
 review, S1 to S5 from a second reading of the plan against the requirements.
 Each row names the test or run that shows the fix. Faults found later are
-added at the end.
+added at the end. Findings C1 to C13 come from a review of the change to the
+lane pairs, the 13-bit ``cfg_wdata`` and the 4:1 outline, by readers who had
+the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +403,122 @@ the run that shows it.
        register's clock path size 16.
      - top 33's ``10_jogs``: one buffer resized; port skew 0.369 ns at the
        slow corner, ``clocks`` passes
+   * - C1
+     - The plan named the pair select as the lane number "at its edge-4
+       stage". Taken from the register loaded at edge 4, the select would
+       give each read the lane of the read before (reads of lanes 1, 0, 1
+       back to back would return A, A, B).
+     - serious
+     - The select is bit 0 of the same stage register that chose among the
+       four lanes before (``stage_lane[3]`` for the buffer, ``tag_lane[3]``
+       for the directory), which holds the read between edge 3 and edge 4;
+       bit 1 chooses the pair at the builder. The specification says so.
+     - every bench run checks every DAQ word against the model; on scratch
+       copies of the RTL a select one stage early fails ``basic`` (``DAQ
+       word 27 of event 0: expected data 400000000000016f ... got
+       4000000000000000``), the directory's likewise (channel header of lane
+       1 wrong), and a pair answer without its acknowledge gate fails
+       ``basic`` (``register 1301 never read 00000002``)
+   * - C2
+     - The edge 3 to edge 4 read from lane 3's buffer was estimated at 7.5
+       to 8.4 ns against the 7.518 ns period, from the macro's 5.3 ns read
+       through the pair select to the builder.
+     - serious
+     - The changed plan as sent left out that every macro read is captured
+       by a register at the macro's pins at edge 3 (the SRAM wrappers), so
+       the edge 3 to edge 4 path starts at that register, not at the macro.
+       The pair adds one select on it. The plan's text was corrected.
+     - lane 22 and top 35 sign-off runs, setup at the slow corner with 5%
+       OCV, and ``make flat-timing`` across both levels
+   * - C3
+     - All eight lane buffers would be tested through the builder's one
+       return register, one after another, 20,480 cycles against 20,000, and
+       nothing drives the pair selects in MBIST.
+     - serious
+     - No change: the march compares in each lane (``bist_cmp``,
+       ``bist_fail``) and beside the FIFOs, and the builder's read buses
+       carry no BIST data. The groups run in parallel across the lanes.
+     - bench run ``mbist``: 5,795 cycles; ``mbist_fault`` finds the stuck
+       bits; ``make mbist-final`` repeats both on the final netlists
+   * - C4
+     - The register answer relies on every lane's ``cfg_ack`` being a clean
+       one-cycle pulse; a stuck acknowledge of one lane would OR its data
+       into its partner's answer.
+     - minor
+     - No change: ``cfg_ack`` is a register that reset clears and that is
+       high for one cycle after the lane's own request. The checks at the
+       lanes' ports were tried in the design's bench and taken out, because
+       that bench may not reach inside the top (run record "Lane mutants").
+     - the lane's reset bench (``tb/zsd_lane_reset_tb.sv``) fails on an
+       acknowledge longer than one cycle or later than four; every bench run
+       checks each ``reg_ack`` against its request
+   * - C5
+     - A 32-bit write to a lane register must still store bits 12:0 alone
+       once ``cfg_wdata`` has 13 bits.
+     - minor
+     - None needed in the RTL; a bench case added.
+     - bench run ``enable``: ``LIMIT12`` written twice with bits 31:13 set
+       reads back bits 12:0; a copy of the RTL with 14-bit registers fails
+       it
+   * - C6
+     - DAQ pins spread under both FIFOs would spread the 66 port registers
+       over 2 mm and their clock arrival past the 0.5 ns port skew.
+     - minor
+     - The DAQ pins stand together between the FIFOs
+       (``flow/zsd_top_floorplan.tcl``), and ``check-floorplan`` fails on
+       one outside.
+     - top 35 sign-off ``clocks``: port skew
+   * - C7
+     - The densest cut moved to FIFO 1, where lane 0's buses pass the macro.
+     - minor
+     - Counted (582 nets at FIFO 1, run record "Strip demand"). The top's
+       trial route overflowed there by 29 once the channels beside the
+       lanes were closed; the FIFOs' Metal5 straps stand 30 um apart instead
+       of 15 um.
+     - top 35 global route: overflow after the strap change
+   * - C8
+     - The clock pins of lanes 0 and 1 lie over the FIFOs, so their branch
+       runs round a macro.
+     - minor
+     - No change: the rows between each FIFO and its lane are open at the
+       lane's clock pins, where the leaf buffer and the pins' diodes stand.
+     - top 35 clock report: arrival at each lane's ``clk`` pin
+   * - C9
+     - Keeping the pair module whole does not place it; the west pair beside
+       lane 0 would put 160 read nets across FIFO 1.
+     - minor
+     - Measured at placement.
+     - top 35's placement: the west pair's 469 cells have a median x of
+       2265.6 um (lane 1's bus pins 2080 to 2500 um), the east pair's 471
+       cells 3639.4 um (lane 2's 3340 to 3760 um)
+   * - C10
+     - Hold at the FIFO and lane SRAM inputs at the slow corner, with
+       registers beside the macros.
+     - minor
+     - No change: two hold cells a macro input are planned in each outline,
+       and hold is repaired at both corners.
+     - lane 22 and top 35 sign-off: hold at every corner
+   * - C11
+     - The register port's and the DAQ port's output budgets leave about 3
+       ns after the clock's arrival.
+     - minor
+     - No change: the port registers stand by their pins, and the port
+       budgets are sign-off's own checks.
+     - top 35 sign-off ``timing``, port budgets in every mode
+   * - C12
+     - A 4:1 outline fed from its edges raises the grid's drop at the centre.
+     - minor
+     - No change: TopMetal2 straps at a 75.6 um pitch run across the whole
+       block and take the supply from above.
+     - top 35 sign-off ``ir``
+   * - C13
+     - Lane disable in mid-read, the reset order of the register port and
+       the lanes, scan capture through the pair select, a directory retry
+       while the partner's buffer is read, a lane reset alone, the output
+       word format, scan chain ends and port positions on the 4:1 die.
+     - remark
+     - Unchanged by the change, and specified before it: the pair selects
+       by lane number, so a partner's read is never taken; the lanes share
+       one reset; the pair has no flops.
+     - bench runs ``enable``, ``reset``, ``lane_reset``; ``make
+       four-state-final``; ``make scan-shift-final``; ``check-floorplan``
