@@ -115,7 +115,11 @@ global_route -start_incremental
 # Output ports driven by anything but a buffer
 # Scan stitching joins a chain's last flop to its scan_out port after the
 # ports were buffered, and a tie cell drives the lane's unused read-data bits.
-# A buffer beside the port takes the port's net.
+# A buffer beside the port drives the port's net, and the old driver and
+# its other loads move to a new net. The port's net keeps its name: moved to
+# a new net, the port left its name on the driver's net, and the written
+# netlist joined the two through the port (lane 22: a loop through
+# scan_out[0] and two drivers on it).
 set port_buffer_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -129,12 +133,14 @@ foreach bterm [$block getBTerms] {
   set master [[$source getInst] getMaster]
   if {![string match "*buf*" [$master getName]]} {
     set buffer_name [fresh_name port_buffer]
-    set port_net [odb::dbNet_create $block "${buffer_name}_net"]
+    set driver_net [odb::dbNet_create $block "${buffer_name}_net"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
     set box [$bterm getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 4 * $dbu)}]

@@ -27,7 +27,7 @@ set core_margin_y 3.78
 # (lane width and channel) equals its height (strip, lane height, north rows
 # and the south margin). A lane is therefore wider than tall by the strip's
 # height and the top's south margin.
-set top_strip_height 290.0
+set top_strip_height 330.0
 set top_core_margin_y 3.78
 set width_over_height [expr {$top_strip_height + $top_core_margin_y}]
 

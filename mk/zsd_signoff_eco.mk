@@ -42,6 +42,10 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,$(LANE_ECO_ENV),
 # the nets it buffers or resizes, and lane 21's round, which read +0.098 ns,
 # left next_start[3] at -0.0002 ns with the kit's Liberty once extracted.
 $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/7_eco.odb,,,$(LANE_ECO_ENV),build/zsd_lane/7_eco.odb,8_eco,eco2_parasitics))
+# A third round on the second's parasitics: lane 22's second round read
+# +0.020 ns on its estimate, and its sign-off run -0.186 ns on the resolver's
+# next_next_start[33] and 65.25 fF at a buffer macro's read-data pin.
+$(eval $(call signoff_eco,zsd_lane,build/zsd_lane/8_eco.odb,,,$(LANE_ECO_ENV),build/zsd_lane/8_eco.odb,9_eco,eco3_parasitics))
 
 # The top's ECO starts from the shift mode's hold repair (flow/shift_hold.tcl),
 # on the routed top's SPEF files, and takes wider margins: top 26's ECO read
@@ -83,5 +87,5 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
 
 .PHONY: lane-eco top-eco
-lane-eco: build/zsd_lane/8_eco.odb
+lane-eco: build/zsd_lane/9_eco.odb
 top-eco: build/zsd_top/10_jogs.odb

@@ -2,10 +2,10 @@ include = "signoff/zsd_lane.limits.toml"
 design = "designs/zsd_lane.json"
 
 # Flow outputs
-# The final database is the second sign-off ECO round's; each round reads the
-# parasitics of the database before it, with -D final=6_final and 7_eco.
+# The final database is the third sign-off ECO round's; each round reads the
+# parasitics of the database before it, with -D final=6_final, 7_eco and 8_eco.
 [vars]
-final = "8_eco"
+final = "9_eco"
 
 [files]
 synth = "build/zsd_lane/1_synth.v"
