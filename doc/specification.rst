@@ -606,11 +606,16 @@ The die is four times as wide as tall. Its width is four lane pitches (the
 lane's width and a 40 um channel), and its height is the strip, the lane and
 40 um of rows north of the lanes for the link ports' buffers. So a lane is
 wider than tall by the strip's height and the top's 3.78 um south margin.
-For a strip of 290 um that gives a lane core of 1210.56 by 918.54 um and a
-lane of 1220.16 by 926.10 um with its margins (1,129,990 um2). The die is
-then 5040.00 by 1257.16 um (4.01 to 1, 6,336,086 um2) with a strip of
-287.28 um. The top's own cells need 182 um of it at 52%, and the FIFOs
+For a strip of 330 um that gives a lane core of 1233.60 by 903.42 um and a
+lane of 1243.20 by 910.98 um with its margins (1,132,530 um2). The die is
+then 5132.16 by 1279.84 um (4.01 to 1, 6,568,344 um2) with a strip of
+325.08 um. The top's own cells need 179 um of it at 52%, and the FIFOs
 with their gap and 100 um of rows under them 267 um.
+
+The strip of 290 um that a die of 6.4 mm2 leaves did not route (run
+record "Strip demand", tops 35 to 38): its global route was clean before
+the timing repair, and the repair's repeaters and resized cells then left
+more congestion than the incremental route could clear.
 
 The budgets of the slow corner:
 
@@ -640,3 +645,7 @@ The RTL is frozen at commit 60c5ee7, on which both levels have had their
 first whole sign-off runs (lane 13 and top 25 in the runs table). From then
 on a change to the RTL needs a reason from a report, a review finding or a
 failing test, and its commit names that reason.
+
+The lane pairs and the 13-bit ``cfg_wdata`` (commit d929dd2) are such a
+change. Their reason is the count of nets across the strip (run record
+"Strip demand"), and their review is rows C1 to C13 of the design review.

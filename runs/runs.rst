@@ -437,3 +437,73 @@ The checks of :doc:`flow_checks` and the chain map run on the placement of
 lane 8 and on top 10. Pictures of those placements: ``zsd_lane_place.png`` and
 ``zsd_top_place.png``, made by ``make images``. Lane 8's placement itself gives
 WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
+   * - top 34
+     - top
+     - the 4:1 outline (290 um strip, FIFOs under lanes 0 and 1) with top 33's RTL, placement on lane 22's placed abstract
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`strip_demand`
+   * - top 35
+     - top
+     - the same outline with the lane pairs; clock tree on lane 22's ``6_final`` views, global route and its repair; repeaters in the lane channels not placed (``DPL-0036``)
+     - -1.565
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`strip_demand`
+   * - top 36
+     - top
+     - top 35 with the channels closed by a region adjustment; 14 repeaters not placed
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`strip_demand`
+   * - top 37
+     - top
+     - top 35 with the channels obstructed
+     -
+     -
+     -
+     - 29
+     -
+     -
+     - :doc:`strip_demand`
+   * - top 38
+     - top
+     - top 37 with the FIFOs' Metal5 straps at 30 um; the repair's incremental route stopped on congestion (``GRT-0232``)
+     - -0.852
+     -
+     -
+     - 0, then congestion
+     -
+     -
+     - :doc:`strip_demand`
+   * - lane 22
+     - lane
+     - the lane of the 290 um strip through two ECO rounds; SIGNOFF FAIL (setup, capacitance, a loop on ``scan_out[0]``)
+     - -0.186
+     -
+     - +0.070
+     -
+     - 0
+     - 383,290 of cells
+     - :doc:`signoff_runs`
+   * - top 39
+     - top
+     - the outline of a 330 um strip (5132.16 x 1279.84 um), placement on lane 23's placed abstract
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`strip_demand`

@@ -8,6 +8,46 @@ lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
 that failed only on a row of ``signoff/pending`` that it no longer needed is
 counted here as passed; those rows are gone from the list.
 
+Lane 22
+-------
+
+Lane 22 is the lane of the 4:1 outline with a 290 um strip (core 1210.56 x
+918.54 um), through the flow of commit e1457e5 with two ECO rounds
+(``8_eco``), run once outside the clean build. Verdict: **SIGNOFF FAIL**,
+23 checks passed; DRC, LVS, antenna, IR drop, clocks and power passed, and
+the goals (die area 1,130,000 um2 against 1,150,000) too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what failed
+     - cause and fix
+   * - ``slack``
+     - setup -0.186 ns in ``func`` and ``mbist`` at the slow corner,
+       ``u_decoder_bank.g_offset[10].bits[1]`` to ``next_next_start[33]``,
+       one endpoint
+     - the second round stopped at +0.020 ns on its estimate ("Unable to
+       repair all setup violations"); a third round on the second's
+       parasitics (``9_eco``) follows
+   * - ``electrical``
+     - ``g_buffer[0].u_buffer.u_macro/A_DOUT[34]`` at 65.25 fF against 64 fF
+       at the slow corner
+     - within the ECO's 85% target on its estimate; the third round reads
+       it from the second's extraction
+   * - ``structure``, ``equiv``
+     - a loop through ``hold15354`` and two drivers on ``scan_out[0]``
+     - the first round's port buffer on ``scan_out[0]`` moved the port to a
+       new net and left the port's name on the hold cell's net, so the
+       written netlist joined the two; the port now keeps its net
+       (``flow/signoff_eco.tcl``, commit 7aa5530)
+   * - ``record``
+     - core and die area, setup slack and excepted endpoints against lane 21
+     - a new outline; recorded once a run passes
+
+Cell area 383,290 um2, power 14.90 mW, hold +0.070 ns (fast). The design's
+own bench alone catches 25 of 30 mutants (run record "Lane mutants").
+
 Top 33
 ------
 

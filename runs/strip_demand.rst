@@ -194,5 +194,77 @@ adjustments, before the clock tree) gave:
      -
 
 A placement's global route does not yet see the clock tree and the timing
-repair, which gave top 22 its overflow. The route of the whole flow is the
-judge (run record "Top clock tree and routing").
+repair, which gave top 22 its overflow, so the outline was judged at the
+route stage's global route next.
+
+Trial routes at 6.34 mm2
+------------------------
+
+Top 35 went through its clock tree on the views of lane 22's routed
+database before its ECO rounds (lane 22 is the lane of the 290 um strip),
+and then through the route stage up to its global route and its repair
+(``ROUTE_TO=global``). Each trial changed one thing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route
+     - after its repair
+   * - top 35
+     - none
+     - no overflow; setup -1.565 ns at the slow corner (release_timer to
+       candidate_key), -4.005 ns with the capacitance scaled by 1.5
+     - ``DPL-0036``: 30 of repair_design's repeaters not placed, all in
+       the channels beside the lanes at y = 680 to 740 um
+   * - top 36
+     - the channels closed by a global-route region adjustment
+     - no overflow
+     - ``DPL-0036``: 14 repeaters not placed
+   * - top 37
+     - the channels obstructed on Metal2 to TopMetal1
+       (``flow/top_channels.tcl``)
+     - overflow 29 (Metal5 24), in 11 cells at FIFO 1's west end, x = 1296
+       to 1303 um, where lane 0's buses pass over and under the macro
+     - not reached
+   * - top 38
+     - the FIFOs' Metal5 straps 30 um apart instead of 15 um
+     - no overflow (Metal3 40.4%, Metal5 36.0%); setup -0.852 ns, -2.751 ns
+       scaled
+     - repair_timing left -1.056 ns (scaled); the incremental route then
+       stopped on ``GRT-0232`` (routing congestion too high)
+
+In top 35 the global route took about 30 strip nets up one channel, along
+the rows north of the lanes and down another; the repeaters that
+repair_design put on those detours stood where no row is. Closed channels
+and sparser straps gave the route a clean start, but the repair's buffers
+and resized cells in the builder's rows left more than the incremental
+route could clear. The strip of 287 um is short of tracks once the design
+is repaired, which is the cause that limits the die area: the next
+outline plans a 330 um strip (die 5132.16 x 1279.84 um, 6,568,344 um2,
+4.01 to 1).
+
+At that outline the placement (top 39, on lane 23's placed abstract) gave
+these counts and a global route with no overflow (Metal3 31.3%, Metal5
+27.8%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - FIFO 0 (417)
+     - lane 0 pins (921)
+     - FIFO 1 (1700)
+     - lane 1 pins (2204)
+     - centre (2566)
+     - lane 2 pins (3487)
+     - lane 3 pins (4770)
+   * - all nets
+     - 186
+     - 361
+     - 475
+     - 516
+     - 596
+     - 369
+     - 210

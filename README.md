@@ -10,27 +10,40 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top with its four lanes (top 33)](runs/zsd_top_eco.png)
+![placed top at 4:1 with its four lanes (top 39)](runs/zsd_top_place.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 21)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane of the previous outline (lane 21)" width="360">
 
-Both levels are routed at full size, repaired on the sign-off's own
-parasitics, streamed to GDS and run through the whole sign-off in every mode
-at every corner (`runs/signoff_runs.rst`). Lane 21 (two ECO rounds,
-`8_eco.odb`) and top 33 (three ECO rounds and the Metal2 jog stage,
-`10_jogs.odb`, on lane 21's views and GDS) each end **SIGNOFF PASS** with
-their records, and `signoff/pending` is empty. The project's own checks
-across both levels pass: flat timing in every mode at both corners, static
-IR drop of both levels added, scan shift and four-state runs on the final
-netlists.
+**Status: not signed off at the 4:1 outline.** The block now has the
+outline of the specification, 5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2),
+with lanes of 1243.20 x 910.98 um sized for 52% utilization, the FIFO
+macros under lanes 0 and 1 and the lanes read in pairs (commits d929dd2 to
+7aa5530). No level of this outline has passed the whole sign-off yet:
+
+- The lane of the first 4:1 outline (lane 22, 290 um strip) ended SIGNOFF
+  FAIL on setup (-0.186 ns on the resolver's loop), one macro pin at
+  65.25 fF against 64, and a loop on `scan_out[0]` that the ECO's port
+  buffer made. The flow now gives the lane a third ECO round and keeps a
+  port's net with its port (`runs/signoff_runs.rst`, "Lane 22").
+- At 6.34 mm2 the top did not route once its global route was repaired
+  (tops 35 to 38, `runs/strip_demand.rst`), so the die is 2.6% over the
+  die-area goal of 6,400,000 um2 (`signoff/pending`).
+- A `make signoff` from a fresh clone of commit 7aa5530 is the run that is
+  to decide both levels; its state at this commit is in `runs/runs.rst`.
+
+The last levels that passed the whole sign-off are lane 21 and top 33 of
+the previous outline, 4784.64 x 1408.36 um (3.4 to 1), at commit 4f60b34.
+The table below is theirs.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The lane pairs and the
+13-bit `cfg_wdata` are such a change, for the count of nets across the
+strip, and were reviewed (`doc/design_review.rst`, C1 to C13).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of lane 21 and top 33
-(`runs/signoff_runs.rst`), unless a row names another run. Lane 21 is lane
+Figures are from the whole sign-off runs of lane 21 and top 33 of the
+previous outline (`runs/signoff_runs.rst`), unless a row names another run. Lane 21 is lane
 20's routed database through the two ECO rounds of commit 633f233; top 33
 is the top flow of commit 2f37582 from placement on, on lane 21's views and
 GDS. The flow, its views and the own checks time the cells with the kit's
@@ -44,7 +57,7 @@ faster on some arcs (Timing constraints, "Cell libraries").
 | hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.070 ns | lane 21 |
 | lane utilization | 52% | 53.3% (cells 387,178 um2, macros 192,189 um2, core 1,087,985 um2) | lane 21 |
 | lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
-| die | about 4:1 | 4784.64 x 1408.36 um, 3.4 to 1 | top 33 |
+| die | about 4:1, at most 6,400,000 um2 | top 33: 4784.64 x 1408.36 um, 3.4 to 1; the present outline: 5132.16 x 1279.84 um, 4.01 to 1, 6,568,344 um2 (placed, top 39) | top 33, top 39 |
 | DRC, LVS, antenna | none | lane 21: none, none, none; top 33: none, none (the lane inside taken from its passing run), none | `runs/signoff_runs.rst` |
 | clock slew | 150 ps at the typical corner | lane 21: 114.5 ps; top 33: 119.37 ps | `runs/signoff_runs.rst` |
 | port skew | 0.5 ns with macros | top 33: 0.369 ns (slow) | `runs/signoff_runs.rst` |
@@ -59,7 +72,7 @@ faster on some arcs (Timing constraints, "Cell libraries").
 | mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top 28 of 30 (93%), control 15 of 20 | lane 21, top 33 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 21's and top 33's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on lane 21's and top 33's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS | `signoff/pending` (empty) |
+| sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS (previous outline); lane 22: FAIL; the 4:1 top: not yet routed | `signoff/pending` |
 
 ## Using the repository
 
@@ -88,15 +101,20 @@ Other targets:
 | `make top` | lane, its placed abstract and timing views, then the top through placement |
 | `make lane-cts` | the lane's clock tree with the early macro branch, repaired at both corners |
 | `make lane-route` | global route with repair, antennas and filler cells, detailed route and the ECO stage, to `build/zsd_lane/6_final.odb` |
-| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route, in rounds, each on the parasitics of the one before: the lane takes two, to `8_eco.odb`; the top first repairs hold from `rst_n` in `shift` (`6_shift.odb`), takes three (the third with port-skew repair), to `9_eco.odb`, and straightens the Metal2 jogs at the FIFO pins, `10_jogs.odb` |
+| `make lane-eco`, `make top-eco` | the sign-off's `parasitics` check on the routed database, then the ECO on its SPEF files and a second route, in rounds, each on the parasitics of the one before: the lane takes three, to `9_eco.odb`; the top first repairs hold from `rst_n` in `shift` (`6_shift.odb`), takes three (the third with port-skew repair), to `9_eco.odb`, and straightens the Metal2 jogs at the FIFO pins, `10_jogs.odb` |
 | `make lane-gds`, `make lane-views` | the lane's GDS, and its abstract and Liberty for each corner, one session a corner |
 | `make top-cts`, `make top-route` | the top's clock structure and its routing, with the routed lane's views |
 | `make top-gds` | the top's GDS with the lane's layout in each lane instance |
-| `make handoff-lane`, `make handoff-top` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode, under `build/handoff/` |
+| `make handoff` (`handoff-lane`, `handoff-top`) | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode, under `build/handoff/` |
+| `make check-handoff` | reads the top's hand-off netlist with the lane's Liberty and LEF alone, in each mode, and fails on an unmatched object, a zero input load or a buried pin |
+| `make memory-list`, `make outline` | the memory list with BIST groups and port timing, and the outline and pin tables, generated into `doc/` |
 | `make signoff-lane`, `make signoff-top` | one level's whole sign-off run |
 | `make flat-timing` | both levels' final netlists and parasitics in one sta session, every mode at both corners |
 | `make ir-total` | static IR drop of the lane and the top added together, against 3% a rail |
-| `make dft-final` | chain map, scan shift and four-state runs on the final netlists |
+| `make dft-final` | chain map, scan shift, four-state and MBIST runs on the final netlists (`mbist-final` alone for the MBIST run) |
+| `make check-floorplan-final` | the floorplan targets on the final databases, with the lane's placed utilization |
+| `make strip-demand` | nets that cross vertical cuts of the placed top's strip, by lane bus |
+| `make clock-report-final` | clock arrival and skew of both final databases at the slow and fast corners |
 | `make study` | lane synthesis at 2, 3 and 4 samples a cycle |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make scan-shift`, `make four-state` | the same runs on the placed and synthesized netlists |
@@ -123,16 +141,16 @@ Build products go to `build/`, which is best made a link to a cache folder.
 
 ## What is open
 
-`signoff/pending` is empty: both levels pass every check of the sign-off
-command, and the project's own checks pass. Left as they are:
-
-- The lane's mutants count 26 of 30 with the lane's own reset bench; a
-  release counts the design's own bench alone, which catches 25 of 30. The
-  survivors are listed in `runs/signoff_runs.rst`.
+- The 4:1 outline has no level through the whole sign-off yet (see the
+  status above); `signoff/pending` lists what is known to miss.
+- The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
+  the strip of 287 um ran out of horizontal tracks once the top's global
+  route was repaired.
+- A release counts the design's own bench alone, which catches 25 of 30
+  lane mutants against 26: four survivors change no port output, and one
+  shows only at the lane's ports, which the design's bench may not watch
+  (`runs/lane_mutants.rst`). The lane's own reset bench catches it.
 - Sign-off's timing reads an older revision of the kit's Liberty than the
-  flow does. The design meets both, with less margin on the kit's own
-  (flat timing +0.080 ns against the sign-off's +0.315 ns on the same top
-  path).
+  flow does (Timing constraints, "Cell libraries").
 - The kit's stricter antenna deck has not been run on either GDS.
-- The top's third-round code for repeater chains (`ECO_CHAIN`) is not used
-  by the flow and has not produced a routed result.
+- A reset during an MBIST march is not specified.
