@@ -464,10 +464,12 @@ the run that shows it.
      - DAQ pins spread under both FIFOs would spread the 66 port registers
        over 2 mm and their clock arrival past the 0.5 ns port skew.
      - minor
-     - The DAQ pins stand together between the FIFOs
+     - The DAQ pins stand together within 250 um of the south edge's centre
        (``flow/zsd_top_floorplan.tcl``), and ``check-floorplan`` fails on
-       one outside.
-     - top 35 sign-off ``clocks``: port skew
+       one outside. Between the FIFOs, as first placed, they drew the
+       builder west (top 39: setup -0.421 ns at the route stage's global
+       route; top 40 at the centre: +0.033 ns).
+     - the top's sign-off ``clocks``: port skew
    * - C7
      - The densest cut moved to FIFO 1, where lane 0's buses pass the macro.
      - minor

@@ -580,8 +580,9 @@ clock pins. Under a lane's bus pins a FIFO would leave the buses no vertical
 track, and between lane 1's and lane 2's pins it would take the tracks where
 all four lanes' buses meet (global-route overflow 16,977 with the FIFOs side
 by side there). Under lanes 0 and 1 only the west ports' buses and lane 0's
-pass them. The DAQ port stands on the south edge between the FIFOs, and
-``clk`` and ``rst_n`` at the south edge's centre. The MBIST controller, the
+pass them. The DAQ port stands within 250 um of the south edge's centre,
+with ``clk`` and ``rst_n``. Between the FIFOs it drew the builder west, and
+lane 3's status then crossed 2.7 mm of strip to the planner in one cycle. The MBIST controller, the
 register port and the scan ports sit at the west end.
 
 Sizes and margins

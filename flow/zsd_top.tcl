@@ -81,7 +81,8 @@ set pin_layers_vertical {Metal2 Metal4}
 set pin_spacing_tracks 4
 set pin_layers_horizontal {Metal3 Metal5}
 set south_centre_pins {clk rst_n}
-set south_fifo_pins {daq_*}
+set south_daq_pins {daq_*}
+set daq_pin_half_width 250.0
 set west_pins {reg_* mbist_* scan_* test_mode}
 
 # Routing and power grid

@@ -148,9 +148,8 @@ foreach name $fifo_macros {
 set centre [expr {$die_width / 2}]
 
 # Pins
-# Links go north over their lane, the DAQ port south between the FIFOs, clock
-# and reset south at the centre, and the register, MBIST and test ports west
-# beside the strip.
+# Links go north over their lane, the DAQ port, clock and reset south at the
+# centre, and the register, MBIST and test ports west beside the strip.
 proc ports_matching {patterns} {
   set names {}
   foreach port [get_ports *] {
@@ -169,11 +168,14 @@ foreach index {0 1 2 3} {
     -region top:$lane_x($index)-[expr {$lane_x($index) + $lane_width}]
 }
 set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
-# The DAQ pins stand together between the FIFOs, so the port registers beside
-# them stay within the port skew.
-set daq_low [expr {$lane_x([lindex $fifo_lanes 0]) + $fifo_offset_x + $fifo_width + $macro_halo}]
-set daq_high [expr {$lane_x([lindex $fifo_lanes end]) + $fifo_offset_x - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching $south_fifo_pins] -region bottom:$daq_low-$daq_high
+# The DAQ pins stand together within 250 um of the centre, so the port
+# registers stay within the port skew and the FIFO's output stage draws the
+# builder to the centre. Between the FIFOs they drew the builder west, and
+# lane 3's status crossed 2.7 mm of strip to the planner (top 39's route
+# stage: setup -0.421 ns after repair, +0.033 ns with the pins at the centre).
+set daq_low [expr {$centre - $daq_pin_half_width}]
+set daq_high [expr {$centre + $daq_pin_half_width}]
+set_io_pin_constraint -pin_names [ports_matching $south_daq_pins] -region bottom:$daq_low-$daq_high
 set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:0-$lane_y
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks

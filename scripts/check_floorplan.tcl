@@ -138,7 +138,7 @@ proc expected_side {name} {
     }
     return south
   }
-  foreach pattern [concat $::south_centre_pins $::south_fifo_pins] {
+  foreach pattern [concat $::south_centre_pins $::south_daq_pins] {
     if {[string match $pattern $name]} {
       return south
     }
@@ -151,12 +151,6 @@ proc expected_side {name} {
   return north
 }
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
-if {$design eq "zsd_top"} {
-  set fifo_boxes [lmap inst $macros {expr {[[$inst getMaster] getName] ne "zsd_lane" ? [$inst getBBox] : [continue]}}]
-  set fifo_boxes [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $fifo_boxes]
-  set daq_low [[lindex $fifo_boxes 0] xMax]
-  set daq_high [[lindex $fifo_boxes end] xMin]
-}
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -189,8 +183,9 @@ foreach bterm [$block getBTerms] {
   if {$design eq "zsd_top" && [matches $name $south_centre_pins] && abs($x - $die_centre) > [$die dx] / 6} {
     fail "pin $name is not in the centre third of the south edge"
   }
-  if {$design eq "zsd_top" && [matches $name $south_fifo_pins] && ($x < $daq_low || $x > $daq_high)} {
-    fail "pin $name is not between the FIFO macros"
+  if {$design eq "zsd_top" && [matches $name $south_daq_pins]
+      && abs($x - $die_centre) > ($daq_pin_half_width + 1.0) * $dbu} {
+    fail "pin $name is over $daq_pin_half_width um from the centre of the south edge"
   }
 }
 
