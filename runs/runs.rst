@@ -499,11 +499,41 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - :doc:`signoff_runs`
    * - top 39
      - top
-     - the outline of a 330 um strip (5132.16 x 1279.84 um), placement on lane 23's placed abstract
-     -
+     - the outline of a 330 um strip (5132.16 x 1279.84 um); placement on lane 23's placed abstract, then clock tree on its ``6_final`` views; the route stage stopped at its gate after the global route's repair
+     - -0.421
      -
      -
      - 0
      -
      -
      - :doc:`strip_demand`
+   * - top 40
+     - top
+     - top 39 with the DAQ pins at the centre; clock tree on lane 23's ``6_final`` views, global route and its repair
+     - +0.033
+     - 0
+     - -0.024
+     - 0
+     -
+     -
+     - :doc:`strip_demand`
+   * - lane 23
+     - lane
+     - clean ``make signoff`` of commit 7aa5530: the lane of the 330 um strip through three ECO rounds; SIGNOFF FAIL (one macro pin's slew 0.2 ps over, record)
+     - +0.013
+     - 0
+     - +0.059
+     -
+     - 0
+     - 578,765 (51.9%)
+     - :doc:`signoff_runs`
+   * - top 40, built
+     - top
+     - the same top routed, three ECO rounds and the jog stage, on lane 23's ``6_final`` views; whole run on its final views: SIGNOFF FAIL (an unread-input listing since added, the lane's LEF of another stage, one M2.b, the lane's verdict)
+     - +0.192
+     - 0
+     - +0.106
+     - 0
+     - 1
+     - 368,448 of cells
+     - :doc:`signoff_runs`

@@ -8,6 +8,87 @@ lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
 that failed only on a row of ``signoff/pending`` that it no longer needed is
 counted here as passed; those rows are gone from the list.
 
+Top 40 (outside the clean build)
+--------------------------------
+
+The top of commit 819e4e9 (DAQ pins at the centre) built outside the clean
+build, in a copy of the checkout: clock tree, route and three ECO rounds on
+lane 23's views before its ECO rounds (``6_final``), then the jog stage and
+GDS, and the whole sign-off run on lane 23's final views and GDS. The route
+had no DRC violation and no overflow. Verdict: **SIGNOFF FAIL**, 24 checks
+passed, ``goals`` open on the listed die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure or failure
+   * - ``slack``
+     - setup +0.192 ns (slow), hold +0.106 ns (fast), every mode
+   * - ``electrical``, ``clocks``
+     - pass; port skew 0.409 ns (slow), clock slew 120.9 ps
+   * - ``ir``, ``power``
+     - 0.182% (2.19 mV); 88.43 mW with the four lanes
+   * - ``structure``
+     - FAIL: 19 unread inputs, ``reg_wdata[31:13]``, since no register at
+       either level has writable bits above 12 once ``cfg_wdata`` has 13
+       bits; listed under ``[[allow]]`` with that reason since, and the
+       check then passes on the same netlist
+   * - ``macros``
+     - FAIL: the lane's LEF differs from the one the layout was made with,
+       because this build took the views of ``6_final`` and the sign-off
+       run those of ``9_eco``; a clean build makes both from one database
+   * - ``drc``
+     - FAIL: one ``M2.b`` (Metal2 space or notch, 0.21 um) at (208.44,
+       170.10), on FIFO 0's pin edge at y = 170.08 um
+   * - ``levels``, ``record``
+     - FAIL: lane 23's run failed; a new outline against top 33's record
+   * - other
+     - LVS and antenna clean; mutants 28 of 30 (93%), control 15 of 20;
+       coverage 99.23% of lines, 98.28% of branches
+
+Lane 23 (clean build of 7aa5530)
+--------------------------------
+
+``make signoff`` in a fresh clone of commit 7aa5530 with an empty build
+folder, the lane of the 330 um strip (core 1233.60 x 903.42 um) through
+three ECO rounds (``9_eco``). It ran 98 minutes from 02:34 to 04:13 and
+stopped after the lane's run, as the target does on a FAIL. Verdict:
+**SIGNOFF FAIL**, 27 checks passed; failed ``electrical`` and ``record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ``slack``
+     - setup +0.013 ns (slow), hold +0.059 ns (fast), every mode
+   * - ``electrical``
+     - FAIL: ``u_directory.u_macro/A_REN`` slew 0.5954 ns against the macro's
+       0.5952 ns at the slow corner, one pin; the ECO holds a macro's pins
+       to their own limits with no margin, so it saw nothing to repair
+   * - ``structure``, ``equiv``
+     - pass: the port buffers keep the port's net
+   * - ``record``
+     - FAIL: core, die, wire length and setup slack against lane 21's
+       record; a new outline, recorded once a lane of it passes
+   * - area
+     - cells 386,576 um2 and macros 192,189 um2 in a core of 1,114,459 um2:
+       51.9% (``make check-floorplan-final`` passes); die 1,132,530 um2
+       against the goal of 1,150,000
+   * - other
+     - DRC, LVS and antenna clean; IR drop 0.135% (1.63 mV); clock slew
+       58.2 ps; port skew 0.347 ns; power 15.19 mW; mutants 26 of 30 with
+       the reset bench (25 of 30 by the design's bench alone); coverage
+       99.46% of lines, 99.05% of branches
+
+The ECO rounds' own estimates and the extraction after them: round 1 saw
+-1.169 ns and ended at +0.115 ns on its estimate, round 2 saw -0.364 ns and
+ended at +0.066 ns, round 3 saw -0.375 ns and ended at +0.112 ns (kit
+Liberty); sign-off read +0.013 ns with the platform's Liberty. Each round
+loses most of its gain once the wires of the cells it changes are
+extracted.
+
 Lane 22
 -------
 

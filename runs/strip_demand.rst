@@ -268,3 +268,43 @@ these counts and a global route with no overflow (Metal3 31.3%, Metal5
      - 596
      - 369
      - 210
+
+Route stage at 6.57 mm2
+-----------------------
+
+Top 39 went through its clock tree on lane 23's ``6_final`` views and
+through the route stage up to its global route and repair. The route kept no
+overflow before and after the repair (Metal3 35.2%, Metal5 32.5%), and the
+stage stopped at its gate::
+
+    Error: top_route.tcl, 223 setup slack of -0.421 ns at the global route
+
+The worst paths run from ``u_event_builder.status_full[7]`` (lane 3's status
+arrival register) to ``candidate_key``, through repeaters of 2.7 mm. The
+placement had drawn the builder west, toward the FIFOs' output stage and the
+DAQ pins between the FIFOs, while lane 3's status registers stayed by lane
+3's pins. An inclusive region that held the builder at the centre made
+``repair_design`` stop at placement (``RSZ-2008``, wire step options empty),
+and was dropped. With the DAQ pins within 250 um of the centre instead (top
+40), the same stage ended with setup +0.033 ns and hold -0.024 ns before the
+hold repair of later stages, and no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - DAQ pins
+     - overflow after repair
+     - setup after repair (ns)
+     - worst path
+   * - top 39
+     - between the FIFOs
+     - 0
+     - -0.421
+     - ``status_full[7]`` to ``candidate_key[14]``
+   * - top 40
+     - centre, +/- 250 um
+     - 0
+     - +0.033
+     - ``release_timer[19]`` to ``candidate_key[63]``
+

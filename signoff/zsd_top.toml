@@ -106,3 +106,9 @@ name = "zsd_lane"
 gds = "build/zsd_lane/zsd_lane.gds"
 lef = "$lane_views/zsd_lane.lef"
 lib = { slow = "$lane_views/zsd_lane_slow.lib", typical = "$lane_views/zsd_lane_typ.lib", fast = "$lane_views/zsd_lane_fast.lib" }
+
+# Register write bits that no register has
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable register at either level, a lane's LIMIT entry, has 13 bits, and the top page's only writable register, TOP_ERRORS, has 4, so bits 31 to 13 of a write are ignored (Asana-ZSD interface, section Registers)"

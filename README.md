@@ -10,26 +10,30 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![placed top at 4:1 with its four lanes (top 39)](runs/zsd_top_place.png)
+![routed top at 4:1 with its four lanes (top 40)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane of the previous outline (lane 21)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 23)" width="360">
 
 **Status: not signed off at the 4:1 outline.** The block now has the
 outline of the specification, 5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2),
-with lanes of 1243.20 x 910.98 um sized for 52% utilization, the FIFO
-macros under lanes 0 and 1 and the lanes read in pairs (commits d929dd2 to
-7aa5530). No level of this outline has passed the whole sign-off yet:
+with lanes of 1243.20 x 910.98 um at 51.9% utilization, the FIFO macros
+under lanes 0 and 1 and the lanes read in pairs (commits d929dd2 to
+819e4e9). Neither level of this outline has passed the whole sign-off yet:
 
-- The lane of the first 4:1 outline (lane 22, 290 um strip) ended SIGNOFF
-  FAIL on setup (-0.186 ns on the resolver's loop), one macro pin at
-  65.25 fF against 64, and a loop on `scan_out[0]` that the ECO's port
-  buffer made. The flow now gives the lane a third ECO round and keeps a
-  port's net with its port (`runs/signoff_runs.rst`, "Lane 22").
+- `make signoff` in a fresh clone of commit 7aa5530 built lane 23 from an
+  empty build folder in 98 minutes, and its run ended SIGNOFF FAIL on one
+  macro pin's slew (0.5954 ns against 0.5952) and on the record of the
+  previous outline; every other check passed, setup +0.013 ns, hold
+  +0.059 ns. The target stopped there, so the top and the own checks did
+  not run in it (`runs/signoff_runs.rst`, "Lane 23").
+- The top of commit 819e4e9, built outside the clean build on lane 23's
+  views (top 40), routed without violations and met setup (+0.192 ns) and
+  hold (+0.106 ns); its run failed on one Metal2 spacing marker at FIFO 0,
+  on an unread-input listing since added, and on the lane's LEF of another
+  stage (`runs/signoff_runs.rst`, "Top 40").
 - At 6.34 mm2 the top did not route once its global route was repaired
   (tops 35 to 38, `runs/strip_demand.rst`), so the die is 2.6% over the
-  die-area goal of 6,400,000 um2 (`signoff/pending`).
-- A `make signoff` from a fresh clone of commit 7aa5530 is the run that is
-  to decide both levels; its state at this commit is in `runs/runs.rst`.
+  die-area goal of 6,400,000 um2. `signoff/pending` lists every known miss.
 
 The last levels that passed the whole sign-off are lane 21 and top 33 of
 the previous outline, 4784.64 x 1408.36 um (3.4 to 1), at commit 4f60b34.
@@ -55,7 +59,7 @@ faster on some arcs (Timing constraints, "Cell libraries").
 | clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.232 ns (slow), hold +0.070 ns (fast); top: setup +0.315 ns and recovery +0.235 ns (slow), hold +0.095 ns (fast), removal +0.272 ns in `shift` (fast) | `runs/signoff_runs.rst` |
 | flat timing across both levels | not negative in every mode and corner | lane 21 and top 33: func and mbist setup +0.080 ns (slow), hold +0.048 ns (slow) and +0.033 ns (fast); shift passes | `make flat-timing` |
 | hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.070 ns | lane 21 |
-| lane utilization | 52% | 53.3% (cells 387,178 um2, macros 192,189 um2, core 1,087,985 um2) | lane 21 |
+| lane utilization | 52% | lane 21: 53.3% (cells 387,178 um2, macros 192,189 um2, core 1,087,985 um2); lane 23: 51.9% (cells 386,576 um2 in a core of 1,114,459 um2) | lane 21, lane 23 |
 | lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
 | die | about 4:1, at most 6,400,000 um2 | top 33: 4784.64 x 1408.36 um, 3.4 to 1; the present outline: 5132.16 x 1279.84 um, 4.01 to 1, 6,568,344 um2 (placed, top 39) | top 33, top 39 |
 | DRC, LVS, antenna | none | lane 21: none, none, none; top 33: none, none (the lane inside taken from its passing run), none | `runs/signoff_runs.rst` |
@@ -72,7 +76,7 @@ faster on some arcs (Timing constraints, "Cell libraries").
 | mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top 28 of 30 (93%), control 15 of 20 | lane 21, top 33 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 21's and top 33's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on lane 21's and top 33's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS (previous outline); lane 22: FAIL; the 4:1 top: not yet routed | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS (previous outline); at 4:1, lane 23 (clean build of 7aa5530) and top 40: FAIL | `signoff/pending` |
 
 ## Using the repository
 
@@ -142,7 +146,16 @@ Build products go to `build/`, which is best made a link to a cache folder.
 ## What is open
 
 - The 4:1 outline has no level through the whole sign-off yet (see the
-  status above); `signoff/pending` lists what is known to miss.
+  status above); `signoff/pending` lists what is known to miss. The ECO
+  holds a macro's pins to their own limits with no margin, which left lane
+  23's directory `A_REN` 0.2 ps over its slew limit. The jog stage does not
+  yet clear the Metal2 marker at FIFO 0's pins of the new outline.
+- Flat timing, the added IR drop, scan shift, four-state and MBIST runs on
+  the final netlists have not been run on the 4:1 outline, since the clean
+  build stopped at the lane's verdict.
+- The hand-off views, the memory list, the chain map and the integration
+  notes are generated by committed targets, but their figures are still
+  those of lane 21 and top 33. Release 1.0 waits for a clean pass.
 - The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
   the strip of 287 um ran out of horizontal tracks once the top's global
   route was repaired.
