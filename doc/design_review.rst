@@ -428,8 +428,9 @@ the run that shows it.
        by a register at the macro's pins at edge 3 (the SRAM wrappers), so
        the edge 3 to edge 4 path starts at that register, not at the macro.
        The pair adds one select on it. The plan's text was corrected.
-     - lane 22 and top 35 sign-off runs, setup at the slow corner with 5%
-       OCV, and ``make flat-timing`` across both levels
+     - lane 23's sign-off run (clean build of 7aa5530): setup +0.013 ns;
+       top 40's: setup +0.192 ns, both at the slow corner with 5% OCV;
+       ``make flat-timing`` not yet run on the 4:1 outline
    * - C3
      - All eight lane buffers would be tested through the builder's one
        return register, one after another, 20,480 cycles against 20,000, and
@@ -469,7 +470,7 @@ the run that shows it.
        one outside. Between the FIFOs, as first placed, they drew the
        builder west (top 39: setup -0.421 ns at the route stage's global
        route; top 40 at the centre: +0.033 ns).
-     - the top's sign-off ``clocks``: port skew
+     - top 40 sign-off ``clocks``: port skew 0.409 ns
    * - C7
      - The densest cut moved to FIFO 1, where lane 0's buses pass the macro.
      - minor
@@ -477,14 +478,17 @@ the run that shows it.
        trial route overflowed there by 29 once the channels beside the
        lanes were closed; the FIFOs' Metal5 straps stand 30 um apart instead
        of 15 um.
-     - top 35 global route: overflow after the strap change
+     - top 38: no overflow at the global route after the strap change; the
+       repair then overflowed at the 287 um strip, and the strip was made
+       330 um (top 40: no overflow, no DRC violation after the route)
    * - C8
      - The clock pins of lanes 0 and 1 lie over the FIFOs, so their branch
        runs round a macro.
      - minor
      - No change: the rows between each FIFO and its lane are open at the
        lane's clock pins, where the leaf buffer and the pins' diodes stand.
-     - top 35 clock report: arrival at each lane's ``clk`` pin
+     - top 40 sign-off ``clocks`` passes (clock slew 120.9 ps, port skew
+       0.409 ns)
    * - C9
      - Keeping the pair module whole does not place it; the west pair beside
        lane 0 would put 160 read nets across FIFO 1.
@@ -499,20 +503,21 @@ the run that shows it.
      - minor
      - No change: two hold cells a macro input are planned in each outline,
        and hold is repaired at both corners.
-     - lane 22 and top 35 sign-off: hold at every corner
+     - lane 23 and top 40 sign-off: hold +0.059 ns and +0.106 ns at the
+       fast corner, every corner passes
    * - C11
      - The register port's and the DAQ port's output budgets leave about 3
        ns after the clock's arrival.
      - minor
      - No change: the port registers stand by their pins, and the port
        budgets are sign-off's own checks.
-     - top 35 sign-off ``timing``, port budgets in every mode
+     - top 40 sign-off ``slack``, with the port budgets, in every mode
    * - C12
      - A 4:1 outline fed from its edges raises the grid's drop at the centre.
      - minor
      - No change: TopMetal2 straps at a 75.6 um pitch run across the whole
        block and take the supply from above.
-     - top 35 sign-off ``ir``
+     - top 40 sign-off ``ir``: 0.182%
    * - C13
      - Lane disable in mid-read, the reset order of the register port and
        the lanes, scan capture through the pair select, a directory retry
