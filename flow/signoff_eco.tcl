@@ -443,7 +443,75 @@ proc electrical_violators {} {
     }
     lappend names $name
   }
+
+  # A macro's pins are held to ECO_MACRO_MARGIN (0.9) of their own limits,
+  # since a net that this stage changes reads a little under the sign-off's
+  # parasitics: lane 23's third round left u_directory's A_REN at 0.5954 ns
+  # against its 0.5952, where it had read under the limit here. At each
+  # corner, a macro's limits are the smallest max_transition and
+  # max_capacitance of its Liberty file, and every pin is judged by them.
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::macro_limits $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set name [get_full_name $pin]
+      foreach corner $::corners {
+        lassign [dict get $::macro_limits $master $corner] slew_limit capacitance_limit
+        set slew [pin_slew $pin $corner]
+        if {$slew > $::macro_margin * $slew_limit} {
+          puts [format "ECO: %s slew %.4f ns at the %s corner, over %.0f%% of %s's %.4f ns" $name \
+            $slew $corner [expr {100.0 * $::macro_margin}] $master $slew_limit]
+          lappend names $name
+          break
+        }
+        if {[$iterm isOutputSignal]} {
+          set load [expr {[[sta::find_net [$net getName]] capacitance [sta::find_scene $corner] max] * 1e12}]
+          if {$load > $::macro_margin * $capacitance_limit} {
+            puts [format "ECO: %s load %.4f pF at the %s corner, over %.0f%% of %s's %.4f pF" \
+              $name $load $corner [expr {100.0 * $::macro_margin}] $master $capacitance_limit]
+            lappend names $name
+            break
+          }
+        }
+      }
+    }
+  }
   return [lsort -unique $names]
+}
+# The larger of a pin's rising and falling slews at one corner
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner -digits 5 $pin
+  set text [sta::redirect_string_end]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] "\n"] end]]
+  if {[llength $values] != 4} {
+    error "no slews of [get_full_name $pin] at the $corner corner in: $text"
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+set macro_margin [expr {[info exists ::env(ECO_MACRO_MARGIN)] ? $::env(ECO_MACRO_MARGIN) : 0.9}]
+set macro_limits [dict create]
+foreach macro $sram_macros {
+  foreach corner $corners {
+    set channel [open [sram_lib $macro $corner]]
+    set text [read $channel]
+    close $channel
+    set slews [lmap {-> value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {set value}]
+    set loads [lmap {-> value} [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.]+)"?\s*;} $text] {set value}]
+    if {![llength $slews] || ![llength $loads]} {
+      error "[sram_lib $macro $corner] gives no max_transition or no max_capacitance"
+    }
+    set limits [list [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::min {*}$loads]]
+    puts "ECO: $macro's pins held to $macro_margin of $limits (ns, pF) at the $corner corner"
+    dict set macro_limits $macro $corner $limits
+  }
 }
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
