@@ -137,10 +137,17 @@ if {[catch {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "report_parasitic_annotation names $name, which is no pin"
+    if {$pin ne ""} {
+      set net [$pin net]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # An input port that nothing reads has no net in the SPEF.
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        set net NULL
+      }
+    } else {
+      error "report_parasitic_annotation names $name, which is neither pin nor port"
     }
-    set net [$pin net]
     if {$net ne "NULL" && [llength [sta::net_load_pins $net]]} {
       lappend loaded $name
     }
