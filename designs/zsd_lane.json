@@ -29,34 +29,24 @@
     "sync": false
   },
   "bench": {
-    "top": "zsd_tb",
+    "top": "zsd_lane_tb",
     "files": [
-      "rtl/zsd_sram_256x64.sv",
-      "rtl/zsd_out_fifo.sv",
-      "rtl/zsd_event_builder.sv",
-      "rtl/zsd_mbist_ctrl.sv",
-      "rtl/zsd_lane_pair.sv",
-      "rtl/zsd_reg_port.sv",
-      "rtl/zsd_top.sv",
-      "tb/zsd_tb.sv"
+      "tb/zsd_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=escape",
+      "+test=decode",
       "+test=decode_edges",
+      "+test=escape",
       "+test=malformed",
       "+test=enable",
       "+test=reset",
-      "+test=lane_reset",
       "+test=mbist",
-      "+test=mbist_behind",
-      "+test=mbist_catch_up",
       "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40"
     ]
   },

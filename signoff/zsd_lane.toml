@@ -20,12 +20,9 @@ model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
 
-# the output FIFO's macro is outside the lane, but the lane's bench simulates the whole top
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
-
-# A bench of the lane alone, for a reset in mid-operation
+# The lane's reset bench writes directory entries of all ones through the BIST port, so every bit
+# of eb_dir_rdata is seen to clear. The top's bench is not listed, because the command's extra
+# benches are benches of the same top, here zsd_lane.
 [[extra_bench]]
 top = "zsd_lane_reset_tb"
 files = ["tb/zsd_lane_reset_tb.sv"]
