@@ -341,7 +341,9 @@ the run that shows it.
        every registered output at zero in reset, then an access in the
        first cycle after; the specification now states those reset values.
      - lane 20's whole run: mutants 26 of 30; the bench fails on the
-       mutant's RTL and on a lane whose ``cfg_ack`` is not reset
+       mutant's RTL and on a lane whose ``cfg_ack`` is not reset; the
+       lane's design bench (``tb/zsd_lane_tb.sv``) checks the reset values
+       in every run and catches 26 of 30 alone (run record "Lane mutants")
    * - I14
      - Sign-off's deck read one Metal2 notch (``M2.b``) at a FIFO macro's
        south edge in tops 26, 30 and 32: the router reaches a pin that lies
@@ -450,9 +452,10 @@ the run that shows it.
        high for one cycle after the lane's own request. The checks at the
        lanes' ports were tried in the design's bench and taken out, because
        that bench may not reach inside the top (run record "Lane mutants").
-     - the lane's reset bench (``tb/zsd_lane_reset_tb.sv``) fails on an
-       acknowledge longer than one cycle or later than four; every bench run
-       checks each ``reg_ack`` against its request
+     - the lane's design bench (``tb/zsd_lane_tb.sv``) checks each
+       ``cfg_ack`` against its request, one cycle long and within four
+       cycles, in every run; so does the lane's reset bench; every run of
+       the top's bench checks each ``reg_ack`` against its request
    * - C5
      - A 32-bit write to a lane register must still store bits 12:0 alone
        once ``cfg_wdata`` has 13 bits.

@@ -73,7 +73,7 @@ faster on some arcs (Timing constraints, "Cell libraries").
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | `make ci` |
-| mutants | 85% caught | lane 26 of 30 (87%) with its reset bench, 25 of 30 by the design's own bench; top 28 of 30 (93%), control 15 of 20 | lane 21, top 33 |
+| mutants | 85% caught | lane 26 of 30 (87%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | `runs/lane_mutants.rst`, top 33 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 21's and top 33's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on lane 21's and top 33's sign-off netlists (904 cycles) | `make four-state-final` |
 | sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS (previous outline); at 4:1, lane 23 (clean build of 7aa5530) and top 40: FAIL | `signoff/pending` |
@@ -123,7 +123,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make scan-shift`, `make four-state` | the same runs on the placed and synthesized netlists |
 | `make images` | the layout pictures under `runs/` |
-| `tb/run.sh NAME` | one bench run by hand, or `all` |
+| `tb/run.sh NAME` | one run of the top's bench by hand, `lane/NAME` one of the lane's, or `all` |
 
 Build products go to `build/`, which is best made a link to a cache folder.
 
@@ -132,9 +132,9 @@ Build products go to `build/`, which is best made a link to a cache folder.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level bench and the SRAM models with fault injection |
-| `model/` | the reference model and the generator of the bench's cases |
-| `tests/cases/` | generated cases (do not edit; run `model/gen_cases.py`) |
+| `tb/` | the top-level bench, the lane's bench and the SRAM models with fault injection |
+| `model/` | the reference model and the generators of the benches' cases |
+| `tests/cases/` | generated cases (do not edit; run `model/gen_cases.py`, and `model/gen_lane_cases.py` for `lane/`) |
 | `sdc/` | constraints of both levels for `func`, `mbist` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
 | `scripts/` | the floorplan and scan check |
@@ -159,10 +159,6 @@ Build products go to `build/`, which is best made a link to a cache folder.
 - The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
   the strip of 287 um ran out of horizontal tracks once the top's global
   route was repaired.
-- A release counts the design's own bench alone, which catches 25 of 30
-  lane mutants against 26: four survivors change no port output, and one
-  shows only at the lane's ports, which the design's bench may not watch
-  (`runs/lane_mutants.rst`). The lane's own reset bench catches it.
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
 - The kit's stricter antenna deck has not been run on either GDS.
