@@ -67,6 +67,12 @@ module zsd_lane_tb;
   localparam int EXPECT_FROM_WRITES = 1;
   localparam int END_MISSES = 0;
 
+  // builder states
+  localparam int BUILD_IDLE = 0;
+  localparam int BUILD_READ = 1;
+  localparam int BUILD_RELEASE = 2;
+  localparam int BUILD_WAIT = 3;
+
   // march steps
   localparam logic [2:0] STEP_IDLE = 3'd0;
   localparam logic [2:0] STEP_ACCESS = 3'd1;
@@ -335,7 +341,7 @@ module zsd_lane_tb;
   logic builder_strict = 1'b0;
   int builder_percent = 100;
   int release_delay = 0;
-  int build_state = 0;
+  int build_state = BUILD_IDLE;
   int build_timer = 0;
   logic build_buffer = 1'b0;
   logic [63:0] build_header = '0;
@@ -514,7 +520,7 @@ module zsd_lane_tb;
                      seen_older, describe_fragment({4'h1, seen_error[seen_older], 5'h0,
                      seen_blocks[6 * seen_older +: 6], seen_event[16 * seen_older +: 16],
                      seen_mask[32 * seen_older +: 32]})));
-      build_state = 3;
+      build_state = BUILD_WAIT;
       build_timer = RELEASE_ROUND_TRIP;
       return;
     end
@@ -541,16 +547,16 @@ module zsd_lane_tb;
     end
     if (channels !== entry[31:0])
       stop("the case's directory entries do not match its mask");
-    build_state = 1;
+    build_state = BUILD_READ;
   endtask
 
   task automatic builder_step();
     logic issue_dir;
     logic issue_buf;
     case (build_state)
-      0: if (!builder_hold && seen_full != 2'b00)
+      BUILD_IDLE: if (!builder_hold && seen_full != 2'b00)
         build_start();
-      1: begin
+      BUILD_READ: begin
         check_fields(build_buffer, "while read,");
         issue_dir = dir_list.size() > 0 && (builder_percent >= 100 || draw_percent() < builder_percent);
         issue_buf = buf_list.size() > 0 && (builder_percent >= 100 || draw_percent() < builder_percent);
@@ -577,11 +583,11 @@ module zsd_lane_tb;
         end
         if (dir_list.size() == 0 && buf_list.size() == 0 && !dir_pipe[0].valid && !dir_pipe[1].valid
             && !dir_pipe[2].valid && !buf_pipe[0].valid && !buf_pipe[1].valid && !buf_pipe[2].valid) begin
-          build_state = 2;
+          build_state = BUILD_RELEASE;
           build_timer = release_delay;
         end
       end
-      2: begin
+      BUILD_RELEASE: begin
         check_fields(build_buffer, "before its release,");
         if (build_timer > 0)
           build_timer--;
@@ -592,7 +598,7 @@ module zsd_lane_tb;
           segment_built++;
           total_built++;
           released++;
-          build_state = 3;
+          build_state = BUILD_WAIT;
           build_timer = RELEASE_ROUND_TRIP;
         end
       end
@@ -600,7 +606,7 @@ module zsd_lane_tb;
         if (build_timer > 1)
           build_timer--;
         else
-          build_state = 0;
+          build_state = BUILD_IDLE;
       end
     endcase
   endtask
@@ -878,9 +884,9 @@ module zsd_lane_tb;
         if (op_phase == 0) begin
           logic ready;
           if (op_arg()[RESET_DURING_READ])
-            ready = build_state == 1 && dir_returned;
+            ready = build_state == BUILD_READ && dir_returned;
           else
-            ready = build_state == 0 && fragment_memory[fragment_pointer][63:60] == FRAGMENT_SEGMENT;
+            ready = build_state == BUILD_IDLE && fragment_memory[fragment_pointer][63:60] == FRAGMENT_SEGMENT;
           if (ready) begin
             reset_assert();
             op_phase = 1;
@@ -976,7 +982,7 @@ module zsd_lane_tb;
 
       OP_END: begin
         if (op_phase == 0) begin
-          if (fragment_memory[fragment_pointer][63:60] == FRAGMENT_END && build_state == 0)
+          if (fragment_memory[fragment_pointer][63:60] == FRAGMENT_END && build_state == BUILD_IDLE)
             op_phase = 1;
           else
             timeout($sformatf("fragment %0d of the segment (%0d built)", segment_built + 1, segment_built));
@@ -1004,9 +1010,9 @@ module zsd_lane_tb;
   task automatic reset_assert();
     rst_n = 1'b0;
     reset_cycles = 0;
-    if (build_state == 1 || build_state == 2)
+    if (build_state == BUILD_READ || build_state == BUILD_RELEASE)
       $display("reset cuts %s", describe_fragment(build_header));
-    build_state = 0;
+    build_state = BUILD_IDLE;
     dir_list.delete();
     buf_list.delete();
     for (int i = 0; i < READ_LATENCY; i++) begin
