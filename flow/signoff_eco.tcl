@@ -682,6 +682,64 @@ foreach net [$block getNets] {
   puts "ECO: $net_name has [llength $loads] loads, $groups buffers take them"
 }
 puts "ECO: $fanout_buffer_count buffers for fanout"
+# Useful skew at setup misses
+# With ECO_USEFUL_SKEW (the lane), a register short of the setup margin takes
+# up to three buffers of its own on its clock pin, while the register that
+# launches into it is clocked no more than 0.15 ns ahead of it and the paths it
+# launches and its hold can spare the delay. Lane 23's free branch reached the
+# decoder registers 0.22 ns after the gated branch of the resolver's registers,
+# flat timing read next_next_start[33] at -0.134 ns, and repair_timing could
+# not buffer the path with the sign-off's parasitics loaded. Two buffers in a
+# fourth round on lane 23 took it from -0.160 to -0.020 ns, kit's Liberty.
+set skew_count 0
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+  # A path end is freed by the next path search, so each is read at once.
+  proc launch_clock_pin {pin} {
+    set launch ""
+    foreach path_pin [[[lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] path] pins] {
+      if {[get_property $path_pin is_register_clock]} {
+        set launch $path_pin
+      }
+    }
+    return $launch
+  }
+  proc onward_slack {cell} {
+    set path_end [lindex [find_timing_paths -from $cell -path_delay max -group_path_count 1] 0]
+    return [expr {$path_end eq "" ? 1.0 : [get_property $path_end slack]}]
+  }
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack] {get_full_name [$path_end pin]}]
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set capture [get_cells -of_objects $pin]
+    if {![string match "sg13g2_*df*" [get_property $capture ref_name]]} {
+      continue
+    }
+    set capture_clock [get_pins -of_objects $capture -filter is_clock]
+    for {set stage 1} {$stage <= 3} {incr stage} {
+      set launch_clock [launch_clock_pin $pin]
+      if {$launch_clock eq "" || [llength $capture_clock] != 1} {
+        break
+      }
+      set lead [expr {[rise_arrival $launch_clock] - [rise_arrival $capture_clock]}]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      set onward [onward_slack $capture]
+      if {$setup >= $setup_margin || $lead < -0.15 || $hold < 0.3 || $onward < $setup_margin + 0.3} {
+        break
+      }
+      set db_pin [sta::sta_to_db_pin $capture_clock]
+      lassign [$db_pin getAvgXY] found x y
+      insert_buffer -net [[$db_pin getNet] getName] -load_pins [list $capture_clock] -buffer_cell sg13g2_buf_2 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name skew_delay -net_name skew_delay_net
+      incr skew_count
+      puts [format "ECO: %s setup %.3f ns, launch clock %.3f ns later, hold %.3f ns, onward %.3f ns: clock buffer %d" \
+        $name $setup $lead $hold $onward $stage]
+    }
+  }
+}
+puts "ECO: $skew_count clock buffers for useful skew"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

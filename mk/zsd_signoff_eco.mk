@@ -36,7 +36,7 @@ endef
 # The lane's round repairs setup to a margin of 0.2 ns. Lane 20's round, at
 # 0.05 ns, left next_ok[4] at -0.064 ns once its new wires were extracted
 # (the kit's Liberty), and flat timing read -0.026 ns there in every lane.
-LANE_ECO_ENV := ECO_SETUP_MARGIN=0.2
+LANE_ECO_ENV := ECO_SETUP_MARGIN=0.2 ECO_USEFUL_SKEW=1
 $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/6_final.odb,,,$(LANE_ECO_ENV),build/zsd_lane/6_final.odb,7_eco,eco_parasitics))
 # A second round on the first's parasitics: the first round reads no wire on
 # the nets it buffers or resizes, and lane 21's round, which read +0.098 ns,
