@@ -47,6 +47,41 @@ passed, ``goals`` open on the listed die area.
      - LVS and antenna clean; mutants 28 of 30 (93%), control 15 of 20;
        coverage 99.23% of lines, 98.28% of branches
 
+Lane 24 (clean build of a4ce98c)
+--------------------------------
+
+``make signoff`` in a fresh clone of commit a4ce98c, in which the ECO holds
+a macro's pins to 90% of their own slew and load limits at each corner. It
+ran 107 minutes from 05:22 to 07:09 and stopped after the lane's run.
+Verdict: **SIGNOFF FAIL**, 26 checks passed; failed ``slack`` and
+``electrical``, ``record`` open. The checkout was brought to commit 4224cbf
+(the jog stage, which only the top reads) while the lane was routed, and
+the top did not start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ``slack``
+     - FAIL: setup -0.103 ns (slow, ``func`` and ``mbist``), one endpoint,
+       ``u_decoder_bank.g_offset[10].bits[8]`` to ``next_next_start[33]``;
+       hold +0.063 ns (fast)
+   * - ``electrical``
+     - no pin over its limit; fails only because ``zsd_lane:electrical``
+       was still listed as pending, and the row is gone since
+   * - area
+     - cells 386,476 um2, 51.9%; die 1,132,530 um2
+   * - other
+     - DRC, LVS and antenna clean; IR drop 0.137%; clock slew 57.0 ps; port
+       skew 0.348 ns; power 15.18 mW; clock skew 0.575 ns
+
+The margin flagged nine macro pins over the three rounds, among them the
+BIST address of a buffer and of the directory at up to 0.89 ns, and each got
+a buffer beside it. The rounds read -0.922, -0.221 and -0.326 ns with the
+sign-off's parasitics and the kit's Liberty, and each ended its repair at
++0.04 to +0.12 ns, so the result of the last route decides, as in lane 23.
+
 Lane 23 (clean build of 7aa5530)
 --------------------------------
 
