@@ -684,13 +684,15 @@ foreach net [$block getNets] {
 puts "ECO: $fanout_buffer_count buffers for fanout"
 # Useful skew at setup misses
 # With ECO_USEFUL_SKEW (the lane), a register short of the setup margin takes
-# up to three buffers of its own on its clock pin, while the register that
-# launches into it is clocked no more than 0.15 ns ahead of it and the paths it
-# launches and its hold can spare the delay. Lane 23's free branch reached the
-# decoder registers 0.22 ns after the gated branch of the resolver's registers,
-# flat timing read next_next_start[33] at -0.134 ns, and repair_timing could
-# not buffer the path with the sign-off's parasitics loaded. Two buffers in a
-# fourth round on lane 23 took it from -0.160 to -0.020 ns, kit's Liberty.
+# up to four buffers of its own on its clock pin in each round, while it is
+# clocked no more than 0.6 ns after the register that launches into it and
+# the paths it launches and its hold can spare the delay. Lane 23's free
+# branch reached the decoder registers 0.22 ns after the gated branch of the
+# resolver's registers, flat timing read next_next_start[33] at -0.134 ns, and
+# repair_timing could not buffer the path with the sign-off's parasitics
+# loaded. Three buffers, with no more than 0.15 ns past the launch, took lane
+# 24's next_next_start[33] from -0.103 to -0.005 ns in a fourth round
+# (sign-off), which left 3.3 ns on the paths it launches and 0.76 ns of hold.
 set skew_count 0
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
   # A path end is freed by the next path search, so each is read at once.
@@ -716,7 +718,7 @@ if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
       continue
     }
     set capture_clock [get_pins -of_objects $capture -filter is_clock]
-    for {set stage 1} {$stage <= 3} {incr stage} {
+    for {set stage 1} {$stage <= 4} {incr stage} {
       set launch_clock [launch_clock_pin $pin]
       if {$launch_clock eq "" || [llength $capture_clock] != 1} {
         break
@@ -725,7 +727,7 @@ if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
       set setup [get_property $pin slack_max]
       set hold [get_property $pin slack_min]
       set onward [onward_slack $capture]
-      if {$setup >= $setup_margin || $lead < -0.15 || $hold < 0.3 || $onward < $setup_margin + 0.3} {
+      if {$setup >= $setup_margin || $lead < -0.6 || $hold < 0.3 || $onward < $setup_margin + 0.3} {
         break
       }
       set db_pin [sta::sta_to_db_pin $capture_clock]
