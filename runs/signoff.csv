@@ -1,21 +1,19 @@
 name,figure,value
-zsd_lane,bench_daq_words_per_cycle,0.9945
 zsd_lane,bench_lane_samples_per_cycle,2
-zsd_lane,bench_link_words_per_cycle,1
-zsd_lane,bench_mbist_cycles,5795
-zsd_lane,cell_area_um2,387178
-zsd_lane,core_area_um2,1.08799e+06
-zsd_lane,die_area_um2,1.10584e+06
+zsd_lane,bench_link_words_per_cycle,0.9993
+zsd_lane,cell_area_um2,391664
+zsd_lane,core_area_um2,1.11446e+06
+zsd_lane,die_area_um2,1.13253e+06
 zsd_lane,excepted_endpoints,24
 zsd_lane,exceptions,6
-zsd_lane,hold_slack_ns,0.06954
+zsd_lane,hold_slack_ns,0.040394
 zsd_lane,max_delays_ns,7.518
 zsd_lane,period_ns,7.518
-zsd_lane,power_mw,15.1987
-zsd_lane,setup_slack_ns,0.231983
+zsd_lane,power_mw,26.7005
+zsd_lane,setup_slack_ns,0.28089
 zsd_lane,synth_cells,21061
 zsd_lane,timed_endpoints,23759
-zsd_lane,wire_length_um,1.76713e+06
+zsd_lane,wire_length_um,1.81537e+06
 zsd_top,bench_daq_words_per_cycle,0.9945
 zsd_top,bench_lane_samples_per_cycle,2
 zsd_top,bench_link_words_per_cycle,1

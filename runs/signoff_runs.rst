@@ -47,6 +47,72 @@ passed, ``goals`` open on the listed die area.
      - LVS and antenna clean; mutants 28 of 30 (93%), control 15 of 20;
        coverage 99.23% of lines, 98.28% of branches
 
+The marker stands where the router reached ``A_BIST_DIN[16]`` from a
+vertical on the track at x = 208.32 um that runs on below the step. The
+inner corner of that vertical at the step's outer edge, (208.42, 170.00),
+and the corner where the pin's side rises above the last vertical,
+(208.465, 170.205), stand 0.2099 um apart. The jog stage of commit 4224cbf
+adds a Metal2 patch across the step's outer side, 0.21 um high, at this one
+pin of both FIFOs; a pin whose side stands clear of the last vertical
+(``A_BIST_BM[36]``, 0.200 um, no marker) is left alone. On top 40's
+``10_jogs`` with the patch, a new GDS and ``signoff run --only drc`` passed
+(3 of 3 items, 261 s).
+
+The kit's antenna deck with the diode term taken out (``signoff help
+closing``, ihp-sg13g2) was run on that GDS with KLayout on two threads in
+12.5 minutes. It marks ten gates on three nets, at cumulative ratios of
+263.9 (two gates at (4735.34, 341) um, in lane 3), 203.3 (two at (810.86,
+334) um, in lane 0) and 200.4 (six at (4265, 213) um, in the strip),
+against 200. Sign-off's own antenna check passes on the same GDS.
+
+Lane 25 (clean build, useful skew)
+----------------------------------
+
+A fresh clone of commit b79fe86 with an empty build folder ran ``make
+signoff`` from 06:33. At 07:30, during the first ECO round, the checkout was
+brought to commit 21f172c, which widens the ECO's useful skew, and the target
+was started again; its stamps redid the three ECO rounds and everything after
+them, and kept synthesis to ``6_final``, whose inputs the two commits share.
+The lane's views and GDS were done at 08:22. From there the steps of the
+target ran by hand, ``make signoff-lane`` beside ``make top-eco top-gds``, to
+save the lane run's 11 minutes on the top's path. Verdict: **SIGNOFF OPEN**,
+28 checks passed, ``record`` open on the figures of the previous outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ``slack``
+     - setup +0.281 ns (slow), hold +0.040 ns (fast), every mode
+   * - ``electrical``
+     - no pin over its limit
+   * - ``clocks``
+     - pass; clock slew 58.0 ps, port skew 0.607 ns, clock skew 0.847 ns
+   * - ``mutants``, ``coverage``
+     - 27 of 30 (90%) and 20 of 20 in control, by the design's own bench
+       (``zsd_lane_tb``) alone; 99.5% of lines, 99.0% of branches
+   * - area
+     - cells 391,664 um2 and macros 192,189 um2 in a core of 1,114,459 um2:
+       52.4%; die 1,132,530 um2
+   * - other
+     - DRC, LVS and antenna clean; IR drop 0.143% (1.72 mV); power
+       26.70 mW (below)
+
+The ECO rounds read -0.922, +0.044 and +0.170 ns with the sign-off's
+parasitics and the kit's Liberty, against -0.922, -0.221 and -0.326 ns in
+lane 24. The first round gave 611 registers a clock buffer or more (up to
+four), and the next two 5 each; ``next_next_start[33]`` took seven over the three rounds. The
+cells came to 5,188 um2 more than lane 24's, and the registers' clock arrivals spread to
+0.847 ns.
+
+Power is now that of the lane's own bench, whose ``workload`` run keeps the
+links busy for 34.3 us with no other lane to share the builder, against
+71.0 us of the top's bench before. Clock power rose from 6.90 to 10.36 mW,
+macros from 0.49 to 2.29 mW and logic from 2.86 to 6.37 mW, so most of the
+difference is activity. The two figures are not comparable, and the record
+takes the new one.
+
 Lane 24 (clean build of a4ce98c)
 --------------------------------
 
