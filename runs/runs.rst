@@ -537,3 +537,53 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 1
      - 368,448 of cells
      - :doc:`signoff_runs`
+   * - lane 24
+     - lane
+     - clean ``make signoff`` of commit a4ce98c: ECO with the 90% macro margin; SIGNOFF FAIL (setup at ``next_next_start[33]``, a stale pending row)
+     - -0.103
+     - -0.103
+     - +0.063
+     -
+     - 0
+     - 578,665 (51.9%)
+     - :doc:`signoff_runs`
+   * - lane 23, fourth round
+     - lane
+     - a fourth ECO round with useful skew on lane 23's ``9_eco``, outside the flow; kit's Liberty on the sign-off's extraction
+     - -0.020
+     -
+     - +0.046
+     -
+     -
+     -
+     - :doc:`signoff_runs`
+   * - lane 24, fourth round
+     - lane
+     - the same on lane 24's ``9_eco``, three buffers at most; sign-off's ``slack`` alone
+     - -0.005
+     - -0.005
+     - +0.049
+     -
+     -
+     -
+     - :doc:`signoff_runs`
+   * - lane 25
+     - lane
+     - clean build of commit 21f172c (restarted from b79fe86 at the first ECO round): useful skew in all three rounds; SIGNOFF OPEN on the record, then PASS with ``--record`` and with ``--release``
+     - +0.281
+     - 0
+     - +0.040
+     -
+     - 0
+     - 583,853 (52.4%)
+     - :doc:`signoff_runs`
+   * - top 41
+     - top
+     - the same build's top on lane 25's views; SIGNOFF OPEN on the die-area goal and the record; flat timing -0.095 ns (setup) and -0.013 ns (removal, ``shift``)
+     - +0.064
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 371,355 of cells
+     - :doc:`signoff_runs`

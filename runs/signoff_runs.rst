@@ -65,6 +65,79 @@ closing``, ihp-sg13g2) was run on that GDS with KLayout on two threads in
 334) um, in lane 0) and 200.4 (six at (4265, 213) um, in the strip),
 against 200. Sign-off's own antenna check passes on the same GDS.
 
+Top 41 and the own checks (clean build)
+---------------------------------------
+
+The top of the same build, on lane 25's views, from 08:22: clock tree,
+route, the shift mode's hold repair, three ECO rounds and the jog stage in
+54 minutes, then its whole run in 12.5 minutes. The jog stage found no step
+to patch. Verdict: **SIGNOFF OPEN**, 28 checks passed, ``goals`` open on the
+listed die area and ``record`` on top 33's figures. The run with
+``--record`` follows in "Records and release".
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ``slack``
+     - setup +0.064 ns (slow), hold +0.117 ns (fast), every mode
+   * - ``clocks``
+     - pass; port skew 0.432 ns (slow), clock slew 116.2 ps, clock skew
+       0.689 ns, mean arrival 3.801 ns (slow)
+   * - ``drc``, ``lvs``, ``antenna``
+     - clean, the lane's GDS inside
+   * - ``ir``
+     - 0.177% (2.12 mV)
+   * - ``power``
+     - 134.59 mW on the top's ``workload`` run, 112.95 mW of it in the
+       lanes and FIFO macros, whose lane views now carry lane 25's power
+   * - ``mutants``, ``coverage``
+     - 28 of 30 (93%), control 15 of 20; 99.23% of lines, 98.28% of branches
+   * - area
+     - die 5132.16 x 1279.84 um, 6,568,344 um2 against the goal of
+       6,400,000 (pending); cells 371,355 um2
+
+The kit's antenna deck without its diode term, as for top 40, marks twelve
+gates on six nets of top 41's GDS (9.5 minutes on two threads): 265.4 (two
+gates at (2179.82, 357) um, lane 1), 225.2 and 223.6 (lanes 2 and 1),
+206.4 (in the strip, under lane 1), 205.0 and 202.4, against 200. Three nets
+exceed the 220 that may stand (``signoff help closing``, ihp-sg13g2).
+
+The own checks ran at 09:29 (``make -j3 flat-timing``, then ``make -k
+ir-total dft-final check-floorplan check-floorplan-final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, ``func`` and ``mbist``, slow
+     - **FAIL**: setup -0.095 ns, TNS -0.209 ns, three endpoints in the
+       top's event builder (``release_timer[15]`` to ``candidate_key[31]``);
+       hold +0.033 ns
+   * - flat timing, ``shift``, fast
+     - **FAIL**: removal -0.013 ns, from ``rst_n`` to
+       ``u_event_builder.g_stage[3].word[50]``, two endpoints
+   * - flat timing, other rows
+     - pass: ``func`` and ``mbist`` fast (setup +1.311, hold +0.035 ns),
+       ``shift`` slow
+   * - ``ir-total``
+     - pass: VDD 0.178% (2.13 mV), VSS 0.192% (2.30 mV), at lane 3's pins
+   * - ``dft-final``
+     - pass: 20 chains (601, 601, 601, 600 in each lane, 710 at the top),
+       4,970 bits through each; four-state 904 cycles on RTL and netlist;
+       MBIST 5,795 cycles, and 5,988 with a fault found
+   * - ``check-floorplan``, ``check-floorplan-final``
+     - pass: lane 52.4% placed, top 4.010 to 1
+
+Flat timing reads the kit's Liberty, and sign-off the flow platform's older
+copy (Timing constraints, "Cell libraries"). Sign-off reads the same path to
+``candidate_key[31]`` at +0.084 ns, so the two differ by 0.18 ns there. The
+top's ECO repairs to a margin of 0.15 ns on its own estimate, and the route
+after its last round loses part of it. The lane
+paths that failed flat timing on lane 23 (``next_next_start[33]``) now pass.
+
 Lane 25 (clean build, useful skew)
 ----------------------------------
 
@@ -105,6 +178,18 @@ lane 24. The first round gave 611 registers a clock buffer or more (up to
 four), and the next two 5 each; ``next_next_start[33]`` took seven over the three rounds. The
 cells came to 5,188 um2 more than lane 24's, and the registers' clock arrivals spread to
 0.847 ns.
+
+Before the flow took it, the useful skew was tried as a fourth ECO round
+outside the flow, on copies of lanes 23 and 24. On lane 23 two buffers a
+register, while the launching register was still later, gave 37 buffers and
+took ``next_next_start[33]`` from -0.160 to -0.020 ns (kit's Liberty on the
+sign-off's extraction of the new database). On lane 24, with up to three and
+0.15 ns past the launch, 87 buffers took it from -0.103 to -0.005 ns in
+sign-off's ``slack`` check (``--only parasitics,corners,slack,electrical,clocks``),
+with hold +0.049 ns. Both stopped short because each register could take
+only so much, so the flow allows four buffers a round and 0.6 ns past the
+launch, held back by 0.3 ns of hold and by the paths that the register
+launches.
 
 Power is now that of the lane's own bench, whose ``workload`` run keeps the
 links busy for 34.3 us with no other lane to share the builder, against

@@ -10,34 +10,35 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top at 4:1 with its four lanes (top 40)](runs/zsd_top_eco.png)
+![routed top at 4:1 with its four lanes (top 41)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 23)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 25)" width="360">
 
-**Status: not signed off at the 4:1 outline.** The block now has the
-outline of the specification, 5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2),
-with lanes of 1243.20 x 910.98 um at 51.9% utilization, the FIFO macros
-under lanes 0 and 1 and the lanes read in pairs (commits d929dd2 to
-819e4e9). Neither level of this outline has passed the whole sign-off yet:
+**Status: both levels pass sign-off at the 4:1 outline except the die-area
+goal; flat timing misses by 0.095 ns, and release 1.0 is not made.** The
+block is 5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2), with lanes of
+1243.20 x 910.98 um at 52.4% utilization, the FIFO macros under lanes 0 and
+1 and the lanes read in pairs. The figures below come from one build, made
+with `make signoff` from a fresh clone with an empty build folder
+(`runs/signoff_runs.rst`, "Lane 25" and "Top 41"). It started on commit
+b79fe86 and was brought to commit 21f172c during the lane's first ECO round,
+where the target redid that round and everything after it. From the lane's
+sign-off on, the target's steps ran by hand, the top's build beside the
+lane's run. Later commits change records, documents and `signoff/pending`
+only.
 
-- `make signoff` in a fresh clone of commit 7aa5530 built lane 23 from an
-  empty build folder in 98 minutes, and its run ended SIGNOFF FAIL on one
-  macro pin's slew (0.5954 ns against 0.5952) and on the record of the
-  previous outline; every other check passed, setup +0.013 ns, hold
-  +0.059 ns. The target stopped there, so the top and the own checks did
-  not run in it (`runs/signoff_runs.rst`, "Lane 23").
-- The top of commit 819e4e9, built outside the clean build on lane 23's
-  views (top 40), routed without violations and met setup (+0.192 ns) and
-  hold (+0.106 ns); its run failed on one Metal2 spacing marker at FIFO 0,
-  on an unread-input listing since added, and on the lane's LEF of another
-  stage (`runs/signoff_runs.rst`, "Top 40").
-- At 6.34 mm2 the top did not route once its global route was repaired
-  (tops 35 to 38, `runs/strip_demand.rst`), so the die is 2.6% over the
-  die-area goal of 6,400,000 um2. `signoff/pending` lists every known miss.
-
-The last levels that passed the whole sign-off are lane 21 and top 33 of
-the previous outline, 4784.64 x 1408.36 um (3.4 to 1), at commit 4f60b34.
-The table below is theirs.
+- The lane (lane 25) ends **SIGNOFF PASS**, in the run that recorded its
+  figures and in its `--release` run.
+- The top (top 41) ends **SIGNOFF OPEN**: every check passes but `goals`,
+  on the die area of 6,568,344 um2 against 6,400,000 um2. At 6.34 mm2 the
+  strip of 287 um ran out of horizontal tracks (tops 35 to 38,
+  `runs/strip_demand.rst`), and `signoff/pending` lists the row. The design
+  is not signed off on that one goal.
+- Flat timing of both levels together (`make flat-timing`) fails: setup
+  -0.095 ns in the top's event builder at the slow corner, and removal
+  -0.013 ns from `rst_n` in `shift` at the fast corner. Sign-off reads the
+  same setup path at +0.084 ns with its older Liberty. The other own checks
+  pass.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
@@ -46,37 +47,35 @@ strip, and were reviewed (`doc/design_review.rst`, C1 to C13).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of lane 21 and top 33 of the
-previous outline (`runs/signoff_runs.rst`), unless a row names another run. Lane 21 is lane
-20's routed database through the two ECO rounds of commit 633f233; top 33
-is the top flow of commit 2f37582 from placement on, on lane 21's views and
-GDS. The flow, its views and the own checks time the cells with the kit's
-Liberty, sign-off with the flow platform's copy, an older revision that is
-faster on some arcs (Timing constraints, "Cell libraries").
+Figures are from the sign-off runs of lane 25 and top 41 of that build
+(`runs/signoff_runs.rst`), unless a row names another run. The flow, its
+views and the own checks time the cells with the kit's Liberty, sign-off
+with the flow platform's copy, an older revision that is faster on some arcs
+(Timing constraints, "Cell libraries").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.232 ns (slow), hold +0.070 ns (fast); top: setup +0.315 ns and recovery +0.235 ns (slow), hold +0.095 ns (fast), removal +0.272 ns in `shift` (fast) | `runs/signoff_runs.rst` |
-| flat timing across both levels | not negative in every mode and corner | lane 21 and top 33: func and mbist setup +0.080 ns (slow), hold +0.048 ns (slow) and +0.033 ns (fast); shift passes | `make flat-timing` |
-| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.070 ns | lane 21 |
-| lane utilization | 52% | lane 21: 53.3% (cells 387,178 um2, macros 192,189 um2, core 1,087,985 um2); lane 23: 51.9% (cells 386,576 um2 in a core of 1,114,459 um2) | lane 21, lane 23 |
-| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,131 placed | lane 20 |
-| die | about 4:1, at most 6,400,000 um2 | top 33: 4784.64 x 1408.36 um, 3.4 to 1; the present outline: 5132.16 x 1279.84 um, 4.01 to 1, 6,568,344 um2 (placed, top 39) | top 33, top 39 |
-| DRC, LVS, antenna | none | lane 21: none, none, none; top 33: none, none (the lane inside taken from its passing run), none | `runs/signoff_runs.rst` |
-| clock slew | 150 ps at the typical corner | lane 21: 114.5 ps; top 33: 119.37 ps | `runs/signoff_runs.rst` |
-| port skew | 0.5 ns with macros | top 33: 0.369 ns (slow) | `runs/signoff_runs.rst` |
-| slew, capacitance, fanout | the kit's limits | lane 21 and top 33: no pin over at any corner | `runs/signoff_runs.rst` |
-| static IR drop | 3% a rail | lane 21: 0.101% (1.21 mV); top 33: VDD 0.207%, VSS 0.219%; lane 21 and top 33 added: VDD 0.207%, VSS 0.219% (0.307% and 0.295% with each level's worst added) | `make ir-total` |
-| power | | lane 21: 15.20 mW, top 33: 89.19 mW with its four lanes, on the workload at the typical corner | lane 21, top 33 |
-| link words per cycle | at least 0.99 | 1.0000 | bench run `workload` |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.281 ns (slow), hold +0.040 ns (fast); top: setup +0.064 ns (slow), hold +0.117 ns (fast), every mode | lane 25, top 41 |
+| flat timing across both levels | not negative in every mode and corner | **missed**: `func` and `mbist` setup -0.095 ns (slow, three endpoints of the event builder), hold +0.033 ns; `shift` removal -0.013 ns (fast, two endpoints); the other rows pass | `make flat-timing` |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 25 |
+| lane utilization | 52% | 52.4% placed (cells 391,664 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,623 placed | lane 25 |
+| die | about 4:1, at most 6,400,000 um2 | 5132.16 x 1279.84 um, 4.01 to 1, **6,568,344 um2** (pending); lane die 1,132,530 um2 against 1,150,000 | top 41, lane 25 |
+| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top | lane 25, top 41 |
+| clock slew | 150 ps at the typical corner | lane 58.0 ps; top 116.2 ps | lane 25, top 41 |
+| port skew | 0.5 ns with macros | top 0.432 ns (slow) | top 41 |
+| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 25, top 41 |
+| static IR drop | 3% a rail | lane 0.143% (1.72 mV); top 0.177% (2.12 mV); added: VDD 0.178%, VSS 0.192% | `make ir-total` |
+| power | | lane 15.18 mW on the top's bench (lane 24), 26.70 mW on its own bench (lane 25); top 134.59 mW with its four lanes at their own bench's activity | lane 24, lane 25, top 41 |
+| link words per cycle | at least 0.99 | 1.0000 (top's bench), 0.9993 (lane's bench) | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
-| MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist` |
-| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | `make ci` |
-| mutants | 85% caught | lane 26 of 30 (87%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | `runs/lane_mutants.rst`, top 33 |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 720, 720, 720, 718 at the top; 7 patterns shift through all 20 chains of lane 21's and top 33's final netlists | `doc/chain_map.rst`, `make scan-shift-final` |
-| four-state after reset | no control output unknown | passes on the RTL and on lane 21's and top 33's sign-off netlists (904 cycles) | `make four-state-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 21: PASS; top 33: PASS (previous outline); at 4:1, lane 23 (clean build of 7aa5530) and top 40: FAIL | `signoff/pending` |
+| MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist`, `make mbist-final` |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 25, top 41 |
+| mutants | 85% caught | lane 27 of 30 (90%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | lane 25, top 41 |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 710 in each of the top's; 4,970 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
+| four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
+| sign-off | SIGNOFF PASS at both levels | lane 25: PASS, also with `--release`; top 41: OPEN on the die-area goal | `signoff/pending` |
 
 ## Using the repository
 
@@ -145,21 +144,22 @@ Build products go to `build/`, which is best made a link to a cache folder.
 
 ## What is open
 
-- The 4:1 outline has no level through the whole sign-off yet (see the
-  status above); `signoff/pending` lists what is known to miss. The ECO
-  holds a macro's pins to their own limits with no margin, which left lane
-  23's directory `A_REN` 0.2 ps over its slew limit. The jog stage does not
-  yet clear the Metal2 marker at FIFO 0's pins of the new outline.
-- Flat timing, the added IR drop, scan shift, four-state and MBIST runs on
-  the final netlists have not been run on the 4:1 outline, since the clean
-  build stopped at the lane's verdict.
-- The hand-off views, the memory list, the chain map and the integration
-  notes are generated by committed targets, but their figures are still
-  those of lane 21 and top 33. Release 1.0 waits for a clean pass.
 - The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
   the strip of 287 um ran out of horizontal tracks once the top's global
-  route was repaired.
+  route was repaired. `signoff/pending` lists it, and the top's release run
+  shows it.
+- Flat timing fails in the top's event builder (setup -0.095 ns) and on the
+  reset's removal in `shift` (-0.013 ns). The top's ECO repairs against the
+  flow's estimate with a margin of 0.15 ns for setup and 0.10 ns for hold,
+  which the final route and the kit's newer Liberty use up.
+- Release 1.0 is not made, since flat timing fails and the die-area goal is
+  open.
+- The lane's useful skew gives 621 registers their own clock buffers and
+  spreads the lane's clock arrivals to 0.847 ns.
+- The kit's antenna deck without its diode term marks twelve gates of top
+  41 at ratios of 202.4 to 265.4 against 200, all but two of them inside
+  the lanes near their pins; sign-off's antenna check passes
+  (`runs/signoff_runs.rst`, "Top 41").
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
-- The kit's stricter antenna deck has not been run on either GDS.
 - A reset during an MBIST march is not specified.
