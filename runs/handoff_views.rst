@@ -237,3 +237,19 @@ Not checked, and open
 - An output's capacitance in the models is its internal net's load, which a
   tool that counts a driver's pin capacitance would add to the top's net.
   We did not change it.
+
+Lane 25 and top 41
+------------------
+
+``make handoff`` and ``make check-handoff`` ran again on the clean build's
+final databases (``build/zsd_lane/9_eco.odb``, ``build/zsd_top/10_jogs.odb``,
+see :doc:`new_user`). Each mode passes::
+
+    Netlist: 19371 instances, 0 without a timing view, lanes: u_lane0 zsd_lane_slow/zsd_lane, ...
+    Scan: 2856 scan inputs of flops and lanes, 0 undriven or tied
+    Constraints: 1785 lookups, 0 matching nothing, clocks core_clk
+    Lane inputs in zsd_lane_slow: 99, 0 at zero, the smallest 0.002346 pF at eb_buf_addr[2]
+    Lane abstract: 355 pins, 807 obstruction boxes on 6 layers, 0 pins covered, 0 signal pins closed off the outline
+    check-handoff func: PASS
+
+In ``shift`` the constraints make 1,869 lookups with none matching nothing.
