@@ -65,6 +65,33 @@ closing``, ihp-sg13g2) was run on that GDS with KLayout on two threads in
 334) um, in lane 0) and 200.4 (six at (4265, 213) um, in the strip),
 against 200. Sign-off's own antenna check passes on the same GDS.
 
+Records and release (lane 25, top 41)
+-------------------------------------
+
+Both levels' figures were recorded from the same build with ``signoff run
+-j 4 --record`` (each in a folder of its own), once ``signoff/pending`` had
+lost the record rows, and ``runs/signoff.csv`` was committed from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - lane, ``--record``, 11.9 minutes
+     - **SIGNOFF PASS**, 28 checks passed, 15 figures written
+   * - lane, ``--release``, 6.5 minutes
+     - **SIGNOFF PASS**, 29 checks passed, ``record`` 17 of 17 within 2%;
+       mutants 90% and control 100% by the design's own bench, coverage
+       99.5% and 99.0%
+   * - top, ``--record``, 14.3 minutes
+     - **SIGNOFF OPEN**, 28 checks passed, open on ``goals``: the die area
+       of 6,568,344 um2 against 6,400,000, the one row of
+       ``signoff/pending``
+   * - top, ``--release``, 14.3 minutes
+     - **SIGNOFF FAIL**, 29 checks passed, ``record`` 19 of 19; failed
+       ``goals`` alone, since a release takes no pending row: ``die_area_um2``
+       6.5683e+06 (at most 6.4e+06)
+
 Top 41 and the own checks (clean build)
 ---------------------------------------
 

@@ -30,7 +30,8 @@ only.
 - The lane (lane 25) ends **SIGNOFF PASS**, in the run that recorded its
   figures and in its `--release` run.
 - The top (top 41) ends **SIGNOFF OPEN**: every check passes but `goals`,
-  on the die area of 6,568,344 um2 against 6,400,000 um2. At 6.34 mm2 the
+  on the die area of 6,568,344 um2 against 6,400,000 um2. Its `--release`
+  run fails on that goal alone, since a release takes no pending row. At 6.34 mm2 the
   strip of 287 um ran out of horizontal tracks (tops 35 to 38,
   `runs/strip_demand.rst`), and `signoff/pending` lists the row. The design
   is not signed off on that one goal.
@@ -75,7 +76,7 @@ with the flow platform's copy, an older revision that is faster on some arcs
 | mutants | 85% caught | lane 27 of 30 (90%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | lane 25, top 41 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 710 in each of the top's; 4,970 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 25: PASS, also with `--release`; top 41: OPEN on the die-area goal | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | lane 25: PASS, also with `--release`; top 41: OPEN on the die-area goal, and its `--release` run FAIL on that goal alone | `signoff/pending`, `runs/signoff_runs.rst` |
 
 ## Using the repository
 
