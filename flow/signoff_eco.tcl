@@ -683,7 +683,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $fanout_buffer_count buffers for fanout"
 # Useful skew at setup misses
-# With ECO_USEFUL_SKEW (the lane), a register short of the setup margin takes
+# With ECO_USEFUL_SKEW (both levels), a register short of the setup margin takes
 # up to four buffers of its own on its clock pin in each round, while it is
 # clocked no more than 0.6 ns after the register that launches into it and
 # the paths it launches and its hold can spare the delay. Lane 23's free
@@ -742,7 +742,18 @@ if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
   }
 }
 puts "ECO: $skew_count clock buffers for useful skew"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# Pin swaps
+# With ECO_PIN_SWAP=0 (the top) the repair swaps no pins. A swapped pin moves
+# a net's load to a node of another net's parasitics, and its new wire has no
+# SPEF in the round. Top 41's three rounds claimed -0.565 to +0.091, -0.162
+# to +0.149 and -0.145 to +0.125 ns at u_event_builder.candidate_key[31], with
+# 15, 14 and 18 swaps against 3, 5 and 2 resized cells, and the next reading
+# was -0.162, -0.145 and (flat timing of the final database) -0.095 ns.
+set repair_options {}
+if {[info exists ::env(ECO_PIN_SWAP)] && !$::env(ECO_PIN_SWAP)} {
+  lappend repair_options -skip_pin_swap
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Hold left by the repair

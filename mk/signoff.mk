@@ -1,24 +1,29 @@
 # Whole sign-off runs and the checks across both levels
 
-.PHONY: signoff signoff-lane signoff-top flat-timing ir-total
+.PHONY: signoff signoff-lane signoff-top top-layout flat-timing ir-total
 
 LANE_RUN ?= build/signoff/zsd_lane
 TOP_RUN ?= build/signoff/zsd_top
 CHECKS ?= build/checks
 
 # Every level to GDS, then sign-off, lane first
-# Each step runs after the one before it, even under make -j. A sign-off run
-# that ends OPEN exits 0 and the chain goes on, and one that ends FAIL stops it.
+# The lane's sign-off run (4 jobs) goes beside the top's build (8 threads),
+# which needs only the lane's views; every other step runs after the one
+# before it, even under make -j. A sign-off run that ends OPEN exits 0 and the
+# chain goes on, and one that ends FAIL stops it once the top's build is done.
 # The own checks all run, and any of them failing fails the target.
 signoff:
 	$(MAKE) lane-eco lane-gds lane-views
-	$(MAKE) signoff-lane
-	$(MAKE) top-eco top-gds
+	$(MAKE) -j2 signoff-lane top-layout
 	$(MAKE) signoff-top
 	status=0; \
 	$(MAKE) -j3 flat-timing || status=1; \
 	$(MAKE) -k ir-total dft-final check-floorplan check-floorplan-final || status=1; \
 	exit $$status
+
+# The top's stages one after another, whatever the caller's -j
+top-layout:
+	$(MAKE) -j1 top-eco top-gds
 
 signoff-lane:
 	$(SIGNOFF) signoff/zsd_lane.toml --out $(LANE_RUN)

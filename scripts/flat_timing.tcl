@@ -163,6 +163,25 @@ if {[catch {
   set ::env(SIGNOFF_MODE) $mode
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
+
+  # Port budgets
+  # They count from the register that the top's sign-off chose nearest its
+  # registers' mean clock arrival in the same mode and corner, as the top's
+  # hand-off constraints do. Sign-off reads each lane as a block and leaves its
+  # registers out of the mean; with them in, the mean moved 0.19 ns earlier at
+  # the fast corner in shift (top 41), a budget that nobody is given.
+  set effective $top_run/timing/$mode/[file rootname $spef_name]/effective.sdc
+  if {![file readable $effective]} {
+    error "$effective is missing"
+  }
+  set stream [open $effective]
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $stream]]]
+  close $stream
+  if {[llength $references] != 1} {
+    error "$effective names [llength $references] reference pins for the port budgets, not one"
+  }
+  regexp {\{([^\}]+)\}} [lindex $references 0] -> ::port_reference_pin
+  puts "port budgets from $::port_reference_pin, as in the top's sign-off"
   source /opt/signoff/sdc.tcl
   source $sdc
   foreach clock [all_clocks] {

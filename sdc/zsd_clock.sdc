@@ -60,4 +60,15 @@ if {$timing_mode eq "shift"} {
 if {[info commands at_mean_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
 }
-set outside [at_mean_arrival $timing_clock]
+# Flat timing of the top (scripts/flat_timing.tcl) names the register that the
+# top's own sign-off chose, since the lanes' registers, which sign-off reads as
+# blocks, would move the mean: by 0.19 ns at the fast corner in shift (top 41).
+if {[info exists ::port_reference_pin]} {
+  set reference [get_pins -quiet $::port_reference_pin]
+  if {[llength $reference] != 1} {
+    error "port reference pin $::port_reference_pin matches [llength $reference] pins"
+  }
+  set outside [list -clock $timing_clock -reference_pin $reference]
+} else {
+  set outside [at_mean_arrival $timing_clock]
+}
