@@ -23,7 +23,13 @@ The mode comes from ``SIGNOFF_MODE``, which sign-off sets for each
 the registers' mean clock arrival, which ``at_mean_arrival`` of the sign-off
 helper (``/opt/signoff/sdc.tcl``) gives once ``::clock_tree_built`` is 1.
 The flow therefore sources the level's file again after clock tree
-synthesis, before timing repair. A timing view of the lane is written with
+synthesis, before timing repair. At the top the helper leaves the lanes out
+of the mean, since they are blocks there. Flat timing, where the lanes are
+netlists, sets ``::port_reference_pin`` to the register that the top's
+sign-off chose in the same mode and corner (read from that run's
+``effective.sdc``), so that it checks the budgets that the top is signed off
+and handed off with; with the lanes' registers in the mean, the reference
+stood 0.19 ns earlier at the fast corner in ``shift`` (top 41). A timing view of the lane is written with
 ``TIMING_VIEW=1``, which leaves out ``set_driving_cell``, because
 ``write_timing_model`` would otherwise count the clock port's driving cell
 into every arc of the view.
@@ -254,4 +260,7 @@ sign-off run's database and SPEF file) and by +0.232 ns in its sign-off
 run. At the top the gap is larger on the builder's longest path: flat timing
 of lane 21 and top 33 (``make flat-timing``) reads +0.080 ns from
 ``release_timer[21]`` to ``candidate_key[63]``, which top 33's sign-off run
-reads at +0.315 ns.
+reads at +0.315 ns. Top 41 missed by 0.095 ns there in flat timing (+0.084 ns
+in its sign-off run); top 43, whose ECO takes useful skew and no pin swaps
+and repairs to 0.2 ns, meets it by +0.059 ns, and its worst flat path by
++0.025 ns (Whole sign-off runs, "Top 42").

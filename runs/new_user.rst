@@ -1,59 +1,55 @@
-A new user's build of lane 25 and top 41
+A new user's build of lane 26 and top 43
 ========================================
 
-We took the repository as a new user would: a fresh clone, an empty build
-folder, ``make signoff``, then ``make handoff`` and the README beside it.
-The clone was of commit b79fe86 and started at 06:33. Two things were done
-by hand, and both are in the timeline below.
+The repository was taken as a new user would: a fresh clone of commit
+5c66658, no build folder, ``make signoff`` alone, then ``make handoff`` and
+the README beside it. Nothing was run by hand inside the target, the
+checkout did not change during it, and no target was given ``-o``.
 
 .. list-table::
    :header-rows: 1
 
    * - time
      - step
-   * - 06:33
+   * - 10:58
      - ``make signoff`` in the fresh clone
-   * - 07:10
-     - the lane's ``6_final`` done; first ECO round running
-   * - 07:30
-     - the checkout was brought to commit 21f172c (a wider useful skew in
-       the ECO) and ``make signoff`` started again. Its stamps kept synthesis
-       to ``6_final``, which the two commits build alike, and redid the ECO
-       rounds. ``make top`` ran beside it and placed the top in 1 minute.
-   * - 08:22
-     - the lane's GDS and views done. From here the target's steps ran by
-       hand: ``make signoff-lane`` (11 minutes, SIGNOFF OPEN on the record)
-       beside ``make top-eco top-gds`` (54 minutes), then ``make
-       signoff-top`` (12.5 minutes, SIGNOFF OPEN on the die area and the
-       record), then ``make -j3 flat-timing`` and ``make -k ir-total
-       dft-final check-floorplan check-floorplan-final`` (4 minutes)
-   * - 09:33
-     - own checks done: flat timing fails, the others pass
-   * - 09:36
-     - ``make handoff-lane handoff-top check-handoff memory-list outline
-       clock-report-final``: every target ends without an error
-       (``check-handoff`` passes in ``func``, ``mbist`` and ``shift``)
+   * - 12:12
+     - the lane's third ECO round done (``9_eco.odb``); its GDS and views
+       at 12:13
+   * - 12:13
+     - ``make -j2 signoff-lane top-layout``: the lane's sign-off run beside
+       the top's build. The lane's run ended at 12:25, **SIGNOFF PASS**
+       (29 checks); the top reached its GDS at 13:08
+   * - 13:08
+     - ``make signoff-top``: **SIGNOFF OPEN** at 13:20, 29 checks passed,
+       ``goals`` open on the listed die area
+   * - 13:20
+     - own checks: ``make -j3 flat-timing``, then ``make -k ir-total
+       dft-final check-floorplan check-floorplan-final``; all pass
+   * - 13:24
+     - ``make signoff`` exits 0, after 146 minutes
 
-The build took 3 hours from the clone to the own checks, against the
-README's "about three hours", with the restart in it.
+After it, in the same folder: ``signoff run --record`` of the top,
+``signoff run --release`` of both levels (each with its own ``--out``), and
+``make handoff-lane handoff-top check-handoff memory-list outline
+clock-report-final`` (4.6 minutes), which ended without an error.
 
-What we compared with the README:
+What was compared with the README:
 
 - ``make handoff`` writes the twelve files of each level that the README
-  and the integration notes list, with a ``SHA256SUMS`` file.
-- ``make check-handoff`` reads the top's netlist (19,371 instances) with the
-  lane's Liberty and LEF alone: no instance without a timing view, no
-  constraint lookup matching nothing (1,785 in ``func``), 99 lane inputs
-  with a load (the smallest 2.35 fF), 355 lane pins, none covered by the
-  abstract's obstructions.
-- ``make memory-list``, ``make outline`` and ``make dft-final`` wrote
-  ``doc/memory_list.rst``, ``doc/outline.rst`` and ``doc/chain_map.rst``,
-  which were committed from this build.
-- The README's figures for lane 25 and top 41 are those of this build's
-  runs (``runs/signoff_runs.rst``).
+  and the integration notes list, with a ``SHA256SUMS`` file, under
+  ``build/handoff/``.
+- ``make check-handoff`` reads the top's netlist (19,458 instances, none
+  without a timing view) with the lane's Liberty and LEF alone and passes
+  in ``func``, ``mbist`` and ``shift``.
+- ``make memory-list`` and ``make outline`` rewrote ``doc/memory_list.rst``
+  (committed from this build) and ``doc/outline.rst`` (unchanged);
+  ``make dft-final`` left ``doc/chain_map.rst`` unchanged.
+- The README's figures are those of this build's runs
+  (``runs/signoff_runs.rst``, "Lane 26 and top 43").
 
-Not as a new user would: the restart on a later commit, the steps after the
-lane's views run by hand to overlap the lane's sign-off with the top's build,
-and the runs with ``--record`` and ``--release``, which ``make signoff`` does
-not make. A build of one commit from start to end by ``make signoff`` alone
-has not been run on the final scripts.
+The lane's databases are lane 25's, to the checksum, and the top's are top
+42's, which was built from top 41's ``6_shift.odb`` in a copy of the
+previous clean build to try the top's new ECO before this run
+(``runs/signoff_runs.rst``, "Top 42"). The build took 146 minutes from the
+clone to the own checks, against the README's figure, which now quotes it.

@@ -587,3 +587,33 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 371,355 of cells
      - :doc:`signoff_runs`
+   * - top 42
+     - top
+     - top 41's ``6_shift.odb`` through the ECO of commit 5c66658 (useful skew, no pin swaps, margin 0.2 ns) outside the clean build; SIGNOFF OPEN on the die-area goal; flat timing passes (+0.025 ns)
+     - +0.176
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 372,255 of cells
+     - :doc:`signoff_runs`
+   * - lane 26
+     - lane
+     - clean ``make signoff`` of commit 5c66658, one commit from start to end; the same databases as lane 25; SIGNOFF PASS, and PASS with ``--release``
+     - +0.281
+     - 0
+     - +0.040
+     -
+     - 0
+     - 583,853 (52.4%)
+     - :doc:`signoff_runs`
+   * - top 43
+     - top
+     - the same build's top, the same databases as top 42; SIGNOFF OPEN on the die-area goal alone; every own check passes
+     - +0.176
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 372,255 of cells
+     - :doc:`signoff_runs`

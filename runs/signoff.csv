@@ -18,16 +18,16 @@ zsd_top,bench_daq_words_per_cycle,0.9945
 zsd_top,bench_lane_samples_per_cycle,2
 zsd_top,bench_link_words_per_cycle,1
 zsd_top,bench_mbist_cycles,5795
-zsd_top,cell_area_um2,371355
+zsd_top,cell_area_um2,372255
 zsd_top,core_area_um2,6.50606e+06
 zsd_top,die_area_um2,6.56834e+06
 zsd_top,excepted_endpoints,126
 zsd_top,exceptions,8
-zsd_top,hold_slack_ns,0.117331
+zsd_top,hold_slack_ns,0.108117
 zsd_top,max_delays_ns,26
 zsd_top,period_ns,7.518
-zsd_top,power_mw,134.59
-zsd_top,setup_slack_ns,0.064259
+zsd_top,power_mw,134.736
+zsd_top,setup_slack_ns,0.176368
 zsd_top,synth_cells,11189
 zsd_top,timed_endpoints,28137
-zsd_top,wire_length_um,2.78252e+06
+zsd_top,wire_length_um,2.78514e+06

@@ -8,6 +8,147 @@ lane's views (``-D lane_views=build/zsd_lane/final``) and its GDS. A check
 that failed only on a row of ``signoff/pending`` that it no longer needed is
 counted here as passed; those rows are gone from the list.
 
+Lane 26 and top 43 (clean build of 5c66658)
+--------------------------------------------
+
+A fresh clone of commit 5c66658 with no build folder ran ``make signoff``
+alone, from 10:58 to 13:24 (146 minutes), with no restart, no step by hand
+and no ``make -o``. The target took the lane to its views and GDS (12:13),
+then ran the lane's sign-off beside the top's build, the top's sign-off
+(13:08 to 13:20) and the own checks. It exited 0.
+
+- Lane 26 is lane 25 again: its ``9_eco.odb`` and its slow view have the
+  same checksums as lane 25's, since the lane's scripts did not change.
+  Verdict: **SIGNOFF PASS**, 29 checks passed (``record`` within 2% of lane
+  25's figures).
+- Top 43's databases have the same checksums as top 42's (below), from
+  ``6_route.odb`` to ``10_jogs.odb``. Verdict: **SIGNOFF OPEN**, 29 checks
+  passed, ``goals`` open on the listed die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane 26
+     - top 43
+   * - ``slack``
+     - setup +0.281 ns (slow), hold +0.040 ns (fast)
+     - setup +0.176 ns (slow), hold +0.108 ns (fast), every mode
+   * - ``clocks``
+     - clock slew 58.0 ps, port skew 0.607 ns, clock skew 0.847 ns
+     - clock slew 117.0 ps, port skew 0.434 ns (slow), clock skew
+       0.674 ns, mean arrival 3.813 ns (slow)
+   * - ``ir``
+     - 0.143% (1.72 mV)
+     - 0.177% (2.12 mV)
+   * - ``power``
+     - 26.70 mW (the lane's own bench)
+     - 134.74 mW, 112.95 mW of it in the lanes and FIFO macros
+   * - ``mutants``, ``coverage``
+     - 27 of 30 (90%), control 20 of 20; 99.5% of lines, 99.0% of branches
+     - 28 of 30 (93%), control 15 of 20; 99.2% of lines, 98.3% of branches
+   * - ``drc``, ``lvs``, ``antenna``
+     - clean
+     - clean, the lane's GDS inside
+   * - area
+     - cells 391,664 um2, 52.4% placed; die 1,132,530 um2
+     - cells 372,255 um2; die 5132.16 x 1279.84 um, 6,568,344 um2 against
+       the goal of 6,400,000 (pending)
+
+The own checks, in the same target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - pass in every mode at both corners: setup +0.025 ns (slow, ``func``
+       and ``mbist``, ``daq_valid`` to FIFO 0's macro; the event builder's
+       ``candidate_key[46]`` +0.059 ns), hold +0.065 ns (slow) and
+       +0.037 ns (fast); ``shift`` slow setup +14.637 ns, fast +20.274 ns
+   * - ``ir-total``
+     - pass: VDD 0.178% (2.13 mV), VSS 0.192% (2.30 mV), at lane 3's pins
+   * - ``dft-final``
+     - pass: 20 chains (601, 601, 601, 600 in each lane, 710 at the top),
+       4,970 bits through each; four-state 904 cycles on RTL and netlist;
+       MBIST 5,795 cycles, and 5,988 with a fault found
+   * - ``check-floorplan``, ``check-floorplan-final``
+     - pass: lane 52.4% placed, top 4.010 to 1
+
+Flat timing takes the port budgets from the register that the top's
+sign-off chose in the same mode and corner (commit 5c66658). Before, it
+took the mean over the lanes' registers too, which sign-off reads as blocks,
+and that moved the reference 0.19 ns earlier at the fast corner in
+``shift``: on top 41, ``rst_n`` to ``u_event_builder.g_stage[3].word[50]``
+read -0.013 ns there, and sign-off +0.207 ns. With the top's register, top
+41's ``shift`` fast row reads hold +0.035 ns. Given a pin name that matches
+nothing, the session fails with that reason.
+
+Records and release (lane 26, top 43)
+-------------------------------------
+
+In the same folder after ``make signoff``, each run with its own ``--out``:
+the top's ``--record`` run, which rewrote the top's rows of
+``runs/signoff.csv`` (committed from it), and both levels' ``--release``
+runs, all three side by side on ``-j 4``. Lane 26's figures equal lane 25's,
+so the lane's rows stand as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - top, ``--record``, 14.9 minutes
+     - **SIGNOFF OPEN**, 28 checks passed, open on ``goals`` (the die area,
+       the one row of ``signoff/pending``), 17 figures written
+   * - lane, ``--release``, 7.6 minutes
+     - **SIGNOFF PASS**, 29 checks passed, ``record`` 17 of 17 within 2%;
+       mutants 27 of 30 (90%) and control 20 of 20 by the design's own bench
+   * - top, ``--release``, 14.7 minutes
+     - **SIGNOFF FAIL**, 29 checks passed, ``record`` 19 of 19; failed
+       ``goals`` alone, since a release takes no pending row:
+       ``die_area_um2`` 6.5683e+06 (at most 6.4e+06)
+
+Top 42 (outside the clean build)
+--------------------------------
+
+Top 41's database before its ECO (``6_shift.odb``), in a copy of the clean
+build's folder on lane 25's views, through the three ECO rounds of commit
+5c66658, the jog stage and GDS (37 minutes), then its whole sign-off run and
+flat timing. The ECO now takes useful skew, no pin swaps and a setup margin
+of 0.2 ns (``mk/zsd_signoff_eco.mk``). The copy kept the previous
+``sdc/zsd_clock.sdc``, whose change in 5c66658 touches only flat timing, so
+that the lane's stages were not redone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - top 41: reading, after repair
+     - top 42: reading, clock buffers, after repair
+   * - first
+     - -0.565, +0.091 ns (15 pin swaps)
+     - -0.565, 59, +0.096 ns
+   * - second
+     - -0.162, +0.149 ns (14 pin swaps)
+     - -0.082, 9, +0.090 ns
+   * - third
+     - -0.145, +0.125 ns (18 pin swaps)
+     - +0.103, 8, +0.154 ns
+   * - final database
+     - flat timing -0.095 ns
+     - flat timing +0.025 ns
+
+Readings are the ECO's worst setup slack with the sign-off's parasitics of
+the database before it and the kit's Liberty. The first round's useful skew
+gave ``candidate_key[31]``, ``[30]`` and ``[14]`` four buffers each, which
+took them from -0.565, -0.489 and -0.439 ns to -0.301, -0.225 and -0.169 ns
+before the repair; each buffer went in with 0.315 ns of hold or more there.
+Verdict: **SIGNOFF OPEN**, 29 checks passed, ``goals`` open on the listed
+die area; setup +0.176 ns, hold +0.108 ns, port skew 0.434 ns. Flat timing
+passed in all six rows.
+
 Top 40 (outside the clean build)
 --------------------------------
 

@@ -10,36 +10,33 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top at 4:1 with its four lanes (top 41)](runs/zsd_top_eco.png)
+![routed top at 4:1 with its four lanes (top 43)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 25)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 26)" width="360">
 
-**Status: both levels pass sign-off at the 4:1 outline except the die-area
-goal; flat timing misses by 0.095 ns, and release 1.0 is not made.** The
-block is 5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2), with lanes of
-1243.20 x 910.98 um at 52.4% utilization, the FIFO macros under lanes 0 and
-1 and the lanes read in pairs. The figures below come from one build, made
-with `make signoff` from a fresh clone with an empty build folder
-(`runs/signoff_runs.rst`, "Lane 25" and "Top 41"). It started on commit
-b79fe86 and was brought to commit 21f172c during the lane's first ECO round,
-where the target redid that round and everything after it. From the lane's
-sign-off on, the target's steps ran by hand, the top's build beside the
-lane's run. Later commits change records, documents and `signoff/pending`
-only.
+**Status: release 1.0 is commit 5c66658. Both levels pass sign-off at the
+4:1 outline except the top's die-area goal, on which the design is not
+signed off; flat timing and every other own check pass.** The block is
+5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2), with lanes of 1243.20 x
+910.98 um at 52.4% utilization, the FIFO macros under lanes 0 and 1 and the
+lanes read in pairs. The figures below come from one `make signoff` of
+commit 5c66658 in a fresh clone with no build folder, which ran alone from
+start to end in 146 minutes and exited 0 (`runs/new_user.rst`,
+`runs/signoff_runs.rst`, "Lane 26 and top 43"). The commits after it change
+records and documents only.
 
-- The lane (lane 25) ends **SIGNOFF PASS**, in the run that recorded its
-  figures and in its `--release` run.
-- The top (top 41) ends **SIGNOFF OPEN**: every check passes but `goals`,
+- The lane (lane 26) ends **SIGNOFF PASS**, and its `--release` run
+  passes.
+- The top (top 43) ends **SIGNOFF OPEN**: every check passes but `goals`,
   on the die area of 6,568,344 um2 against 6,400,000 um2. Its `--release`
-  run fails on that goal alone, since a release takes no pending row. At 6.34 mm2 the
-  strip of 287 um ran out of horizontal tracks (tops 35 to 38,
-  `runs/strip_demand.rst`), and `signoff/pending` lists the row. The design
-  is not signed off on that one goal.
-- Flat timing of both levels together (`make flat-timing`) fails: setup
-  -0.095 ns in the top's event builder at the slow corner, and removal
-  -0.013 ns from `rst_n` in `shift` at the fast corner. Sign-off reads the
-  same setup path at +0.084 ns with its older Liberty. The other own checks
-  pass.
+  run fails on that goal alone, since a release takes no pending row. At
+  6.34 mm2 the strip of 287 um ran out of horizontal tracks (tops 35 to 38,
+  `runs/strip_demand.rst`), and `signoff/pending` lists the row. **The
+  design is not signed off on that one goal.**
+- Flat timing of both levels together (`make flat-timing`) passes in every
+  mode at both corners, worst setup +0.025 ns and hold +0.037 ns. So do the
+  summed IR drop, the scan shift through all 20 chains, the four-state run,
+  the MBIST run on all 14 memories and the floorplan checks.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
@@ -48,7 +45,7 @@ strip, and were reviewed (`doc/design_review.rst`, C1 to C13).
 
 ## Targets and results
 
-Figures are from the sign-off runs of lane 25 and top 41 of that build
+Figures are from the sign-off runs of lane 26 and top 43 of that build (commit 5c66658)
 (`runs/signoff_runs.rst`), unless a row names another run. The flow, its
 views and the own checks time the cells with the kit's Liberty, sign-off
 with the flow platform's copy, an older revision that is faster on some arcs
@@ -56,27 +53,27 @@ with the flow platform's copy, an older revision that is faster on some arcs
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.281 ns (slow), hold +0.040 ns (fast); top: setup +0.064 ns (slow), hold +0.117 ns (fast), every mode | lane 25, top 41 |
-| flat timing across both levels | not negative in every mode and corner | **missed**: `func` and `mbist` setup -0.095 ns (slow, three endpoints of the event builder), hold +0.033 ns; `shift` removal -0.013 ns (fast, two endpoints); the other rows pass | `make flat-timing` |
-| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 25 |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.281 ns (slow), hold +0.040 ns (fast); top: setup +0.176 ns (slow), hold +0.108 ns (fast), every mode | lane 26, top 43 |
+| flat timing across both levels | not negative in every mode and corner | passes: setup +0.025 ns (slow, `func` and `mbist`), hold +0.065 ns (slow) and +0.037 ns (fast); `shift` passes at both corners | `make flat-timing`, lane 26 with top 43 |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 26 |
 | lane utilization | 52% | 52.4% placed (cells 391,664 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
-| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,623 placed | lane 25 |
-| die | about 4:1, at most 6,400,000 um2 | 5132.16 x 1279.84 um, 4.01 to 1, **6,568,344 um2** (pending); lane die 1,132,530 um2 against 1,150,000 | top 41, lane 25 |
-| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top | lane 25, top 41 |
-| clock slew | 150 ps at the typical corner | lane 58.0 ps; top 116.2 ps | lane 25, top 41 |
-| port skew | 0.5 ns with macros | top 0.432 ns (slow) | top 41 |
-| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 25, top 41 |
-| static IR drop | 3% a rail | lane 0.143% (1.72 mV); top 0.177% (2.12 mV); added: VDD 0.178%, VSS 0.192% | `make ir-total` |
-| power | | lane 15.18 mW on the top's bench (lane 24), 26.70 mW on its own bench (lane 25); top 134.59 mW with its four lanes at their own bench's activity | lane 24, lane 25, top 41 |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,623 placed | lane 26 |
+| die | about 4:1, at most 6,400,000 um2 | 5132.16 x 1279.84 um, 4.01 to 1, **6,568,344 um2** (pending); lane die 1,132,530 um2 against 1,150,000 | top 43, lane 26 |
+| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top | lane 26, top 43 |
+| clock slew | 150 ps at the typical corner | lane 58.0 ps; top 117.0 ps | lane 26, top 43 |
+| port skew | 0.5 ns with macros | top 0.434 ns (slow) | top 43 |
+| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 26, top 43 |
+| static IR drop | 3% a rail | lane 0.143% (1.72 mV); top 0.177% (2.12 mV); added: VDD 0.178%, VSS 0.192% | lane 26, top 43, `make ir-total` |
+| power | | lane 15.18 mW on the top's bench (lane 24), 26.70 mW on its own bench (lane 26); top 134.74 mW with its four lanes at their own bench's activity | lane 24, lane 26, top 43 |
 | link words per cycle | at least 0.99 | 1.0000 (top's bench), 0.9993 (lane's bench) | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist`, `make mbist-final` |
-| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 25, top 41 |
-| mutants | 85% caught | lane 27 of 30 (90%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | lane 25, top 41 |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 26, top 43 |
+| mutants | 85% caught | lane 27 of 30 (90%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | lane 26, top 43 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 710 in each of the top's; 4,970 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 25: PASS, also with `--release`; top 41: OPEN on the die-area goal, and its `--release` run FAIL on that goal alone | `signoff/pending`, `runs/signoff_runs.rst` |
+| sign-off | SIGNOFF PASS at both levels | lane 26: PASS, also with `--release`; top 43: OPEN on the die-area goal, and its `--release` run FAIL on that goal alone | `signoff/pending`, `runs/signoff_runs.rst` |
 
 ## Using the repository
 
@@ -94,8 +91,9 @@ own checks, runs `signoff --early` on the placed lane and the synthesized
 top, and holds the placed lane to its floorplan and scan targets.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
-whole sign-off, lane first, then the own checks. It runs outside CI and takes
-about three hours: the lane on four threads, the top on eight.
+whole sign-off, lane first, then the own checks. It runs outside CI and took
+146 minutes from a fresh clone: the lane on four threads, the top on eight,
+the lane's sign-off run beside the top's build.
 
 Other targets:
 
@@ -143,24 +141,33 @@ Build products go to `build/`, which is best made a link to a cache folder.
 | `doc/` | specification, interface, constraints, design review |
 | `runs/` | the runs table, run records and layout pictures |
 
+## Release 1.0
+
+Release 1.0 is commit 5c66658: its RTL, constraints, flow and sign-off
+configurations made lane 26 and top 43 in one clean `make signoff`, and
+`make handoff` writes the views of both levels from those databases
+(`doc/integration.rst`, `runs/new_user.rst`). The lane's `--release` run
+passes. The top's `--release` run fails on the die-area goal alone, so the
+release is not signed off on that goal; every other check of both levels
+and every own check passes.
+
 ## What is open
 
 - The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
   the strip of 287 um ran out of horizontal tracks once the top's global
   route was repaired. `signoff/pending` lists it, and the top's release run
   shows it.
-- Flat timing fails in the top's event builder (setup -0.095 ns) and on the
-  reset's removal in `shift` (-0.013 ns). The top's ECO repairs against the
-  flow's estimate with a margin of 0.15 ns for setup and 0.10 ns for hold,
-  which the final route and the kit's newer Liberty use up.
-- Release 1.0 is not made, since flat timing fails and the die-area goal is
-  open.
+- Flat timing passes by +0.025 ns of setup at the slow corner, from
+  `daq_valid` to FIFO 0's macro; the event builder's `candidate_key` paths
+  pass by +0.059 ns. The margin is thin.
 - The lane's useful skew gives 621 registers their own clock buffers and
-  spreads the lane's clock arrivals to 0.847 ns.
-- The kit's antenna deck without its diode term marks twelve gates of top
+  spreads the lane's clock arrivals to 0.847 ns; the top's gives 37
+  registers 76 buffers.
+- The kit's antenna deck without its diode term marked twelve gates of top
   41 at ratios of 202.4 to 265.4 against 200, all but two of them inside
-  the lanes near their pins; sign-off's antenna check passes
-  (`runs/signoff_runs.rst`, "Top 41").
+  the lanes near their pins; sign-off's antenna check passes. It was not
+  run on top 43, whose lanes and their pins' nets are routed as in top 41
+  outside the event builder (`runs/signoff_runs.rst`, "Top 41").
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
 - A reset during an MBIST march is not specified.
