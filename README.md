@@ -23,7 +23,8 @@ lanes read in pairs. The figures below come from one `make signoff` of
 commit 5c66658 in a fresh clone with no build folder, which ran alone from
 start to end in 146 minutes and exited 0 (`runs/new_user.rst`,
 `runs/signoff_runs.rst`, "Lane 26 and top 43"). The commits after it change
-records and documents only.
+records (the top's rows of `runs/signoff.csv` among them) and documents
+only; the tag `v1.0` marks commit 5c66658.
 
 - The lane (lane 26) ends **SIGNOFF PASS**, and its `--release` run
   passes.
