@@ -76,6 +76,14 @@ The own checks, in the same target:
    * - ``check-floorplan``, ``check-floorplan-final``
      - pass: lane 52.4% placed, top 4.010 to 1
 
+The kit's antenna deck without its diode term, as for tops 40 and 41, ran
+on top 43's GDS in 12.6 minutes on two threads. It marks six gates on three
+nets: 340.3 (two gates at (2213.90, 406) um), 226.8 (two at (3376.94, 334)
+um) and 221.7 (two at (2186.54, 380) um), against 200, all inside lanes 1
+and 2 above their south edges (y = 328.86 um). All three are above the 220 that may stand
+(``signoff help closing``, ihp-sg13g2), and the worst is above top 41's
+265.4. Sign-off's antenna check passes on the same GDS. No repair was tried.
+
 Flat timing takes the port budgets from the register that the top's
 sign-off chose in the same mode and corner (commit 5c66658). Before, it
 took the mean over the lanes' registers too, which sign-off reads as blocks,

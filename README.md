@@ -164,11 +164,14 @@ and every own check passes.
 - The lane's useful skew gives 621 registers their own clock buffers and
   spreads the lane's clock arrivals to 0.847 ns; the top's gives 37
   registers 76 buffers.
-- The kit's antenna deck without its diode term marked twelve gates of top
-  41 at ratios of 202.4 to 265.4 against 200, all but two of them inside
-  the lanes near their pins; sign-off's antenna check passes. It was not
-  run on top 43, whose lanes and their pins' nets are routed as in top 41
-  outside the event builder (`runs/signoff_runs.rst`, "Top 41").
+- The kit's antenna deck without its diode term (`signoff help closing`,
+  ihp-sg13g2) marks six gates on three nets of top 43, at cumulative ratios
+  of 340.3 (two gates at (2213.9, 406) um), 226.8 (at (3376.9, 334) um) and
+  221.7 (at (2186.5, 380) um), against 200 and above the 220 that may stand.
+  All three lie inside lanes 1 and 2 near their south pins. Sign-off's
+  antenna check passes. Top 41 had twelve gates up to
+  265.4 (`runs/signoff_runs.rst`, "Top 41" and "Lane 26 and top 43"). No
+  repair was tried.
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
 - A reset during an MBIST march is not specified.
