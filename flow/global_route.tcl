@@ -20,6 +20,46 @@ proc report_corners {title} {
   report_worst_slack -min -digits 3
 }
 
+# Antenna cells at the input pins
+# The top's wires reach these pins only once the lane is placed in the top,
+# and the lane's abstract has no antenna figures, so no repair at either
+# level sees them charge the gates inside. Each input gets a diode beside its
+# pin, which the lane's own route joins on the lower metals.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set diode_count 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$port getName] in $clock_ports} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {max([$core xMin], min([$box xCenter], [$core xMax] - [$diode_master getWidth]))}]
+  if {[$box yCenter] > [$core yCenter]} {
+    set y [expr {[$core yMax] - $row_height}]
+  } else {
+    set y [$core yMin]
+  }
+  set inst [odb::dbInst_create $block $diode_master pin_antenna_$diode_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diode_count
+}
+puts "Antenna cells at the input pins: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Global route
 # Metal2 and Metal3, crowded by the cells' pins, keep the least capacity. A
 # route with overflow stops here with its congestion report, because the

@@ -43,17 +43,27 @@ proc lane_insertion_delay {corner} {
 
 # Outline
 # Four lanes stand in a row below the north edge, lane i in quarter i, and the
-# top's own logic fills the strip along the south edge. The die is four times
-# as wide as tall, and the strip takes the height that the lanes leave.
+# top's own logic fills the strip along the south edge. The outline follows
+# from the lane, the strip's rows, the rows north of the lanes and the gaps
+# beside the lanes; the floorplan checks that it stays between 3.8 and 4.2 to 1.
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set aspect_ratio 4.0
-# Seven rows stand between the lanes' halo and the north edge, for the link
-# ports' buffers and the delay cells of their hold repair. With three, the
-# grid's TopMetal1 stripes found no room there (PDN-0179).
-set lane_north_gap 40.0
-set lane_channel 40.0
-# The rows beside lane 0 and lane 3, 11 um wide, are blocked to cells, and the
-# grid can't reach their rails under the lanes' TopMetal1.
+set aspect_limits {3.8 4.2}
+# The strip keeps the 86 rows (325.08 um) of release 1.0. At 76 rows (287 um)
+# it ran out of horizontal tracks for the lanes' buses (tops 35 to 38).
+set strip_rows 86
+# Rows between the lanes' halo and the north edge, for the link ports'
+# buffers and the delay cells of their hold repair. The grid's TopMetal2 pair
+# over them (flow/zsd_top_pdn.tcl) feeds their rails.
+set lane_north_rows 5
+# The channels between the lanes carry nothing: they are kept free of cells
+# and obstructed to routing (flow/top_channels.tcl), so they are as narrow as
+# the lanes' halos allow. The west gap keeps FIFO 0 where the west ports'
+# wires turn south past its end, as in release 1.0.
+set lane_channel 4.80
+set lane_edge_west 19.68
+set lane_edge_east 4.80
+# The rows beside lane 3 are blocked to cells, and the grid can't reach their
+# rails under the lanes' TopMetal1.
 set narrow_row_width 20.0
 set utilization 0.52
 set area_growth 1.36

@@ -22,17 +22,16 @@ set hold_area [expr {$macro_inputs * $hold_cells_per_macro_input \
 # Width from the lane row
 # Lane pitch is rounded down to the site grid, so no channel exceeds its width.
 set lane_pitch [expr {floor(($lane_width + $lane_channel) / $site_width + 1e-9) * $site_width}]
-set die_width [expr {4 * $lane_pitch}]
+set die_width [expr {$lane_edge_west + 3 * $lane_pitch + $lane_width + $lane_edge_east}]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 
-# Height from the outline
-# The strip takes the rows that the lanes and their north rows leave under the
-# die's height, and must hold the top's own cells at the final utilization and
-# the FIFOs with the rows under them.
+# Height from the strip, the lanes and the rows north of them
+# The strip must hold the top's own cells at the final utilization and the
+# FIFOs with the rows under them. The north rows start at the first row clear
+# of the lanes' halo.
 set planned_area [expr {$cell_area * $area_growth + $hold_area + $own_macro_area}]
 odb::dbDoubleProperty_create $block planned_cell_area [expr {$cell_area * $area_growth + $hold_area}]
-set strip_height [expr {floor(($die_width / $aspect_ratio - $lane_height - $lane_north_gap - $core_margin_y)
-  / $row_height + 1e-9) * $row_height}]
+set strip_height [expr {$strip_rows * $row_height}]
 set area_height [expr {$planned_area / $utilization / $core_width}]
 set stack_height [expr {$fifo_gap + $fifo_height + 2 * $macro_halo + $logic_below_fifo}]
 puts [format "Top strip: %.2f um tall; (%.0f x %.2f + %d x %d x %.2f + %.0f) / %.2f / %.2f = %.2f um for the area, %.2f um for the FIFOs" \
@@ -40,13 +39,22 @@ puts [format "Top strip: %.2f um tall; (%.0f x %.2f + %d x %d x %.2f + %.0f) / %
   [expr {$hold_area / max($macro_inputs, 1) / $hold_cells_per_macro_input}] $own_macro_area \
   $utilization $core_width $area_height $stack_height]
 if {$strip_height < max($area_height, $stack_height)} {
-  error [format "the %.2f um strip that the outline leaves is lower than the %.2f um it needs" \
-    $strip_height [expr {max($area_height, $stack_height)}]]
+  error [format "the %.2f um strip of %d rows is lower than the %.2f um it needs" \
+    $strip_height $strip_rows [expr {max($area_height, $stack_height)}]]
 }
 
 set lane_y [expr {$core_margin_y + $strip_height}]
-set die_height [expr {$lane_y + $lane_height + $lane_north_gap}]
-set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height + 1e-9) * $row_height}]
+set north_row_y [expr {$core_margin_y + ceil(($lane_y + $lane_height + $macro_halo - $core_margin_y)
+  / $row_height - 1e-9) * $row_height}]
+set die_height [expr {$north_row_y + $lane_north_rows * $row_height + $core_margin_y}]
+set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set aspect [expr {$die_width / $die_height}]
+puts [format "Top outline: %.2f x %.2f um, %.3f to 1, %.0f um2; %d north rows from %.2f um" \
+  $die_width $die_height $aspect [expr {$die_width * $die_height}] $lane_north_rows $north_row_y]
+lassign $aspect_limits aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  error [format "the outline is %.3f to 1, outside %.1f to %.1f" $aspect $aspect_low $aspect_high]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
     [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
@@ -54,7 +62,7 @@ make_kit_tracks
 
 # Lane row
 # Lane i stands in quarter i, unturned, with a channel to each neighbour.
-set first_x [expr {floor(($lane_pitch - $lane_width) / 2 / $site_width) * $site_width}]
+set first_x $lane_edge_west
 set index 0
 foreach name $lanes {
   set inst $macro_by_name($name)

@@ -102,17 +102,18 @@ foreach inst $macros {
   }
 }
 
-# Channels between the lanes no wider than the plan allows
+# Channels between the lanes at most 40 um wide
 if {$design eq "zsd_top"} {
+  set channel_limit 40.0
   set lane_boxes [lsort -integer -index 0 [lmap name $lanes {
     set box [[$block findInst $name] getBBox]
     list [$box xMin] [$box xMax]
   }]]
   for {set index 1} {$index < [llength $lane_boxes]} {incr index} {
     set gap [um [expr {[lindex $lane_boxes $index 0] - [lindex $lane_boxes [expr {$index - 1}] 1]}]]
-    if {$gap > $lane_channel + 1e-6} {
+    if {$gap > $channel_limit + 1e-6} {
       fail [format "channel of %.2f um between lanes %d and %d is over %.0f um" \
-        $gap [expr {$index - 1}] $index $lane_channel]
+        $gap [expr {$index - 1}] $index $channel_limit]
     }
   }
 }

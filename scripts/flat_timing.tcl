@@ -65,9 +65,15 @@ if {[catch {
   # Sign-off names each corner's parasitics after the kit's corner, which is
   # the cell library's name without its prefix.
   set spef_name [regsub {^sg13g2_stdcell_(.*)\.lib$} [file tail $cell_lib($corner)] {\1}].spef
+  # LIB_DIR times cells and macros with the Liberty files of the same names in
+  # another folder, such as those that sign-off reads, to tell their share of
+  # a difference in slack.
   set libraries [list $cell_lib($corner)]
   foreach macro $macros {
     lappend libraries [sram_lib $macro $corner]
+  }
+  if {[setting LIB_DIR ""] ne ""} {
+    set libraries [lmap library $libraries {file join $::env(LIB_DIR) [file tail $library]}]
   }
   set top_netlist $top_run/layout/final.v
   set lane_netlist $lane_run/layout/final.v

@@ -1,6 +1,6 @@
 include = "signoff/zsd_top.limits.toml"
 design = "designs/zsd_top.json"
-# The top is 6.6 mm2 with four lanes: its tools get three times the time-outs.
+# The top is 6.4 mm2 with four lanes: its tools get three times the time-outs.
 patience = 3
 
 # The kit's extra DRC rules are left out at the top, as a release of over
