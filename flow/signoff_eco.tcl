@@ -266,8 +266,10 @@ global_connect
 # at the slow corner; sign-off allows 0.5 ns with macros. Top 33's second
 # round left u_reg_port.wdata_q[10] 0.509 ns after the mean, behind an
 # sg13g2_buf_8 of the register tree that drove 0.339 pF with 0.279 ns of
-# slew. On each late register's clock path every buffer under size 16 whose
-# output slew is over 0.15 ns takes size 16.
+# slew. On each late register's clock path every buffer under size 16 takes
+# size 16. Only those over 0.15 ns of slew did before, which on the 6.4 mm2
+# outline resized two and left five register port flops 0.536 ns after
+# sign-off's mean.
 set port_skew_count 0
 if {[info exists ::env(ECO_PORT_SKEW)]} {
   set port_skew_target $::env(ECO_PORT_SKEW)
@@ -332,7 +334,7 @@ if {[info exists ::env(ECO_PORT_SKEW)]} {
       }
       set vertex [lindex [[sta_pin $source] vertices] 0]
       set slew [$vertex slew_scenes_string rise $slow_scene max 0 4]
-      if {$master ne "sg13g2_buf_16" && $slew > 0.15 && [lsearch -exact $resized $inst] < 0} {
+      if {$master ne "sg13g2_buf_16" && [lsearch -exact $resized $inst] < 0} {
         $inst swapMaster $buffer_16
         lappend resized $inst
         puts [format "ECO: clock buffer %s (%s, %.3f ns of slew) takes size 16" [$inst getName] $master $slew]
