@@ -121,9 +121,9 @@ Lane budgets
 ------------
 
 The lane is timed alone, so its port budgets stand for the top's logic and
-wires around it. The die is about 4,760 by 1,200 um. The four lanes, each
-about 1,150 by 950 um, stand in a row along the north edge, and the top's
-logic fills a 240 um strip along the south edge. The event builder and the
+wires around it. The die is 5,012 by 1,270 um. The four lanes, each 1,243
+by 911 um, stand in a row along the north edge, and the top's logic fills a
+325 um strip along the south edge. The event builder and the
 FIFO sit at the strip's centre, and the MBIST controller and the register
 port at its west end. The farthest lane's south edge is therefore about 3 mm
 of wire from the builder, and lane 3 is about 4.4 mm from the west end.
@@ -152,7 +152,7 @@ usable 7.298 ns (7.518 ns less 0.22 ns of uncertainty):
      - budget
      - left in the lane
    * - ``link_*``
-     - top link ports 10 um away, one port buffer
+     - top link ports 30 um away, one port buffer
      - 3.0 ns outside the die and 0.2 ns of buffer
      - 3.5 ns
      - 3.8 ns

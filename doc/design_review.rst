@@ -281,7 +281,8 @@ the run that shows it.
        their halo take the link ports' buffers and hold cells; the narrow
        row ends beside lanes 0 and 3 are dropped, since the grid can't reach
        them. Every port is buffered, and a lane input's diode stands at
-       whichever edge holds its pin.
+       whichever edge holds its pin. From release 1.1 the rows are five,
+       30.24 um in all, fed by the grid's TopMetal2 pair over them.
      - top 31's placement: the 72 link port buffers all in the rows above
        the lanes; top 32's whole runs: no port without a buffer, and the
        lane pins' diodes back on the pins' nets; ``electrical`` still fails

@@ -534,8 +534,9 @@ Floorplan
 
 The outline is about 4:1, because the block fills the strip between the link
 receivers to the north and the DAQ serializer to the south. The four lanes
-stand in a row 10 um below the north edge with 40 um channels between them,
-and the top owns a strip along the south edge.
+stand in a row 30.24 um below the north edge, 4.80 um apart, and the top owns
+a strip along the south edge. Five rows between the lanes and the north edge
+hold the link ports' buffers and their hold cells.
 
 In a lane, Metal1 to Metal4 are blocked over the macros, Metal5 runs
 east-west and each macro's supplies are Metal4 stripes running north-south.
@@ -603,20 +604,32 @@ each of the 359 macro inputs driven by logic gets two hold cells of
 
     (265,349 x 1.41 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,111,645 um2
 
-The die is four times as wide as tall. Its width is four lane pitches (the
-lane's width and a 40 um channel), and its height is the strip, the lane and
-40 um of rows north of the lanes for the link ports' buffers. So a lane is
-wider than tall by the strip's height and the top's 3.78 um south margin.
-For a strip of 330 um that gives a lane core of 1233.60 by 903.42 um and a
-lane of 1243.20 by 910.98 um with its margins (1,132,530 um2). The die is
-then 5132.16 by 1279.84 um (4.01 to 1, 6,568,344 um2) with a strip of
-325.08 um. The top's own cells need 179 um of it at 52%, and the FIFOs
-with their gap and 100 um of rows under them 267 um.
+The die's height is the top's south margin of 3.78 um, a strip of 86 rows
+(325.08 um), the lane (910.98 um) and 30.24 um north of the lanes: the lanes'
+4 um halo, the rest of the row it reaches, five rows for the link ports'
+buffers and the north margin. The strip keeps the height that routed in
+release 1.0. The top's own cells need 183 um of it at 52%, and the FIFOs with
+their gap and 100 um of rows under them 267 um. The die's width is four lanes
+of 1243.20 um, three channels of 4.80 um and 19.68 and 4.80 um at the west
+and east ends. The die is then 5011.68 by 1270.08 um (3.95 to 1, 6,365,235
+um2).
 
-The strip of 290 um that a die of 6.4 mm2 leaves did not route (run
-record "Strip demand", tops 35 to 38): its global route was clean before
-the timing repair, and the repair's repeaters and resized cells then left
-more congestion than the incremental route could clear.
+Nothing of the top belongs in the channels between the lanes, so they are
+kept free of cells and obstructed to routing, and their width is what the
+lanes' halos need. At the west end, 19.68 um leave the register and test
+ports' wires room to turn south past FIFO 0. The link ports need a buffer
+each in the top, which sign-off requires at every port, and their rows need
+supply. With five rows, the grid's TopMetal2 pair over them feeds their rails
+through short TopMetal1 stripes. In release 1.0 the channels were 39.84 um and
+seven rows stood north of the lanes, for 5132.16 by 1279.84 um (6,568,344
+um2).
+
+The lane's shape of 1243.20 by 910.98 um comes from the first plan, a die of
+four lane pitches with 40 um channels at exactly 4:1, and is kept. In that
+plan a die of 6.4 mm2 left a strip of 287 um, which did not route (run
+record "Strip demand", tops 35 to 38): its global route was clean before the
+timing repair, and the repair's repeaters and resized cells then left more
+congestion than the incremental route could clear.
 
 The budgets of the slow corner:
 

@@ -617,3 +617,33 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 372,255 of cells
      - :doc:`signoff_runs`
+   * - lane 27
+     - lane
+     - commit 5b2e873's lane flow (a diode at each input pin) from lane 26's flow's ``5_cts.odb``; SIGNOFF PASS; a clean run of 5b2e873 gave the same ``9_eco.odb``
+     - +0.275
+     - 0
+     - +0.040
+     -
+     - 0
+     - 584,027 (52.4%)
+     - :doc:`area_recovery`
+   * - top 44
+     - top
+     - commit 5b2e873 on lane 27's views, outline 5011.68 x 1270.08 um; global route without overflow; sign-off failed ``clocks`` (port skew 0.536 ns) and did not finish
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`area_recovery`
+   * - top 45
+     - top
+     - top 44's ``8_eco.odb`` through commit 723da7b's third ECO round; every check passes but ``record`` before the new figures were recorded; flat timing passes (+0.051 ns)
+     - +0.227
+     - 0
+     - +0.118
+     -
+     - 0
+     - 369,700 of cells
+     - :doc:`area_recovery`

@@ -10,34 +10,33 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top at 4:1 with its four lanes (top 43)](runs/zsd_top_eco.png)
+![routed top at 3.95 to 1 with its four lanes (top 45)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 26)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 27)" width="360">
 
-**Status: release 1.0 is commit 5c66658. Both levels pass sign-off at the
-4:1 outline except the top's die-area goal, on which the design is not
-signed off; flat timing and every other own check pass.** The block is
-5132.16 x 1279.84 um (4.01 to 1, 6.57 mm2), with lanes of 1243.20 x
-910.98 um at 52.4% utilization, the FIFO macros under lanes 0 and 1 and the
-lanes read in pairs. The figures below come from one `make signoff` of
-commit 5c66658 in a fresh clone with no build folder, which ran alone from
-start to end in 146 minutes and exited 0 (`runs/new_user.rst`,
-`runs/signoff_runs.rst`, "Lane 26 and top 43"). The commits after it change
-records (the top's rows of `runs/signoff.csv` among them) and documents
-only; the tag `v1.0` marks commit 5c66658.
+**Status: the layout of release 1.1 (commit 723da7b) meets the die-area
+goal and passes sign-off at both levels with nothing pending, and every own
+check passes; a clean `make signoff` of that commit has not been run yet, so
+1.1 is not yet released.** The block is 5011.68 x 1270.08 um (3.95 to 1,
+6.37 mm2 against at most 6.40 mm2), with lanes of 1243.20 x 910.98 um at
+52.4% utilization, 4.80 um apart, the FIFO macros under lanes 0 and 1 and
+the lanes read in pairs. Release 1.0 (commit 5c66658, tag `v1.0`) stays the
+last release: its top was 6.57 mm2 and not signed off on that goal.
 
-- The lane (lane 26) ends **SIGNOFF PASS**, and its `--release` run
-  passes.
-- The top (top 43) ends **SIGNOFF OPEN**: every check passes but `goals`,
-  on the die area of 6,568,344 um2 against 6,400,000 um2. Its `--release`
-  run fails on that goal alone, since a release takes no pending row. At
-  6.34 mm2 the strip of 287 um ran out of horizontal tracks (tops 35 to 38,
-  `runs/strip_demand.rst`), and `signoff/pending` lists the row. **The
-  design is not signed off on that one goal.**
+- The lane (lane 27) ends **SIGNOFF PASS**, and its `--release` run
+  passes (30 checks).
+- The top (top 45) ends **SIGNOFF PASS** once `runs/signoff.csv` holds its
+  figures, and its `--release` run passes (31 checks, `goals` and `record`
+  among them). `signoff/pending` is empty.
 - Flat timing of both levels together (`make flat-timing`) passes in every
-  mode at both corners, worst setup +0.025 ns and hold +0.037 ns. So do the
+  mode at both corners, worst setup +0.051 ns and hold +0.030 ns. So do the
   summed IR drop, the scan shift through all 20 chains, the four-state run,
   the MBIST run on all 14 memories and the floorplan checks.
+- Lane 27 and top 45 were built stage by stage with `make` in working copies
+  of commits 5b2e873 and 723da7b (`runs/area_recovery.rst`). A fresh clone of
+  5b2e873 reproduced lane 27's final database bit for bit. Top 45 is top
+  44's `8_eco.odb` taken through 723da7b's third ECO round, which was run by
+  hand with make's own command line for it.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
@@ -46,35 +45,35 @@ strip, and were reviewed (`doc/design_review.rst`, C1 to C13).
 
 ## Targets and results
 
-Figures are from the sign-off runs of lane 26 and top 43 of that build (commit 5c66658)
-(`runs/signoff_runs.rst`), unless a row names another run. The flow, its
+Figures are from the sign-off runs of lane 27 and top 45
+(`runs/area_recovery.rst`), unless a row names another run. The flow, its
 views and the own checks time the cells with the kit's Liberty, sign-off
 with the flow platform's copy, an older revision that is faster on some arcs
 (Timing constraints, "Cell libraries").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.281 ns (slow), hold +0.040 ns (fast); top: setup +0.176 ns (slow), hold +0.108 ns (fast), every mode | lane 26, top 43 |
-| flat timing across both levels | not negative in every mode and corner | passes: setup +0.025 ns (slow, `func` and `mbist`), hold +0.065 ns (slow) and +0.037 ns (fast); `shift` passes at both corners | `make flat-timing`, lane 26 with top 43 |
-| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 26 |
-| lane utilization | 52% | 52.4% placed (cells 391,664 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
-| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,623 placed | lane 26 |
-| die | about 4:1, at most 6,400,000 um2 | 5132.16 x 1279.84 um, 4.01 to 1, **6,568,344 um2** (pending); lane die 1,132,530 um2 against 1,150,000 | top 43, lane 26 |
-| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top | lane 26, top 43 |
-| clock slew | 150 ps at the typical corner | lane 58.0 ps; top 117.0 ps | lane 26, top 43 |
-| port skew | 0.5 ns with macros | top 0.434 ns (slow) | top 43 |
-| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 26, top 43 |
-| static IR drop | 3% a rail | lane 0.143% (1.72 mV); top 0.177% (2.12 mV); added: VDD 0.178%, VSS 0.192% | lane 26, top 43, `make ir-total` |
-| power | | lane 15.18 mW on the top's bench (lane 24), 26.70 mW on its own bench (lane 26); top 134.74 mW with its four lanes at their own bench's activity | lane 24, lane 26, top 43 |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.275 ns (slow), hold +0.040 ns (fast); top: setup +0.227 ns (slow), hold +0.118 ns (fast), every mode | lane 27, top 45 |
+| flat timing across both levels | not negative in every mode and corner | passes: setup +0.051 ns (slow, `func` and `mbist`), hold +0.167 ns (slow) and +0.030 ns (fast); `shift` passes at both corners | `make flat-timing`, lane 27 with top 45 |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 27 |
+| lane utilization | 52% | 52.4% placed (cells 391,838 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,680 placed | lane 27 |
+| die | about 4:1, at most 6,400,000 um2 | 5011.68 x 1270.08 um, 3.946 to 1, 6,365,235 um2; lane die 1,132,530 um2 against 1,150,000 | top 45, lane 27 |
+| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top; the kit's antenna deck without its diode term marks no gate over 200 in either GDS | lane 27, top 45 |
+| clock slew | 150 ps at the typical corner | lane 58.3 ps; top 119.9 ps | lane 27, top 45 |
+| port skew | 0.5 ns with macros | top 0.327 ns (slow, `func`) | top 45 |
+| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 27, top 45 |
+| static IR drop | 3% a rail | lane 0.142% (1.70 mV); top 0.150% (1.80 mV); added: VDD 0.177%, VSS 0.190% | lane 27, top 45, `make ir-total` |
+| power | | lane 15.18 mW on the top's bench (lane 24), 26.60 mW on its own bench (lane 27); top 134.92 mW with its four lanes at their own bench's activity | lane 24, lane 27, top 45 |
 | link words per cycle | at least 0.99 | 1.0000 (top's bench), 0.9993 (lane's bench) | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist`, `make mbist-final` |
-| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 26, top 43 |
-| mutants | 85% caught | lane 27 of 30 (90%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20 | lane 26, top 43 |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 27, top 45 |
+| mutants | 85% caught | lane 26 of 30 (86.7%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20. The lane's count moves with the proofs that finish in time (27 of 30 in release 1.0's run) | lane 27, top 45 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 710 in each of the top's; 4,970 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 26: PASS, also with `--release`; top 43: OPEN on the die-area goal, and its `--release` run FAIL on that goal alone | `signoff/pending`, `runs/signoff_runs.rst` |
+| sign-off | SIGNOFF PASS at both levels | lane 27: PASS, also with `--release`; top 45: PASS with `--record` and with `--release`, nothing pending | `runs/area_recovery.rst` |
 
 ## Using the repository
 
@@ -93,8 +92,9 @@ top, and holds the placed lane to its floorplan and scan targets.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 whole sign-off, lane first, then the own checks. It runs outside CI and took
-146 minutes from a fresh clone: the lane on four threads, the top on eight,
-the lane's sign-off run beside the top's build.
+146 minutes from a fresh clone of release 1.0: the lane on four threads, the
+top on eight, the lane's sign-off run beside the top's build. On the machine
+of the 1.1 layout the lane alone took 95 minutes to its views.
 
 Other targets:
 
@@ -110,6 +110,7 @@ Other targets:
 | `make top-gds` | the top's GDS with the lane's layout in each lane instance |
 | `make handoff` (`handoff-lane`, `handoff-top`) | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode, under `build/handoff/` |
 | `make check-handoff` | reads the top's hand-off netlist with the lane's Liberty and LEF alone, in each mode, and fails on an unmatched object, a zero input load or a buried pin |
+| `make area-split` | the lane's cell area from synthesis to its final database, by stage and cause |
 | `make memory-list`, `make outline` | the memory list with BIST groups and port timing, and the outline and pin tables, generated into `doc/` |
 | `make signoff-lane`, `make signoff-top` | one level's whole sign-off run |
 | `make flat-timing` | both levels' final netlists and parasitics in one sta session, every mode at both corners |
@@ -142,36 +143,51 @@ Build products go to `build/`, which is best made a link to a cache folder.
 | `doc/` | specification, interface, constraints, design review |
 | `runs/` | the runs table, run records and layout pictures |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5c66658: its RTL, constraints, flow and sign-off
-configurations made lane 26 and top 43 in one clean `make signoff`, and
-`make handoff` writes the views of both levels from those databases
+Release 1.0 is commit 5c66658 (tag `v1.0`): its RTL, constraints, flow and
+sign-off configurations made lane 26 and top 43 in one clean `make signoff`,
+and `make handoff` writes the views of both levels from those databases
 (`doc/integration.rst`, `runs/new_user.rst`). The lane's `--release` run
-passes. The top's `--release` run fails on the die-area goal alone, so the
-release is not signed off on that goal; every other check of both levels
-and every own check passes.
+passes. The top's `--release` run fails on the die-area goal alone, so that
+release is not signed off on that goal. To rebuild it, clone the repository,
+check out `v1.0`, link `build` to an empty folder and run `make signoff`,
+then `make handoff`. Rebuilt on another machine, its lane came out with
+391,001 um2 of cells against lane 26's 391,664 um2 (`runs/area_split.rst`),
+so its figures can differ slightly from the ones recorded.
+
+Release 1.1 is to be commit 723da7b or a later commit with the same flow. It
+recovers the die area and puts an antenna diode at each of the lane's
+inputs; the RTL, the benches and the constraints are those of 1.0
+(`runs/area_recovery.rst`). It becomes a release once a clean `make
+signoff` of it gives the same verdicts.
+
+| figure | 1.0 (lane 26, top 43) | 1.1 layout (lane 27, top 45) |
+|---|---|---|
+| die | 5132.16 x 1279.84 um, 4.01 to 1, 6,568,344 um2 | 5011.68 x 1270.08 um, 3.95 to 1, 6,365,235 um2 |
+| lane setup, hold | +0.281 ns, +0.040 ns | +0.275 ns, +0.040 ns |
+| top setup, hold | +0.176 ns, +0.108 ns | +0.227 ns, +0.118 ns |
+| flat timing setup, hold | +0.025 ns, +0.037 ns | +0.051 ns, +0.030 ns |
+| lane cells | 26,623 placed, 391,664 um2 | 26,680 placed, 391,838 um2 |
+| top cells | 372,255 um2 | 19,429 placed, 369,700 um2 |
+| power (benches' workload, typical corner) | lane 26.70 mW, top 134.74 mW | lane 26.60 mW, top 134.92 mW |
+| summed IR drop | VDD 0.178%, VSS 0.192% | VDD 0.177%, VSS 0.190% |
+| top port skew, clock slew | 0.434 ns, 117.0 ps | 0.327 ns, 119.9 ps |
+| antenna deck without its diode term | six gates over 200, worst 340.3 (top 43) | no gate over 200 (lane 27, top 45) |
+| sign-off | lane PASS; top OPEN on the die area | both PASS, also with `--release` |
 
 ## What is open
 
-- The die is 6,568,344 um2 against the goal of 6,400,000 um2: at 6.34 mm2
-  the strip of 287 um ran out of horizontal tracks once the top's global
-  route was repaired. `signoff/pending` lists it, and the top's release run
-  shows it.
-- Flat timing passes by +0.025 ns of setup at the slow corner, from
-  `daq_valid` to FIFO 0's macro; the event builder's `candidate_key` paths
-  pass by +0.059 ns. The margin is thin.
-- The lane's useful skew gives 621 registers their own clock buffers and
-  spreads the lane's clock arrivals to 0.847 ns; the top's gives 37
-  registers 76 buffers.
-- The kit's antenna deck without its diode term (`signoff help closing`,
-  ihp-sg13g2) marks six gates on three nets of top 43, at cumulative ratios
-  of 340.3 (two gates at (2213.9, 406) um), 226.8 (at (3376.9, 334) um) and
-  221.7 (at (2186.5, 380) um), against 200 and above the 220 that may stand.
-  All three lie inside lanes 1 and 2 near their south pins. Sign-off's
-  antenna check passes. Top 41 had twelve gates up to
-  265.4 (`runs/signoff_runs.rst`, "Top 41" and "Lane 26 and top 43"). No
-  repair was tried.
+- A clean `make signoff` of commit 723da7b has not been run. The clean run
+  of 5b2e873 reproduced lane 27 and was stopped in the top's route, since
+  its third ECO round was the one that failed port skew on top 44.
+- Flat timing passes by +0.051 ns of setup at the slow corner, from
+  `u_mbist_ctrl.scan_lane[0]` to the clock gate `_14743_`. With the Liberty
+  that sign-off reads, the same path reads +0.227 ns, as in the top's
+  sign-off, so the margin is the newer Liberty's alone.
+- The lane's useful skew puts 579 clock buffers on 185 registers and
+  spreads its clock arrivals over 0.848 ns; the top's ECO puts 50 on 18
+  registers.
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
 - A reset during an MBIST march is not specified.
