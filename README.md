@@ -188,6 +188,15 @@ signoff` of it gives the same verdicts.
 - The lane's useful skew puts 579 clock buffers on 185 registers and
   spreads its clock arrivals over 0.848 ns; the top's ECO puts 50 on 18
   registers.
+- Flat timing's hold at the fast corner is +0.030 ns, inside the lanes
+  (`code_value[165]` to `code_value[107]`), where the lane's own sign-off
+  reads +0.040 ns.
+- The lane's mutant run catches 26 of 30 on this machine, one over the bar;
+  the count moves with the proofs that finish in time.
+- The lane's floorplan plans its cells as 1.41 times the synthesized area
+  plus hold cells at the macro inputs; lane 27's cells came to 1.477 times,
+  5,972 um2 over that plan, with few hold cells at the macros
+  (`runs/area_split.rst`).
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
 - A reset during an MBIST march is not specified.
