@@ -714,7 +714,11 @@ if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
   set endpoints [lmap path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 \
     -endpoint_path_count 1 -sort_by_slack] {get_full_name [$path_end pin]}]
   foreach name $endpoints {
-    set pin [get_pins $name]
+    # An output port among the worst ends has no register to delay.
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
     set capture [get_cells -of_objects $pin]
     if {![string match "sg13g2_*df*" [get_property $capture ref_name]]} {
       continue

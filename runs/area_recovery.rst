@@ -186,10 +186,10 @@ known. Top 44's GDS, before the third round was run again, gave the same.
 What is not done
 ----------------
 
-No clean ``make signoff`` of commit 723da7b has run, so the layout is not
-yet release 1.1. The clean run of 5b2e873 reproduced lane 27 and was stopped
-before its top reached the round that top 44 showed failing. Top 45's third
-round was run by hand, with the command line that ``make`` gives it. Fewer
-than five north rows, narrower channels than 4.80 um and the lane's own
-growth were not tried, since the die meets the goal with 34,765 um2 to
-spare.
+A clean ``make signoff`` of commit 600cf0c, which holds 723da7b's flow, ran
+afterwards (:doc:`clean_build`). Its lane, lane 28, signs off; its top, top
+46, fails ``record`` alone, since the lane's placement did not repeat lane
+27's and the top's antenna repair then left three more diodes under an
+exception. So the layout is not yet release 1.1. Fewer than five north
+rows, narrower channels than 4.80 um and the lane's own growth were not
+tried, since the die meets the goal with 34,765 um2 to spare.

@@ -647,3 +647,23 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 369,700 of cells
      - :doc:`area_recovery`
+   * - lane 28
+     - lane
+     - clean ``make signoff`` of commit 600cf0c; lane 27's flow, but one flop mirrored otherwise by ``optimize_mirroring``, so the layout differs from there on; SIGNOFF PASS, and PASS with ``--record`` and ``--release``
+     - +0.324
+     - 0
+     - +0.041
+     -
+     - 0
+     - 584,787 (52.5%)
+     - :doc:`clean_build`
+   * - top 46
+     - top
+     - the same build's top, on lane 28's views; SIGNOFF FAIL on ``record`` alone (156 excepted endpoints against top 45's 150, three more antenna diodes in the fanout of ``scan_in`` in each of two modes); PASS with ``--record`` and ``--release``; every own check passes, flat timing +0.143 ns
+     - +0.299
+     - 0
+     - +0.107
+     -
+     - 0
+     - 372,251 of cells
+     - :doc:`clean_build`

@@ -10,33 +10,36 @@ holds the event builder, the output FIFO, the MBIST controller and the
 register port. Fourteen single-port SRAMs are tested by MBIST at speed, and
 every flop is on a scan chain.
 
-![routed top at 3.95 to 1 with its four lanes (top 45)](runs/zsd_top_eco.png)
+![routed top at 3.95 to 1 with its four lanes (top 46)](runs/zsd_top_eco.png)
 
-<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 27)" width="360">
+<img src="runs/zsd_lane_eco.png" alt="routed lane (lane 28)" width="360">
 
-**Status: the layout of release 1.1 (commit 723da7b) meets the die-area
-goal and passes sign-off at both levels with nothing pending, and every own
-check passes; a clean `make signoff` of that commit has not been run yet, so
-1.1 is not yet released.** The block is 5011.68 x 1270.08 um (3.95 to 1,
+**Status: a clean `make signoff` of commit 600cf0c gives SIGNOFF PASS on
+the lane and fails the top on `record` alone, so release 1.1 is not yet
+made.** The layout meets the die-area goal: 5011.68 x 1270.08 um (3.95 to 1,
 6.37 mm2 against at most 6.40 mm2), with lanes of 1243.20 x 910.98 um at
-52.4% utilization, 4.80 um apart, the FIFO macros under lanes 0 and 1 and
+52.5% utilization, 4.80 um apart, the FIFO macros under lanes 0 and 1 and
 the lanes read in pairs. Release 1.0 (commit 5c66658, tag `v1.0`) stays the
 last release: its top was 6.57 mm2 and not signed off on that goal.
 
-- The lane (lane 27) ends **SIGNOFF PASS**, and its `--release` run
-  passes (30 checks).
-- The top (top 45) ends **SIGNOFF PASS** once `runs/signoff.csv` holds its
-  figures, and its `--release` run passes (31 checks, `goals` and `record`
-  among them). `signoff/pending` is empty.
+- The clean build (lane 28, top 46; `runs/clean_build.rst`) ran from a
+  fresh clone with an empty build folder in 152 minutes. The lane ends
+  **SIGNOFF PASS**. The top passes 30 checks, `goals` among them, and fails
+  `record` on one figure: 156 endpoints under timing exceptions against the
+  150 recorded from top 45, an exact figure.
+- The build did not repeat top 45. OpenROAD's `optimize_mirroring` mirrored
+  one flop of the lane otherwise than in lane 27 (its order follows the
+  nets' addresses in memory), the lane's layout parted from there, and the
+  top's antenna repair left three more diodes on nets of `scan_in`, whose
+  inputs sign-off counts as endpoints under the scan ports' `set_max_delay`.
+- With lane 28's and top 46's figures recorded in `runs/signoff.csv`, both
+  levels pass `--release` (lane 30 checks, top 31), with `signoff/pending`
+  empty.
 - Flat timing of both levels together (`make flat-timing`) passes in every
-  mode at both corners, worst setup +0.051 ns and hold +0.030 ns. So do the
+  mode at both corners, worst setup +0.143 ns and hold +0.032 ns. So do the
   summed IR drop, the scan shift through all 20 chains, the four-state run,
-  the MBIST run on all 14 memories and the floorplan checks.
-- Lane 27 and top 45 were built stage by stage with `make` in working copies
-  of commits 5b2e873 and 723da7b (`runs/area_recovery.rst`). A fresh clone of
-  5b2e873 reproduced lane 27's final database bit for bit. Top 45 is top
-  44's `8_eco.odb` taken through 723da7b's third ECO round, which was run by
-  hand with make's own command line for it.
+  the MBIST run on all 14 memories, the floorplan checks, `make handoff` and
+  `make check-handoff`.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
@@ -45,35 +48,36 @@ strip, and were reviewed (`doc/design_review.rst`, C1 to C13).
 
 ## Targets and results
 
-Figures are from the sign-off runs of lane 27 and top 45
-(`runs/area_recovery.rst`), unless a row names another run. The flow, its
+Figures are from the clean build of commit 600cf0c, lane 28 and top 46
+(`runs/clean_build.rst`), and their sign-off runs, unless a row names
+another run. The flow, its
 views and the own checks time the cells with the kit's Liberty, sign-off
 with the flow platform's copy, an older revision that is faster on some arcs
 (Timing constraints, "Cell libraries").
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.275 ns (slow), hold +0.040 ns (fast); top: setup +0.227 ns (slow), hold +0.118 ns (fast), every mode | lane 27, top 45 |
-| flat timing across both levels | not negative in every mode and corner | passes: setup +0.051 ns (slow, `func` and `mbist`), hold +0.167 ns (slow) and +0.030 ns (fast); `shift` passes at both corners | `make flat-timing`, lane 27 with top 45 |
-| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.040 ns | lane 27 |
-| lane utilization | 52% | 52.4% placed (cells 391,838 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
-| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,680 placed | lane 27 |
-| die | about 4:1, at most 6,400,000 um2 | 5011.68 x 1270.08 um, 3.946 to 1, 6,365,235 um2; lane die 1,132,530 um2 against 1,150,000 | top 45, lane 27 |
-| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top; the kit's antenna deck without its diode term marks no gate over 200 in either GDS | lane 27, top 45 |
-| clock slew | 150 ps at the typical corner | lane 58.3 ps; top 119.9 ps | lane 27, top 45 |
-| port skew | 0.5 ns with macros | top 0.327 ns (slow, `func`) | top 45 |
-| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 27, top 45 |
-| static IR drop | 3% a rail | lane 0.142% (1.70 mV); top 0.150% (1.80 mV); added: VDD 0.177%, VSS 0.190% | lane 27, top 45, `make ir-total` |
-| power | | lane 15.18 mW on the top's bench (lane 24), 26.60 mW on its own bench (lane 27); top 134.92 mW with its four lanes at their own bench's activity | lane 24, lane 27, top 45 |
+| clock period, `core_clk` | 7.518 ns, setup and hold not negative | lane: setup +0.324 ns (slow), hold +0.041 ns (fast); top: setup +0.299 ns (slow), hold +0.107 ns (fast), every mode | lane 28, top 46 |
+| flat timing across both levels | not negative in every mode and corner | passes: setup +0.143 ns (slow, `func` and `mbist`), hold +0.143 ns (slow) and +0.032 ns (fast); `shift` passes at both corners | `make flat-timing`, lane 28 with top 46 |
+| hold at the macro pins (R10) | not negative at every corner | lane: hold passes at every corner, worst +0.041 ns | lane 28 |
+| lane utilization | 52% | 52.5% placed (cells 392,598 um2, macros 192,189 um2, core 1,114,459 um2) | `make check-floorplan-final` |
+| lane cells | about 16,000 | 21,061 synthesized (18,651 logic cells), 26,764 placed | lane 28 |
+| die | about 4:1, at most 6,400,000 um2 | 5011.68 x 1270.08 um, 3.946 to 1, 6,365,235 um2; lane die 1,132,530 um2 against 1,150,000 | top 46, lane 28 |
+| DRC, LVS, antenna | none | none at either level, the lane's GDS inside the top; the kit's antenna deck without its diode term marks two gates of one net inside the lane, at the input of buffer 0's SRAM, at a ratio of 207.6, under the 220 that may stand, and nothing else in the top's GDS | lane 28, top 46 |
+| clock slew | 150 ps at the typical corner | lane 57.1 ps; top 113.6 ps | lane 28, top 46 |
+| port skew | 0.5 ns with macros | top 0.306 ns (slow, `func`) | top 46 |
+| slew, capacitance, fanout | the kit's limits | no pin over at any corner | lane 28, top 46 |
+| static IR drop | 3% a rail | lane 0.141% (1.69 mV); top 0.157% (1.88 mV); added: VDD 0.177%, VSS 0.190% | lane 28, top 46, `make ir-total` |
+| power | | lane 15.18 mW on the top's bench (lane 24), 26.79 mW on its own bench (lane 28); top 135.78 mW with its four lanes at their own bench's activity | lane 24, lane 28, top 46 |
 | link words per cycle | at least 0.99 | 1.0000 (top's bench), 0.9993 (lane's bench) | bench run `workload` |
 | lane samples per cycle | at least 2 | 2.0000 | bench run `workload` |
 | DAQ words per cycle | at least 0.99 | 0.9945 | bench run `workload` |
 | MBIST cycles, all 14 memories | at most 20,000 | 5,795 | bench run `mbist`, `make mbist-final` |
-| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 27, top 45 |
-| mutants | 85% caught | lane 26 of 30 (86.7%), control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20. The lane's count moves with the proofs that finish in time (27 of 30 in release 1.0's run) | lane 27, top 45 |
+| coverage | 90% of lines and branches | lane 99.5% and 99.0%; top 99.2% and 98.3% | lane 28, top 46 |
+| mutants | 85% caught | lane 26 of 30 (86.7%) in the whole run and 27 of 30 (90%) in the `--release` run, control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 15 of 20. The lane's count moves with the proofs that finish in time | lane 28, top 46 |
 | scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 601, 601, 601, 600 in each lane; 710 in each of the top's; 4,970 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
-| sign-off | SIGNOFF PASS at both levels | lane 27: PASS, also with `--release`; top 45: PASS with `--record` and with `--release`, nothing pending | `runs/area_recovery.rst` |
+| sign-off | SIGNOFF PASS at both levels | lane 28: PASS, also with `--record` and `--release`; top 46: FAIL on `record` alone in the clean build, PASS with `--record` and with `--release`, nothing pending | `runs/clean_build.rst` |
 
 ## Using the repository
 
@@ -92,9 +96,10 @@ top, and holds the placed lane to its floorplan and scan targets.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 whole sign-off, lane first, then the own checks. It runs outside CI and took
-146 minutes from a fresh clone of release 1.0: the lane on four threads, the
-top on eight, the lane's sign-off run beside the top's build. On the machine
-of the 1.1 layout the lane alone took 95 minutes to its views.
+152 minutes from a fresh clone of commit 600cf0c on a machine of 15 cores:
+the lane on four threads, 83 minutes to its views, then the top on eight
+beside the lane's sign-off run. A sign-off run that fails stops it before
+the own checks.
 
 Other targets:
 
@@ -156,47 +161,53 @@ then `make handoff`. Rebuilt on another machine, its lane came out with
 391,001 um2 of cells against lane 26's 391,664 um2 (`runs/area_split.rst`),
 so its figures can differ slightly from the ones recorded.
 
-Release 1.1 is to be commit 723da7b or a later commit with the same flow. It
-recovers the die area and puts an antenna diode at each of the lane's
-inputs; the RTL, the benches and the constraints are those of 1.0
-(`runs/area_recovery.rst`). It becomes a release once a clean `make
-signoff` of it gives the same verdicts.
+Release 1.1 is to be a commit whose clean `make signoff` passes at both
+levels with the figures of `runs/signoff.csv`. Its layout recovers the die
+area and puts an antenna diode at each of the lane's inputs; the RTL, the
+benches and the constraints are those of 1.0 (`runs/area_recovery.rst`).
+The clean build of commit 600cf0c (lane 28, top 46) passes everything but
+the top's `record`, for a layout that the flow does not repeat
+(`runs/clean_build.rst`), so it is not the release.
 
-| figure | 1.0 (lane 26, top 43) | 1.1 layout (lane 27, top 45) |
+| figure | 1.0 (lane 26, top 43) | 1.1 layout, clean build of 600cf0c (lane 28, top 46) |
 |---|---|---|
 | die | 5132.16 x 1279.84 um, 4.01 to 1, 6,568,344 um2 | 5011.68 x 1270.08 um, 3.95 to 1, 6,365,235 um2 |
-| lane setup, hold | +0.281 ns, +0.040 ns | +0.275 ns, +0.040 ns |
-| top setup, hold | +0.176 ns, +0.108 ns | +0.227 ns, +0.118 ns |
-| flat timing setup, hold | +0.025 ns, +0.037 ns | +0.051 ns, +0.030 ns |
-| lane cells | 26,623 placed, 391,664 um2 | 26,680 placed, 391,838 um2 |
-| top cells | 372,255 um2 | 19,429 placed, 369,700 um2 |
-| power (benches' workload, typical corner) | lane 26.70 mW, top 134.74 mW | lane 26.60 mW, top 134.92 mW |
+| lane setup, hold | +0.281 ns, +0.040 ns | +0.324 ns, +0.041 ns |
+| top setup, hold | +0.176 ns, +0.108 ns | +0.299 ns, +0.107 ns |
+| flat timing setup, hold | +0.025 ns, +0.037 ns | +0.143 ns, +0.032 ns |
+| lane cells | 26,623 placed, 391,664 um2 | 26,764 placed, 392,598 um2 |
+| top cells | 372,255 um2 | 19,551 placed, 372,251 um2 |
+| power (benches' workload, typical corner) | lane 26.70 mW, top 134.74 mW | lane 26.79 mW, top 135.78 mW |
 | summed IR drop | VDD 0.178%, VSS 0.192% | VDD 0.177%, VSS 0.190% |
-| top port skew, clock slew | 0.434 ns, 117.0 ps | 0.327 ns, 119.9 ps |
-| antenna deck without its diode term | six gates over 200, worst 340.3 (top 43) | no gate over 200 (lane 27, top 45) |
-| sign-off | lane PASS; top OPEN on the die area | both PASS, also with `--release` |
+| top port skew, clock slew | 0.434 ns, 117.0 ps | 0.306 ns, 113.6 ps |
+| antenna deck without its diode term | six gates over 200, worst 340.3 (top 43) | two gates over 200, worst 207.6, inside the lane (lane 28, top 46) |
+| sign-off | lane PASS; top OPEN on the die area | lane PASS; top FAIL on `record` alone, PASS with `--record`; both PASS with `--release` |
 
 ## What is open
 
-- A clean `make signoff` of commit 723da7b has not been run. The clean run
-  of 5b2e873 reproduced lane 27 and was stopped in the top's route, since
-  its third ECO round was the one that failed port skew on top 44.
-- Flat timing passes by +0.051 ns of setup at the slow corner, from
-  `u_mbist_ctrl.scan_lane[0]` to the clock gate `_14743_`. With the Liberty
-  that sign-off reads, the same path reads +0.227 ns, as in the top's
-  sign-off, so the margin is the newer Liberty's alone.
-- The lane's useful skew puts 579 clock buffers on 185 registers and
-  spreads its clock arrivals over 0.848 ns; the top's ECO puts 50 on 18
+- No clean `make signoff` has yet passed at both levels. The clean build of
+  600cf0c failed the top's `record` (156 excepted endpoints against 150),
+  because `optimize_mirroring` in the lane's placement does not repeat from
+  run to run (`runs/clean_build.rst`). A rebuild of the same commit may give
+  lane 28 again or another layout; the flow has to drop that step, or
+  replace it with one that repeats, and then be built twice.
+- The useful-skew step of the ECO rounds stopped on an output port among
+  the worst path ends in a build without `optimize_mirroring`; it now skips
+  ports. Lane 28 and top 46 met no port there, so the change leaves them as
+  they are.
+- Flat timing's hold at the fast corner is +0.032 ns, inside the lanes
+  (`code_value[24]` to `code_value[3]`), where the lane's own sign-off
+  reads +0.041 ns.
+- The lane's useful skew puts 645 clock buffers on 201 registers and
+  spreads its clock arrivals over 0.856 ns; the top's ECO puts 47 on 18
   registers.
-- Flat timing's hold at the fast corner is +0.030 ns, inside the lanes
-  (`code_value[165]` to `code_value[107]`), where the lane's own sign-off
-  reads +0.040 ns.
-- The lane's mutant run catches 26 of 30 on this machine, one over the bar;
-  the count moves with the proofs that finish in time.
+- The lane's mutant run catches 26 or 27 of 30 on this machine, one or two
+  over the bar; the count moves with the proofs that finish in time.
 - The lane's floorplan plans its cells as 1.41 times the synthesized area
-  plus hold cells at the macro inputs; lane 27's cells came to 1.477 times,
-  5,972 um2 over that plan, with few hold cells at the macros
-  (`runs/area_split.rst`).
+  plus hold cells at the macro inputs; lane 28's cells came to 1.480 times,
+  6,732 um2 over that plan, with few hold cells at the macros
+  (`runs/area_split.rst`, on lane 27).
 - Sign-off's timing reads an older revision of the kit's Liberty than the
   flow does (Timing constraints, "Cell libraries").
+- The floorplan's aspect-ratio message prints its bounds to one decimal.
 - A reset during an MBIST march is not specified.
