@@ -104,8 +104,11 @@ set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup
 
 # Legal placement
+# No optimize_mirroring: it takes its candidates in the order of a hash table
+# keyed by the nets' addresses in memory, so two runs of one commit mirrored
+# 11,439 and 11,440 cells of the lane and the layouts parted from there. The
+# 1.3% of wire length that it gained is not worth a build that does not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -389,6 +389,10 @@ set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+set capacitance_margin 0.85
+if {[info exists ::env(ECO_CAPACITANCE_MARGIN)]} {
+  set capacitance_margin $::env(ECO_CAPACITANCE_MARGIN)
+}
 set hold_margin 0.03
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -411,6 +415,12 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 # it. So the cells' limits are taken 15% tighter for this scan: the kit's
 # cells have 2.507 ns at the slow corner and 0.3 pF for each unit of drive
 # (0.3 pF for _1, 1.2 pF for _4); the macros' own tighter limits stand.
+# A level may take the cells' capacitance limits tighter still with
+# ECO_CAPACITANCE_MARGIN (0.85 by default). On the top's long channel nets a
+# round's new route can add a quarter: a buf_1 driving 0.8 mm to a wire buffer
+# of top 47 read 0.218 pF of wire in its third round's parasitics, within 15%
+# of its limit, and 0.270 pF once that round had rerouted the net after moving
+# its load by 1.9 um, so that the sign-off read 310.2 fF against 300 fF.
 # Where a driver is over, a strong buffer beside it takes its loads more than
 # 100 um away, or all its loads if none is that far, so that the buffer
 # drives the long wire. Lane 18 stood that buffer at the far loads' centre,
@@ -439,7 +449,7 @@ proc electrical_violators {} {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       set drive 1
       regexp {^sg13g2_.*_([0-9]+)$} $master -> drive
-      if {[string match sg13g2_* $master] && $value <= 0.85 * 0.3 * $drive} {
+      if {[string match sg13g2_* $master] && $value <= $::capacitance_margin * 0.3 * $drive} {
         continue
       }
     }
@@ -519,7 +529,7 @@ proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
-set_max_capacitance [expr {0.85 * 0.3}] [current_design]
+set_max_capacitance [expr {$capacitance_margin * 0.3}] [current_design]
 set_max_transition [expr {0.85 * 2.507}] [current_design]
 set violators [electrical_violators]
 # Limits above every cell's give the cells' own back.
@@ -623,7 +633,7 @@ dict for {net_name entry} $plan {
     }
   }
 }
-puts "ECO: [llength $violators] pins within 15% of their limits or over, $electrical_buffer_count buffers"
+puts "ECO: [llength $violators] pins near their limits or over, $electrical_buffer_count buffers"
 
 # Fanout
 # Sign-off holds each driver to 8 loads, antenna diodes aside, and top 31's
