@@ -109,8 +109,57 @@ proc fresh_name {base} {
 }
 set name_serial 0
 
+# Chains of rebuffer cells
+# With ECO_REMOVE_CHAINS (the top), each rebuffer cell driven by another or
+# driving only another is taken out, as the route stage does with the
+# placement's (flow/top_route.tcl). The route stage's own repair strings them
+# too: top 48 kept 154 in chains, one of 17 on the builder's path from
+# release_timer[12] to candidate_key[37], 1.96 ns at the slow corner, and
+# after three ECO rounds, whose repair only resized cells there, flat timing
+# read -0.069 ns on it. They go before the incremental route starts, since
+# the global router crashed in removeNet when they went once it had routed
+# (a trial of the route stage after top 48). Their loads are then joined to their
+# nets again inside the incremental route, so that the merged nets are
+# routed globally anew; the repair below mends hold on the paths they leave.
+set chain_loads {}
+set chain {}
+if {[info exists ::env(ECO_REMOVE_CHAINS)] && $::env(ECO_REMOVE_CHAINS)} {
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      if {[$iterm getInst] ne $inst} {
+        lappend neighbours [[$iterm getInst] getName]
+      }
+    }
+    if {[llength [lsearch -all -glob $neighbours rebuffer*]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  foreach name $chain {
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chain_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $chain]} {
+    remove_buffers {*}$chain
+  }
+}
+puts "ECO: [llength $chain] rebuffer cells in chains taken out, [llength $chain_loads] loads"
+
 remove_fillers
 global_route -start_incremental
+foreach load $chain_loads {
+  lassign $load inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # Output ports driven by anything but a buffer
 # Scan stitching joins a chain's last flop to its scan_out port after the

@@ -149,3 +149,134 @@ ratio of 207.6 from Metal1 to Metal3 with no diode on the net. That is over
 200 and under the 220 that may stand. Lane 27's GDS gave no gate over 200,
 so this is the lane's new routing, not the top's wires. The deck lists only
 gates over 200.
+
+A flow that repeats: lane 29 and tops 47 to 49
+----------------------------------------------
+
+The working copy above went on from an empty build folder with
+``optimize_mirroring`` taken out of ``flow/place.tcl`` for both levels and
+the port skip in the useful-skew step. Its lane is lane 29 and its first top
+is top 47. The flow of commit b3461d5 and of the changes after it are this
+copy's.
+
+Lane 29 and its repeat
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 29's sign-off run with ``--record`` ends **SIGNOFF PASS**, 29 checks
+(``record`` writes the figures and is not compared): setup +0.162 ns
+(``bist_req`` to ``dir_bist_men``), hold +0.041 ns, 26,364 cells placed,
+389,584 um2 of cells, 52.20% utilization, 25.78 mW, IR drop 0.152%, clock
+slew 54.9 ps, and port skew 0.465 ns against 0.5 (``buf_bist_addr[3]`` at
+the slow corner, the thinnest margin of the lane). The useful-skew step put
+319 clock buffers in, against 645 in lane 28, and the wire is 1,810,167 um
+against lane 28's 1,816,540 um (sign-off's figures) on a placement that mirrors no cell.
+
+A second fresh clone of commit b3461d5, with ``build`` linked to another
+empty folder, ran ``make lane-eco lane-gds lane-views`` from 07:05 to 08:29
+(84 minutes) beside the tops below. Its ``1_synth.v``, ``2_floorplan.odb``,
+``3_pdn.odb``, ``4_1_global.odb``, ``4_place.odb``, ``5_cts.odb``,
+``6_route.odb``, ``6_final.odb``, ``7_eco.odb``, ``8_eco.odb`` and
+``9_eco.odb`` have the same SHA-256 checksums as lane 29's. So the lane now
+repeats from a fresh clone, to its last ECO round. The first working copy's
+lane rounds 7 and 8 also ran again under the later ``flow/signoff_eco.tcl``
+(the top's new settings are off at the lane) and came out with the same
+checksums.
+
+Top 47: one pin over its capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 47, on lane 29's views, reached its GDS and its ``--record`` run (``-j
+8``) ended **SIGNOFF FAIL** on ``electrical`` alone::
+
+    1 pins over; worst place9469/X 310.2 fF (at most 300)
+
+at the slow corner in all three modes. ``place9469`` is an ``sg13g2_buf_1``
+from the placement's repair that drives a wire buffer 0.8 mm away. The ECO's
+scan holds a cell to 85% of its capacitance limit (255 fF for a ``_1``
+cell). Its third round read 0.218 pF of wire on that net in the second
+round's SPEF, under the scan's bound, then moved the load by 1.9 um and
+routed the net again, and the sign-off read 0.270 pF of wire. Its other
+figures: setup +0.112 ns, hold +0.109 ns, 19,471 cells, 371,736 um2,
+131.63 mW, IR drop 0.214%, port skew 0.382 ns (``shift``).
+
+The top's ECO now holds its cells to 75% of their limits
+(``ECO_CAPACITANCE_MARGIN``, ``mk/zsd_signoff_eco.mk``). The lane keeps 85%.
+
+Top 48: flat timing misses setup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 48 is top 47's routed database through the three ECO rounds at 75%
+(81, 20 and 9 pins near their limits, 63, 15 and 8 buffers). Its ``--record``
+run ends **SIGNOFF PASS**, 30 checks: setup +0.076 ns
+(``release_timer[22]`` to ``candidate_key[37]``), hold +0.109 ns, 19,553
+cells, 373,086 um2, 131.66 mW, IR drop 0.210%, clock slew 112.9 ps, port
+skew 0.337 ns (``shift``), 150 excepted endpoints.
+
+Flat timing of lane 29 and top 48 (``make -j3 flat-timing`` on the record
+runs' folders) fails at the slow corner in ``func`` and ``mbist``::
+
+    func   slow      -0.069    -0.069     0.118     0.000  FAIL negative setup slack
+    mbist  slow      -0.069    -0.069     0.118     0.000  FAIL negative setup slack
+
+``shift`` passes, and hold passes at both corners (+0.036 ns at the fast
+corner). The failing path runs from ``release_timer[12]`` to
+``candidate_key[37]`` and holds a row of 17 ``rebuffer`` cells in series,
+1.96 ns at the slow corner, which the route stage's setup repair had left
+(top 48 has 154 ``rebuffer`` cells in such chains, top 46 had 189). The ECO
+rounds read the path with the kit's Liberty, as flat timing does: round 3
+started at -0.166 ns and its repair, which only resized three cells there,
+ended at -0.116 ns. Sign-off's older Liberty reads it 0.19 ns better. Top 46
+had flat timing +0.143 ns and the builder's ``candidate_key`` ends at +0.180
+ns, so the path has little margin in any layout.
+
+Taking the chains out at the route stage, once its repair has ended and
+before a second global route, was tried: the global router crashed in
+``GlobalRouter::removeNet`` as the first buffer went (segmentation fault),
+since it still follows the nets once it has routed them. The top's ECO now
+takes them out (``ECO_REMOVE_CHAINS``) before its incremental route starts,
+where no router follows the nets, and joins each of their loads to its net
+again inside the incremental route, so that the merged nets are routed anew.
+
+Top 49: the chains out, flat timing still misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 49 is top 47's routed database through the three ECO rounds of the
+flow as committed (75% capacitance bound and the chains taken out). The
+first round took out 154 ``rebuffer`` cells in chains and joined 178 loads
+to their nets again, with no crash; the rounds read setup at -0.452,
+-0.374 and -0.413 ns before their repair (kit's Liberty, sign-off's SPEF of
+the round before) and the third ended at -0.150 ns. The rounds put 63, 13
+and 9 buffers on pins near their limits. GDS at 10:49.
+
+Its ``--record`` run (``-j 8``) ends **SIGNOFF PASS**, 30 checks, and wrote
+lane 29's and top 49's figures to ``runs/signoff.csv``: setup +0.131 ns,
+hold +0.104 ns, 19,404 cells placed, 371,718 um2, 131.68 mW, IR drop
+0.211% (VSS), clock slew 112.9 ps, port skew 0.136 ns (slow, ``func``),
+146 excepted endpoints, mutants 28 of 30 (control 15 of 20), the largest
+macro-pin slew 0.555 ns against 0.595 ns.
+
+Flat timing of lane 29 and top 49 still fails at the slow corner::
+
+    func   slow      -0.085    -0.114     0.118     0.000  FAIL negative setup slack
+    mbist  slow      -0.085    -0.114     0.118     0.000  FAIL negative setup slack
+
+Hold passes (+0.034 ns at the fast corner), and so does ``shift``. Two ends
+miss: ``candidate_key[63]`` at -0.085 ns from ``release_timer[22]`` and
+``candidate_key[46]`` at -0.029 ns; the next three ``candidate_key`` ends
+stand at +0.006 to +0.029 ns. The failing path has no chain now. It goes
+through 27 cells, with weak drivers on long wires where the ECO's repair,
+which only resizes and takes no pin swaps at the top, left them: an
+``sg13g2_inv_1`` driving 48 fF (0.458 ns), an ``sg13g2_a22oi_1`` at 0.652
+ns with 0.649 ns of slew, an ``sg13g2_o21ai_1`` driving eight loads at
+1.002 ns of slew, then a row of eleven ``nand3_1`` and ``nand2`` cells of
+the key comparison. The launching ``release_timer[22]`` is clocked at 3.862
+ns and the capturing ``candidate_key[63]`` at 3.580 ns (in the next cycle),
+so the tree clocks the capture 0.282 ns before the launch.
+
+So taking the chains out gained sign-off 0.055 ns at the top and left flat
+timing where it was: the builder's key comparison is short of margin in
+this placement whatever the chains. Top 46, placed with
+``optimize_mirroring``, had these ends at +0.180 ns and more. The next step
+is at that path's cause, not in the ECO: the builder's placement, where the
+comparison's cells lie apart on long wires, or a stronger upsizing of the
+comparison's cells at the route stage.

@@ -41,6 +41,22 @@ last release: its top was 6.57 mm2 and not signed off on that goal.
   the MBIST run on all 14 memories, the floorplan checks, `make handoff` and
   `make check-handoff`.
 
+**The flow at the head of the repository is not that of 600cf0c.** It
+drops `optimize_mirroring`, holds the top's ECO to 75% of the cells'
+capacitance limits and takes the route stage's `rebuffer` chains out in the
+top's ECO (`runs/clean_build.rst`, "A flow that repeats"). It builds lane 29
+and top 49, whose figures are now in `runs/signoff.csv`:
+
+- Lane 29 repeats bit for bit from a second fresh clone to its last ECO
+  round, and ends **SIGNOFF PASS** (setup +0.162 ns, hold +0.041 ns, port
+  skew 0.465 ns against 0.5).
+- Top 49 ends **SIGNOFF PASS** (setup +0.131 ns, hold +0.104 ns), and the
+  summed IR drop, `dft-final` and the floorplan checks pass on it.
+- **Flat timing of lane 29 and top 49 fails**: -0.085 ns at the slow corner
+  in `func` and `mbist`, at the event builder's `candidate_key[63]`. So this
+  flow is not signed off, no clean `make signoff` of it has run, and the
+  table below still gives lane 28 and top 46.
+
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
 13-bit `cfg_wdata` are such a change, for the count of nets across the
@@ -188,9 +204,12 @@ the top's `record`, for a layout that the flow does not repeat
 - No clean `make signoff` has yet passed at both levels. The clean build of
   600cf0c failed the top's `record` (156 excepted endpoints against 150),
   because `optimize_mirroring` in the lane's placement does not repeat from
-  run to run (`runs/clean_build.rst`). A rebuild of the same commit may give
-  lane 28 again or another layout; the flow has to drop that step, or
-  replace it with one that repeats, and then be built twice.
+  run to run (`runs/clean_build.rst`). The flow now drops it and the lane
+  repeats, but the top it then builds (top 49) fails flat timing by
+  0.085 ns at the builder's `candidate_key` comparison, whose cells the
+  placement spreads on long wires with weak drivers; top 46 had those ends
+  at +0.180 ns. That path has to be mended at its cause, then the flow
+  built once, recorded and built clean.
 - The useful-skew step of the ECO rounds stopped on an output port among
   the worst path ends in a build without `optimize_mirroring`; it now skips
   ports. Lane 28 and top 46 met no port there, so the change leaves them as
