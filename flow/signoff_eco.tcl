@@ -581,6 +581,47 @@ proc location {iterm} {
 set_max_capacitance [expr {$capacitance_margin * 0.3}] [current_design]
 set_max_transition [expr {0.85 * 2.507}] [current_design]
 set violators [electrical_violators]
+# Slow edges on paths near their setup margin
+# With ECO_PATH_SLEW (the top), a cell output whose slew is over that figure
+# while its setup slack is under ECO_PATH_SLACK (0.5 ns by default) counts as
+# over its limit too, so a buffer beside it takes its far loads as above.
+# repair_timing cannot buffer with the sign-off's parasitics loaded (RSZ-0075)
+# and the builder's slowest cells have no larger size. Top 49's final
+# database, timed on its sign-off parasitics with the kit's Liberty, had
+# o21ai_1 cells at 1.0 to 1.74 ns of slew on the builder's candidate_key
+# paths, where flat timing read -0.085 ns, and a nand3_1 driving 135 fF at
+# 1.83 ns of slew took 1.48 ns on the path that candidate_key[63] launches,
+# which left it too little onward slack for a clock buffer of useful skew.
+set path_slew_count 0
+if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) ne ""} {
+  set path_slack 0.5
+  if {[info exists ::env(ECO_PATH_SLACK)]} {
+    set path_slack $::env(ECO_PATH_SLACK)
+  }
+  set_max_transition $::env(ECO_PATH_SLEW) [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name limit value]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"
+        || ![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]
+        || [lsearch -exact $violators $name] >= 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack >= $path_slack} {
+      continue
+    }
+    lappend violators $name
+    incr path_slew_count
+    puts [format "ECO: %s slew %.3f ns, setup slack %.3f ns" $name $value $slack]
+  }
+}
+puts "ECO: $path_slew_count outputs over ECO_PATH_SLEW near their setup margin"
 # Limits above every cell's give the cells' own back.
 set_max_capacitance 10.0 [current_design]
 set_max_transition 10.0 [current_design]

@@ -60,8 +60,12 @@ $(eval $(call signoff_eco,zsd_lane,build/zsd_lane/8_eco.odb,,,$(LANE_ECO_ENV),bu
 # Its cells' capacitance is held to 75% of their limits, since its rounds'
 # routes lengthen long channel nets, and the route stage's rebuffer chains
 # are taken out (flow/signoff_eco.tcl).
+# A cell output over 0.75 ns of slew, a tenth of the clock period, with under
+# 0.5 ns of setup slack gets a buffer beside it: top 49's builder kept o21ai_1
+# and nand3_1 cells at 1.0 to 1.8 ns on its candidate_key paths, and flat
+# timing read -0.085 ns at candidate_key[63].
 TOP_ECO_ENV := LANE_VIEWS=$(TOP_LANE_VIEWS) ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.10 ECO_REPAIR_DESIGN=0 ECO_NET_REPAIR=1 \
-  ECO_USEFUL_SKEW=1 ECO_PIN_SWAP=0 ECO_CAPACITANCE_MARGIN=0.75 ECO_REMOVE_CHAINS=1
+  ECO_USEFUL_SKEW=1 ECO_PIN_SWAP=0 ECO_CAPACITANCE_MARGIN=0.75 ECO_REMOVE_CHAINS=1 ECO_PATH_SLEW=0.75 ECO_PATH_SLACK=0.5
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/6_route.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/6_shift.odb,7_eco,eco_parasitics))
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV),build/zsd_top/7_eco.odb,8_eco,eco2_parasitics))
 # A third round on the second's parasitics repairs what the second round's

@@ -18,16 +18,16 @@ zsd_top,bench_daq_words_per_cycle,0.9945
 zsd_top,bench_lane_samples_per_cycle,2
 zsd_top,bench_link_words_per_cycle,1
 zsd_top,bench_mbist_cycles,5795
-zsd_top,cell_area_um2,371718
+zsd_top,cell_area_um2,373039
 zsd_top,core_area_um2,6.31523e+06
 zsd_top,die_area_um2,6.36523e+06
-zsd_top,excepted_endpoints,146
+zsd_top,excepted_endpoints,148
 zsd_top,exceptions,8
-zsd_top,hold_slack_ns,0.104129
+zsd_top,hold_slack_ns,0.113632
 zsd_top,max_delays_ns,26
 zsd_top,period_ns,7.518
-zsd_top,power_mw,131.681
-zsd_top,setup_slack_ns,0.131143
+zsd_top,power_mw,131.707
+zsd_top,setup_slack_ns,0.427081
 zsd_top,synth_cells,11189
-zsd_top,timed_endpoints,28157
-zsd_top,wire_length_um,2.78664e+06
+zsd_top,timed_endpoints,28159
+zsd_top,wire_length_um,2.78485e+06
