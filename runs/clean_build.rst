@@ -280,3 +280,68 @@ this placement whatever the chains. Top 46, placed with
 is at that path's cause, not in the ECO: the builder's placement, where the
 comparison's cells lie apart on long wires, or a stronger upsizing of the
 comparison's cells at the route stage.
+
+Top 50: slews bounded near the setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause of top 49's miss is in the slews, not in the placement alone.
+Top 49's final database was timed with its sign-off SPEF and the kit's
+Liberty in one OpenROAD session of the top alone, which reads the same
+-0.085 ns at ``candidate_key[63]`` and -0.029 ns at ``candidate_key[46]`` as
+flat timing. So the 0.216 ns between sign-off's +0.131 ns and flat timing's
+-0.085 ns on that path is the Liberty revision's, not the lanes' context's
+or the parasitics': sign-off's path report has the same cells and loads,
+each stage 3 to 5% faster. In it, 637 driving pins (lane outputs among them) stand over
+0.75 ns of slew, under the kit's limit of 2.507 ns at the slow corner, and
+those with less than 0.5 ns of setup slack are mostly single-size cells
+(``o21ai_1``, ``a22oi_1``, ``a221oi_1``, ``nand3_1``) and ``buf_1``:
+``o21ai_1`` outputs at 1.00 to 1.74 ns on the ``candidate_key`` paths
+(``_07641_``, ``_07566_``, ``_07595_``, ``_07539_``), and a ``nand3_1``
+(``_11673_``) driving 135 fF at 1.83 ns, which took 1.48 ns on the path that
+``candidate_key[63]`` launches to ``last_event[14]``. That path left the
+register 0.535 ns of onward slack, too little for the useful-skew step
+(which asks for the setup margin and 0.3 ns). The ECO's ``repair_timing``
+cannot buffer with the sign-off's parasitics loaded (``RSZ-0075
+makeBufferedNet failed`` on the drivers of its worst path in top 49's
+third round), ``o21ai``, ``a22oi``, ``nand3`` and ``xnor2`` have one size in the
+kit, and the ECO's electrical scan only looks past 85% of the kit's slew
+limit.
+
+So the top's rounds now count a cell output over 0.75 ns of slew (a tenth
+of the clock period) with less than 0.5 ns of setup slack as over its limit
+(``ECO_PATH_SLEW``, ``ECO_PATH_SLACK``, ``mk/zsd_signoff_eco.mk``), and the
+electrical scan puts its buffer beside it for its far loads, as it does for
+a driver over its capacitance. The lane's rounds are unchanged.
+
+Top 50 is top 47's routed database through the three rounds of commit
+53e7c87. The rounds found 39, 26 and 3 such outputs and put in 102, 34 and 5
+buffers in all; their readings before repair were -0.452, -0.305 and -0.105
+ns (top 49: -0.452, -0.374 and -0.413), and the third round's useful-skew
+step could now give ``candidate_key[63]`` two clock buffers. GDS at 16:23.
+
+Its ``--record`` run (``-j 8``) ends **SIGNOFF PASS**, 30 checks, and wrote
+top 50's figures to ``runs/signoff.csv``: setup +0.427 ns, hold +0.114 ns,
+19,460 cells placed, 373,039 um2, 131.71 mW, IR drop 0.212%, clock slew
+111.3 ps, port skew 0.350 ns, 148 excepted endpoints, mutants 28 of 30
+(control 15 of 20). Flat timing of lane 29 and top 50 passes in every mode
+at both corners::
+
+    func   slow       0.126     0.000     0.118     0.000  pass
+    mbist  slow       0.126     0.000     0.118     0.000  pass
+    shift  slow      14.254     0.000     0.118     0.000  pass
+    func   fast       1.543     0.000     0.036     0.000  pass
+    mbist  fast       1.543     0.000     0.036     0.000  pass
+    shift  fast      20.087     0.000     0.036     0.000  pass
+
+Its worst setup is now inside lane 0 (``u_resolver.g_pair[0].select[0]`` to
+``token_codes[23]``). The top alone, timed as above, reads +0.225 ns at
+``fetch_mask[29]`` and +0.375 ns at ``candidate_key[63]``.
+
+A wider setting was tried beside top 50 on a copy of the same build folder
+and working copy: outputs over 0.6 ns with under 0.8 ns of setup slack. Its
+first round found 131 outputs and put in 194 buffers and 21 useful-skew
+clock buffers; the second round read -0.425 ns before its repair, against
+top 50's -0.305 ns, and put in 50 more buffers. Its detailed route then ran
+80 minutes, still at 13 violations in its eighth iteration, and was stopped
+to leave the cores to a clean build of 53e7c87. The setting committed is top
+50's.

@@ -667,3 +667,53 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 372,251 of cells
      - :doc:`clean_build`
+   * - lane 29
+     - lane
+     - 600cf0c's flow without ``optimize_mirroring`` (commit b3461d5), from an empty build folder; SIGNOFF PASS with ``--record``; a second fresh clone repeats it bit for bit to ``9_eco.odb``
+     - +0.162
+     - 0
+     - +0.041
+     -
+     - 0
+     - 581,773 (52.2%)
+     - :doc:`clean_build`
+   * - top 47
+     - top
+     - on lane 29's views, to GDS; SIGNOFF FAIL on ``electrical`` alone (``place9469/X`` 310.2 fF against 300 fF)
+     - +0.112
+     - 0
+     - +0.109
+     -
+     - 0
+     - 371,736 of cells
+     - :doc:`clean_build`
+   * - top 48
+     - top
+     - top 47's route through three ECO rounds at 75% of the cells' capacitance limits; SIGNOFF PASS with ``--record``; flat timing -0.069 ns at ``candidate_key[37]`` (a chain of 17 ``rebuffer`` cells)
+     - +0.076
+     - 0
+     - +0.109
+     -
+     - 0
+     - 373,086 of cells
+     - :doc:`clean_build`
+   * - top 49
+     - top
+     - top 47's route through the rounds with the ``rebuffer`` chains taken out (commit 6975031); SIGNOFF PASS with ``--record``; flat timing -0.085 ns at ``candidate_key[63]``
+     - +0.131
+     - 0
+     - +0.104
+     -
+     - 0
+     - 371,718 of cells
+     - :doc:`clean_build`
+   * - top 50
+     - top
+     - top 47's route through the rounds of commit 53e7c87, which buffer outputs over 0.75 ns of slew within 0.5 ns of the setup margin; SIGNOFF PASS with ``--record``; flat timing passes, +0.126 ns
+     - +0.427
+     - 0
+     - +0.114
+     -
+     - 0
+     - 373,039 of cells
+     - :doc:`clean_build`

@@ -52,10 +52,15 @@ and top 49, whose figures are now in `runs/signoff.csv`:
   skew 0.465 ns against 0.5).
 - Top 49 ends **SIGNOFF PASS** (setup +0.131 ns, hold +0.104 ns), and the
   summed IR drop, `dft-final` and the floorplan checks pass on it.
-- **Flat timing of lane 29 and top 49 fails**: -0.085 ns at the slow corner
-  in `func` and `mbist`, at the event builder's `candidate_key[63]`. So this
-  flow is not signed off, no clean `make signoff` of it has run, and the
-  table below still gives lane 28 and top 46.
+- Flat timing of lane 29 and top 49 fails: -0.085 ns at the slow corner
+  in `func` and `mbist`, at the event builder's `candidate_key[63]`.
+- Commit 53e7c87 has the top's ECO buffer every cell output over 0.75 ns of
+  slew within 0.5 ns of its setup margin. Top 50, top 47's route through
+  those rounds, ends **SIGNOFF PASS** with `--record` (setup +0.427 ns,
+  hold +0.114 ns), and flat timing of lane 29 and top 50 passes in every
+  mode (setup +0.126 ns, hold +0.036 ns). `runs/signoff.csv` holds lane
+  29's and top 50's figures. No clean `make signoff` of 53e7c87 has ended in
+  this record, so the table below still gives lane 28 and top 46.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
