@@ -343,5 +343,62 @@ first round found 131 outputs and put in 194 buffers and 21 useful-skew
 clock buffers; the second round read -0.425 ns before its repair, against
 top 50's -0.305 ns, and put in 50 more buffers. Its detailed route then ran
 80 minutes, still at 13 violations in its eighth iteration, and was stopped
-to leave the cores to a clean build of 53e7c87. The setting committed is top
+to leave the cores to the clean build below. The setting committed is top
 50's.
+
+Release 1.1: clean build of 53e7c87
+-----------------------------------
+
+A fresh clone of commit 53e7c87, with ``build`` linked to an empty folder,
+ran ``make signoff`` alone from 16:38 to 20:16 (218 minutes) on this
+machine (15 cores), with no restart and no step by hand, and exited 0. The
+lane reached its views at 18:18 (100 minutes, against 84 for the second
+clone of b3461d5: for its first 40 minutes it ran beside top 50's record
+and flat timing, the wider trial and two ``--release`` runs on the working
+build of lane 29 and top 50), its sign-off ended beside the top's build, the top reached its GDS at 19:55, and its
+sign-off and the own checks followed.
+
+- The lane is lane 29 again: ``1_synth.v`` through ``9_eco.odb`` and its LEF and
+  Liberty views of each corner have the same SHA-256 checksums as lane 29's,
+  and its GDS has the same bytes but for the dates in its library and cell
+  headers.
+- The top is top 50 again: ``1_synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``,
+  ``4_place.odb``, ``5_cts.odb``, ``6_route.odb``, ``6_shift.odb``, the
+  three ECO databases and ``10_jogs.odb`` have the same SHA-256 checksums as
+  top 50's (whose stages up to ``6_shift.odb`` are top 47's), and its GDS
+  has the same bytes but for those dates.
+- Lane 29 ends **SIGNOFF PASS**, 30 checks passed, ``record`` 17 of 17 within 2% of the
+  recorded figures, mutants 26 of 30 (86.7%), control 20 of 20.
+- Top 50 ends **SIGNOFF PASS**, 31 checks passed, ``levels`` and ``goals`` among them,
+  ``record`` 19 of 19.
+- The own checks all pass: flat timing in every mode at both corners (setup
+  +0.126 ns at the slow corner, hold +0.118 ns slow and +0.036 ns fast); the
+  summed IR drop, ``VDD`` 0.198% and ``VSS`` 0.212%; the chain map, 20
+  chains of 12,452 flops, the longest 710, with 4,970 bits shifted through
+  each and no mismatch; four-state over 904 cycles on the RTL and the final
+  netlists; MBIST in 5,795 cycles on all 14 memories, each planted fault
+  found in 5,988; and both floorplan checks (the lane placed at 52.2%).
+
+The two ``--release`` runs on the working build passed at the lane (30
+checks) and, at the top, every check but ``levels``, which read that build
+folder's whole lane run of 05:48, lane 29 judged against lane 27's
+recorded power (25.78 mW against 26.60 within 0.53) and so a FAIL on
+``record``. The release runs that
+count are these: on the clean build folder, ``signoff run --release`` passed at both
+levels (the lane 30 checks, ``record`` 17 of 17, mutants 26 of 30, control
+20 of 20; the top 31 checks, ``levels`` and ``record`` 19 of 19 among them,
+mutants 28 of 30, control 15 of 20; ``signoff/pending`` empty), ``make handoff`` wrote both levels' views and ``make
+check-handoff`` passed (19,466 instances, none without a timing view, in each of the three modes). ``make memory-list``, ``make outline``,
+``make clock-report-final`` and ``make images`` regenerated the memory list,
+the outline and the layout pictures: the chain map's lane chains are as they were and
+the top's four chains end on other flops, the memory list has the FIFO
+macros' new port timing, and the outline is unchanged.
+
+The kit's antenna deck without its diode term (``signoff help closing``,
+ihp-sg13g2) ran with KLayout on two threads on lane 29's GDS (6 minutes)
+and on top 50's GDS with the lane's GDS in each lane instance (12 minutes),
+both from the working build above, whose GDS files are the clean build's
+(same bytes but for the dates of their library and cell headers). Both mark the same two gates, in the lane cell at (400.6, 352.2)
+and (400.6, 354.3) um, at a cumulative ratio of 211.2 from Metal1 to Metal4
+with no diode on the net: over 200 and under the 220 that may stand. The
+top's own wires add none.

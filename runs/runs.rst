@@ -669,7 +669,7 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - :doc:`clean_build`
    * - lane 29
      - lane
-     - 600cf0c's flow without ``optimize_mirroring`` (commit b3461d5), from an empty build folder; SIGNOFF PASS with ``--record``; a second fresh clone repeats it bit for bit to ``9_eco.odb``
+     - 600cf0c's flow without ``optimize_mirroring`` (commit b3461d5), from an empty build folder; SIGNOFF PASS with ``--record``; a second fresh clone repeats it bit for bit to ``9_eco.odb``; the clean build of 53e7c87 (release 1.1) repeats it again and ends SIGNOFF PASS, and PASS with ``--release``
      - +0.162
      - 0
      - +0.041
@@ -709,7 +709,7 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - :doc:`clean_build`
    * - top 50
      - top
-     - top 47's route through the rounds of commit 53e7c87, which buffer outputs over 0.75 ns of slew within 0.5 ns of the setup margin; SIGNOFF PASS with ``--record``; flat timing passes, +0.126 ns
+     - top 47's route through the rounds of commit 53e7c87, which buffer outputs over 0.75 ns of slew within 0.5 ns of the setup margin; SIGNOFF PASS with ``--record``; flat timing passes, +0.126 ns; the clean build of 53e7c87 (release 1.1) repeats it bit for bit and ends SIGNOFF PASS, and PASS with ``--release``
      - +0.427
      - 0
      - +0.114
