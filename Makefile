@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 KIT := flow/kit.tcl flow/load.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all lane top abstract study ci ci-function ci-function-zsd_lane ci-function-zsd_top ci-flow ci-early check-floorplan check-floorplan-final strip-demand images clean FORCE
+.PHONY: all lane top abstract study ci ci-cases ci-function ci-function-zsd_lane ci-function-zsd_top ci-flow ci-early check-floorplan check-floorplan-final strip-demand images clean FORCE
 all: top
 
 # Stamps
@@ -137,7 +137,18 @@ build/zsd_lane/study/%/synth_stat.txt: build/zsd_lane/study/%/zsd_pkg.sv $(RTL) 
 # of the placed lane and the synthesized top; the flow's own checks follow.
 SIGNOFF := signoff run -j 4
 # The levels' runs are independent, so make -j3 runs them side by side.
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-cases ci-flow ci-early
+
+# Top cases that the sign-off bench runs inside the case mended, each on its own
+CI_CASES := mbist_stopped_lane mbist_stopped_enable mbist_enable_march directory_rate hunt_window
+
+ci-cases:
+	@mkdir -p build/ci/cases
+	@status=0; for name in $(CI_CASES); do \
+	  BENCH_OUT=build/ci/cases tb/run.sh $$name > build/ci/cases/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' build/ci/cases/$$name.log && ! grep -q '^BENCH FAIL' build/ci/cases/$$name.log; then \
+	    echo "$$name: BENCH PASS"; else echo "$$name: FAIL"; grep '^BENCH' build/ci/cases/$$name.log | head -3; status=1; fi; \
+	done; exit $$status
 
 ci-function: ci-function-zsd_lane ci-function-zsd_top
 

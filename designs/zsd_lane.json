@@ -47,7 +47,9 @@
       "+test=enable",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40"
+      "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40",
+      "+test=hunt_window",
+      "+test=mbist_freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=wrap",
+      "+test=mended",
       "+test=escape",
       "+test=daq_stall",
       "+test=malformed",

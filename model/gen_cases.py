@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zsd_model import (  # noqa: E402
-    BLOCK_ID, Block, Builder, CodeTable, ERROR_TABLE_WRITE, LANE_BASE1, LANE_CTRL, LANE_ERRORS,
-    LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, MAX_CODE_BITS, TOP_BIST_FAIL,
+    BLOCK_ID, Block, Builder, CodeTable, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
+    LANE_ERRORS, LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, MAX_CODE_BITS, TOP_BIST_FAIL,
     TOP_ERRORS, TOP_EVENT_COUNT, TOP_ID, TOP_LAST_EVENT, TOP_STATUS, encode_event,
     lane_address, residuals_of, samples_of, zigzag)
 
@@ -624,9 +624,11 @@ def case_basic(spc):
     return s.end()
 
 
-def case_wrap(spc):
+def case_wrap(spc, s=None):
     """Event numbers across 65535, a lane that drops 65535, a skipped event, discarded fragments."""
-    s = Scenario("wrap", 2202, spc)
+    own = s is None
+    if own:
+        s = Scenario("wrap", 2202, spc)
     rng = s.rng
     tables = standard_tables(rng)
     start(s, tables)
@@ -660,7 +662,7 @@ def case_wrap(spc):
     s.read(TOP_LAST_EVENT)
     s.read(TOP_EVENT_COUNT)
     s.read(TOP_ERRORS)
-    return s.end()
+    return s.end() if own else s
 
 
 def pair_items(codes, spc):
@@ -1847,9 +1849,296 @@ def case_workload(spc):
     return s.end()
 
 
+def case_mbist_stopped_lane(spc, s=None):
+    """MBIST started while lane 0 holds two events and lane 1, which the builder waits for, is behind
+    the stop event and then stops at a later header with both buffers empty."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_stopped_lane", 15115, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start(s, tables, enabled=(0, 1))
+    for event in (1, 2, 3):
+        _, last = s.send(0, event, random_blocks(rng, tables[0], 3))
+    s.send(1, 1, random_blocks(rng, tables[1], 3))
+    s.wait_built()
+    s.wait_words(0, last + 1)
+    s.wait(40)
+    s.lane_read(0, LANE_STATUS, 3 << 16 | 0x35, 0xFFFF003F)
+    s.lane_read(1, LANE_STATUS, 1 << 16 | 0x05, 0xFFFF003F)
+
+    # the stop event is 3, and lane 1 waits for its link
+    s.wait(1000)
+    s.mbist()
+    s.wait(200)
+    s.lane_read(1, LANE_STATUS, 1 << 16 | 0x05, 0xFFFF000F)
+    s.read(TOP_STATUS, 0x0100, 0x0700)
+    s.wait(300)
+
+    # lane 1 stops at event 5, so events 2 and 3 go without it before the march
+    s.pause(1)
+    s.send(1, 5, random_blocks(rng, tables[1], 3))
+    s.pause(0)
+    for event in (4, 5):
+        s.send(0, event, random_blocks(rng, tables[0], 3))
+    s.go(1)
+    s.go(0)
+    s.wait_events(3)
+    s.lane_read(0, LANE_STATUS, 3 << 16 | 0x0F, 0xFFFF003F)
+    s.lane_read(1, LANE_STATUS, 1 << 16 | 0x0F, 0xFFFF003F)
+    for i in (2, 3):
+        s.lane_read(i, LANE_STATUS, 0x0A, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x11C3, 0x1FFF)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 3)
+    s.read(TOP_EVENT_COUNT, 3)
+
+    # events 4 and 5 after the run, then traffic goes on
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+    s.wait_built()
+    for event in (6, 7):
+        send_round(s, event, lanes=(0, 1), blocks=3)
+    s.wait_built()
+    for i in (0, 1):
+        s.lane_read(i, LANE_STATUS, 7 << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    return s.end() if own else s
+
+
+def case_mbist_stopped_enable(spc, s=None):
+    """MBIST stops lane 3, disabled with no header since reset, at once. Lane 3 is enabled while lane 1
+    finishes the stop event: it stays stopped and the event is built without it."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_stopped_enable", 16116, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start(s, tables, enabled=(0, 1))
+    for event in range(1, 5):
+        send_round(s, event, lanes=(0, 1), blocks=3)
+    s.wait_built()
+
+    # lane 0 takes all of event 5, lane 1 its first three words
+    _, last = s.send(0, 5, random_blocks(rng, tables[0], 3))
+    s.send(1, 5, random_blocks(rng, tables[1], 3), pause_at=3)
+    s.wait_pause(1)
+    s.wait_words(0, last + 1)
+    s.wait(40)
+    for i in (0, 1):
+        s.lane_read(i, LANE_STATUS, 5 << 16 | 0x05, 0xFFFF000F)
+    s.lane_read(3, LANE_STATUS, 0x02, 0xFFFF003F)
+
+    # Link 3 brings event 6 rather than 5, so that the DAQ words are those of a run without MBIST,
+    # where lane 3 would offer event 6 and show late in event 5.
+    s.mbist()
+    s.wait(10)
+    s.enable(3)
+    s.pause(3)
+    s.send(3, 6, random_blocks(rng, tables[3], 3))
+    s.go(3)
+    s.go(1)
+    s.wait_events(5)
+    s.lane_read(3, LANE_STATUS, 0x0F, 0xFFFF003F)
+    for i in (0, 1):
+        s.lane_read(i, LANE_STATUS, 5 << 16 | 0x0F, 0xFFFF003F)
+    s.lane_read(2, LANE_STATUS, 0x0A, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x114B, 0x1FFF)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 5)
+
+    # lane 3 takes event 6 after the run
+    for i in (0, 1):
+        s.pause(i)
+        s.send(i, 6, random_blocks(rng, tables[i], 3))
+    send_round(s, 7, lanes=(0, 1, 3), blocks=3)
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+    release(s, (0, 1))
+    s.wait_built()
+    s.lane_read(3, LANE_STATUS, 7 << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    return s.end() if own else s
+
+
+def case_mbist_enable_march(spc, s=None):
+    """A disabled lane behind the stop event, enabled during the march, stays stopped until the run
+    ends. It then takes its held event, which is not later than the last event and is discarded."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_enable_march", 17117, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start(s, tables, enabled=(0, 1, 2))
+    for event in range(1, 4):
+        send_round(s, event, lanes=(0, 1, 2), blocks=3)
+    s.pause(2)
+    s.wait_built()
+    s.enable(2, False)
+    s.poll(lane_address(2, LANE_STATUS), 0x2, 0x7)
+
+    # lane 2 holds the header of event 4 while events 4 and 5 are built without it
+    _, last = s.send(2, 4, random_blocks(rng, tables[2], 3))
+    s.go(2)
+    for event in (4, 5):
+        send_round(s, event, lanes=(0, 1), blocks=3)
+    for i in range(3):
+        s.pause(i)
+    s.wait_built()
+    s.lane_read(2, LANE_STATUS, 3 << 16 | 0x02, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x10C3, 0x1FFF)
+
+    # enable in the march
+    s.mbist()
+    s.wait(1500)
+    s.enable(2)
+    s.wait(30)
+    s.lane_read(2, LANE_STATUS, 3 << 16 | 0x0F, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x1187, 0x1FFF)
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+
+    # event 4 of lane 2 is discarded once the run is over
+    s.wait_words(2, last + 1)
+    s.wait(40)
+    s.lane_read(2, LANE_STATUS, 4 << 16 | 0x05, 0xFFFF000F)
+    for event in (6, 7):
+        send_round(s, event, lanes=(0, 1, 2), blocks=3)
+    release(s, (0, 1, 2))
+    s.wait_built()
+    s.read(TOP_ERRORS)
+    s.write(TOP_ERRORS, 0x4)
+    s.read(TOP_ERRORS, 0)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    return s.end() if own else s
+
+
+def even_table(rng, spc):
+    """Codes of the lengths that put exactly spc code starts in every word, and no others."""
+    lengths = sorted(dense_lengths(spc) * 4)
+    return CodeTable(lengths, rng.sample(range(4096), len(lengths)), rng.randrange(len(lengths)))
+
+
+def even_blocks(rng, table, spc, blocks):
+    """Blocks of four payload words, each word holding exactly spc codes."""
+    pattern = word_pattern(table, spc)
+    out = []
+    for channel in rng.sample(range(32), blocks):
+        zigzags = []
+        for k in range(4 * spc):
+            length = pattern[k % spc]
+            choices = [i for i, n in enumerate(table.lengths) if n == length and i != table.escape]
+            zigzags.append(table.values[rng.choice(choices)])
+        out.append(Block(channel, samples_of(zigzags), rng.randint(0, 32 - 4 * spc)))
+    return out
+
+
+def case_directory_rate(spc, s=None):
+    """One lane fed a word a cycle closes a block every five cycles while the builder reads its other
+    buffer: the link must still take a word a cycle. Lane 0 takes events of 32 blocks, then lane 1
+    events of 8 blocks."""
+    own = s is None
+    if own:
+        s = Scenario("directory_rate", 18118, spc)
+    rng = s.rng
+    tables = [even_table(rng, spc) for _ in range(4)]
+    start(s, tables, enabled=(0,))
+    for event in range(1, 17):
+        s.send(0, event, even_blocks(rng, tables[0], spc, 32), many=True)
+    s.wait_built()
+    s.read(TOP_ERRORS, 0)
+
+    # lane 1 alone
+    s.mark(2)
+    s.enable(0, False)
+    s.pause(1)
+    for event in range(17, 65):
+        s.send(1, event, even_blocks(rng, tables[1], spc, 8), many=True)
+    s.enable(1)
+    s.go(1)
+    s.wait_built()
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    for i in (0, 1):
+        s.lane_read(i, LANE_ERRORS, 0)
+    return s.end() if own else s
+
+
+def case_hunt_window(spc, s=None):
+    """Hunts after a code not in the table: a payload word that passes for an event header far ahead is
+    dropped with its number, a header 255 events on is taken, and one 256 events on only at the next
+    header."""
+    own = s is None
+    if own:
+        s = Scenario("hunt_window", 19119, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start(s, tables, enabled=(0, 1))
+    for event in (1, 2):
+        send_round(s, event, lanes=(0, 1), blocks=3)
+    s.wait_built()
+
+    def broken(channel):
+        """Six samples whose second code is not in the table, with one payload word after the word
+        that holds the code."""
+        samples, _ = block_samples(rng, tables[0], 6, escape_rate=0.0)
+        first = tables[0].lengths[tables[0].index_of_value[zigzag(samples[0])]]
+        return Block(channel, samples, 0, bad_code_at=1, junk_bits=32 - first - MAX_CODE_BITS)
+
+    # 0xA000 and 20003 after event 3, with the link quiet between them
+    samples, _ = block_samples(rng, tables[0], 4, escape_rate=0.0)
+    s.send(0, 3, [Block(5, samples, 2), broken(17)])
+    s.raw(0, [0xA000])
+    s.gap(0, 20)
+    s.raw(0, [20003])
+    s.send(1, 3, random_blocks(rng, tables[1], 3))
+    for event in range(4, 13):
+        send_round(s, event, lanes=(0, 1), blocks=3)
+    hold(s, (0, 1))
+    s.lane_read(0, LANE_STATUS, 12 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+
+    # window edges
+    s.mark(2)
+    inside = 13 + HUNT_WINDOW
+    outside = inside + 1 + HUNT_WINDOW + 1
+    s.send(0, 13, [broken(9)])
+    s.send(0, inside, random_blocks(rng, tables[0], 3))
+    s.send(0, inside + 1, [broken(30)])
+    s.send(0, outside, random_blocks(rng, tables[0], 2))
+    s.send(0, outside + 1, random_blocks(rng, tables[0], 3))
+    for event in (13, inside, inside + 1, outside, outside + 1):
+        s.send(1, event, random_blocks(rng, tables[1], 3))
+    release(s, (0, 1))
+    s.wait_built()
+    s.lane_read(0, LANE_STATUS, (outside + 1) << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    return s.end() if own else s
+
+
+def case_mended(spc):
+    """The wrap case, then each stop, freeze, directory and hunt case after a reset of its own. The
+    sign-off bench holds twelve runs, so these share one."""
+    s = case_wrap(spc, Scenario("mended", 2202, spc))
+    for case in (case_mbist_stopped_lane, case_mbist_stopped_enable, case_mbist_enable_march,
+                 case_directory_rate, case_hunt_window):
+        s.reset(s.segment_events)
+        case(spc, s)
+    return s.end()
+
+
 CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_stall, case_malformed,
              case_enable, case_reset, case_lane_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up,
-             case_mbist_fault, case_workload]
+             case_mbist_fault, case_workload, case_mbist_stopped_lane, case_mbist_stopped_enable,
+             case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mended]
 
 
 def main():

@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zsd_model import (  # noqa: E402
-    Block, CodeTable, ERROR_TABLE_WRITE, LANE_BASE1, LANE_CTRL, LANE_ERRORS, LANE_ESCAPE,
-    LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, encode_event)
+    Block, CodeTable, ERROR_CODE, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL, LANE_ERRORS,
+    LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, encode_event, is_first_header)
 from gen_cases import (  # noqa: E402
     TABLE_WIDTHS, bad_code_in_last_word, block_samples, coverage_blocks, dense_lengths, dense_table,
     edge_blocks, full_blocks, full_table, make_table, pair_blocks, random_blocks, samples_per_cycle)
@@ -317,6 +317,17 @@ class LaneScenario:
                 self.hidden.append(item)
             elif item[0] == "pause":
                 self.gate = item[1]
+            else:
+                self.lane.decoder.take(item[1], item[2])
+        self.settle()
+
+    def thaw_through(self, number):
+        """Link words up to word number reach the model, and the rest stay behind the stop."""
+        rest = self.hidden
+        self.hidden = []
+        for item in rest:
+            if self.gate is not None or item[0] != "word" or item[2] > number or self.hidden:
+                self.hidden.append(item)
             else:
                 self.lane.decoder.take(item[1], item[2])
         self.settle()
@@ -1059,8 +1070,211 @@ def case_workload(spc):
     return s.end()
 
 
+def case_hunt_window(spc):
+    """Hunts after a code not in the table: valid first header words whose numbers are far from the
+    lane's latest event are dropped and their number words tried next, a link that skipped more than
+    255 events is taken again at its second header, and a header in the window is taken as an event.
+    The window's edges, numbers that wrap, and a kept number that the next hunt forgets."""
+    s = LaneScenario("hunt_window", 21010, spc)
+    rng = s.rng
+    table = standard_tables(rng)[1]
+    s.pause()
+    s.load_table(table)
+    s.enable()
+    s.go()
+
+    def good(count=3):
+        return random_blocks(rng, table, count, max_count=12)
+
+    def broken(count=3):
+        blocks = good(count)
+        blocks[-1].bad_code_at = rng.randrange(blocks[-1].count)
+        return blocks
+
+    def unlike_header(event):
+        """Blocks with no word that passes for a first header word."""
+        while True:
+            blocks = good()
+            if not any(is_first_header(w) for w in encode_event(table, event, blocks).words[1:]):
+                return blocks
+
+    checked = 0
+
+    def expect(events):
+        """The model must have built exactly these events since the last check."""
+        nonlocal checked
+        built = [f >> 32 & 0xFFFF for f in s.fragments if f >> 60 == FRAGMENT_HEADER]
+        assert built[checked:] == events, (built[checked:], events)
+        checked = len(built)
+
+    def clear_errors():
+        s.hold()
+        s.read(LANE_ERRORS, ERROR_CODE)
+        s.write(LANE_ERRORS, ERROR_CODE)
+        s.read(LANE_ERRORS, 0)
+        s.go()
+
+    # a header 20000 events on is dropped
+    s.mark(1)
+    s.send(100, good())
+    s.send(101, broken())
+    s.raw([0xA002, 101 + 20000])
+    s.send(102, good())
+    expect([100, 101, 102])
+    clear_errors()
+
+    # The dropped header's number word is itself a valid first header word, and is dropped with the
+    # number after it. The lane holds at the first one until its number arrives.
+    s.mark(2)
+    s.send(103, broken())
+    s.raw([0xA002])
+    s.pause()
+    s.raw([0xA005])
+    s.send(104, good(3))
+    s.wait_built()
+    s.wait_pause()
+    s.wait(40)
+    s.port_state(ready=True)
+    s.go()
+    expect([103, 104])
+    clear_errors()
+
+    # The link skipped 300 events during the hunt. Its next event is dropped, and the one after it,
+    # 255 on from the dropped number, is taken.
+    s.mark(3)
+    s.send(105, broken())
+    s.send(405, unlike_header(405))
+    s.send(405 + HUNT_WINDOW, good())
+    s.send(406 + HUNT_WINDOW, good())
+    expect([105, 405 + HUNT_WINDOW, 406 + HUNT_WINDOW])
+    clear_errors()
+
+    # window edges: 0 and 256 after the latest event, 256 after the kept number, then a header 255
+    # after the latest event, taken as an empty event
+    s.mark(4)
+    latest = 406 + HUNT_WINDOW + 1
+    s.send(latest, broken())
+    s.raw([0xA000, latest, 0xA000, latest + 256, 0xA000, latest + 512, 0xA000, latest + HUNT_WINDOW])
+    s.send(latest + 1, good())
+    expect([latest, latest + HUNT_WINDOW, latest + 1])
+
+    # a false header 5 events on is taken too
+    s.send(latest + 2, broken())
+    s.raw([0xA000, latest + 7])
+    s.send(latest + 3, good())
+    expect([latest + 2, latest + 7, latest + 3])
+    clear_errors()
+
+    # numbers that wrap, after the latest event and after the kept number
+    s.mark(5)
+    s.send(65500, broken())
+    s.raw([0xA001, 65400])
+    s.send(164, good())
+    s.send(165, broken())
+    s.raw([0xA003, 65530])
+    s.send(94, good())
+    expect([65500, 164, 165, 94])
+    clear_errors()
+
+    # The header of event 1096 is taken for the number kept from 1095 and ends in a bad code. The
+    # next hunt has forgotten 1095, so a repeated header of 1096 is dropped.
+    s.mark(6)
+    s.send(95, broken())
+    s.raw([0xA000, 1095])
+    s.send(1096, broken())
+    s.raw([0xA000, 1096])
+    s.send(1097, good())
+    expect([95, 1096, 1097])
+    s.hold()
+    s.read(LANE_ERRORS, ERROR_CODE)
+    s.status()
+    s.port_state(ready=True)
+    return s.end()
+
+
+def case_mbist_freeze(spc):
+    """A disabled idle lane behind the stop event stops at once and stays frozen when it is enabled
+    with a header in its queue, until the stop falls. A later stop event releases a frozen lane that
+    is behind: it takes the events up to the new number and stops again. An earlier one leaves it
+    stopped."""
+    s = LaneScenario("mbist_freeze", 21011, spc)
+    rng = s.rng
+    table = standard_tables(rng)[3]
+    s.pause()
+    s.load_table(table)
+    s.enable()
+    s.go()
+    for event in (1, 2, 3):
+        s.send(event, nonzero_blocks(rng, table, 3))
+    s.hold()
+    frozen = PORT_STOPPED | PORT_PARSED_VALID | PORT_ACTIVE
+    mask = PORT_READY | PORT_STOPPED | PORT_FULL | PORT_ACTIVE | PORT_PARSED_VALID | 0xFFFF
+
+    # disabled and idle at event 3 with stop event 6: stopped at once
+    s.mark(1)
+    s.enable(False)
+    s.poll(LANE_STATUS, 0x2, 0x7)
+    s.stop(6)
+    s.stopped(1, 30)
+    s.read(LANE_STATUS, 3 << 16 | 0xA, 0xFFFF003F)
+    s.freeze()
+    for event in range(4, 8):
+        s.send(event, nonzero_blocks(rng, table, 3))
+    s.go()
+    s.wait(100)
+    s.taken(s.lane.decoder.position + 6, 20)
+
+    # enabled while stopped, with the header of event 4 in its queue: still frozen
+    s.enable()
+    s.stopped(1, 200)
+    s.read(LANE_STATUS, 3 << 16 | 0xF, 0xFFFF003F)
+    s.ports(frozen | 3, mask)
+    s.taken(s.lane.decoder.position + 6, 20)
+    s.unstop()
+    s.stopped(0, 10)
+    s.hold()
+    s.status()
+
+    # stopped at once again, with stop event 9 and the lane at event 7
+    s.mark(2)
+    s.enable(False)
+    s.poll(LANE_STATUS, 0x2, 0x7)
+    s.stop(9)
+    s.stopped(1, 30)
+    s.freeze()
+    ends = {}
+    for event in range(8, 13):
+        _, ends[event] = s.send(event, nonzero_blocks(rng, table, 3))
+    s.go()
+    s.wait(100)
+    s.enable()
+    s.stopped(1, 100)
+    s.read(LANE_STATUS, 7 << 16 | 0xF, 0xFFFF003F)
+
+    # stop event 10 releases it: it takes 8 to 10 and stops at the header of 11
+    s.stop(10)
+    s.thaw_through(ends[10])
+    s.wait_built()
+    s.stopped(1, 100)
+    s.read(LANE_STATUS, 10 << 16 | 0xF, 0xFFFF003F)
+    s.ports(frozen | 10, mask)
+    s.taken(s.lane.decoder.position + 6, 20)
+
+    # stop event 9 is earlier than the lane's latest event, which stays stopped
+    s.stop(9)
+    s.stopped(1, 100)
+    s.read(LANE_STATUS, 10 << 16 | 0xF, 0xFFFF003F)
+    s.taken(s.lane.decoder.position + 6, 20)
+    s.unstop()
+    s.stopped(0, 10)
+    s.hold()
+    s.status()
+    s.read(LANE_ERRORS, 0)
+    return s.end()
+
+
 CASES_ALL = [case_decode, case_decode_edges, case_escape, case_malformed, case_enable, case_reset,
-             case_mbist, case_mbist_fault, case_workload]
+             case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze]
 
 
 def main():

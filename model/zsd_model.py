@@ -7,6 +7,7 @@ MAX_BLOCKS = 32
 MAX_SAMPLES = 32
 MAX_CODE_BITS = 12
 SAMPLE_MASK = 0xFFF
+HUNT_WINDOW = 255
 SYMBOLS = 64
 
 # lane registers
@@ -318,6 +319,8 @@ class LaneDecoder:
         self.errors = 0
         self.enabled = False
         self.hunting = False       # dropping words after a code not in the table
+        self.latest = None         # number of the latest event begun
+        self.dropped = None        # number after the last header that the hunt dropped
         self.fragments = deque()   # complete, not yet built or discarded
 
     def take(self, word, number):
@@ -326,6 +329,12 @@ class LaneDecoder:
 
     def mid_event(self):
         return self.current is not None
+
+    def near(self, number):
+        """A header found while hunting is taken only within HUNT_WINDOW events after the latest
+        event or after the number of the last header that the hunt dropped."""
+        return any(base is not None and 1 <= (number - base) % 65536 <= HUNT_WINDOW
+                   for base in (self.latest, self.dropped))
 
     def run(self):
         """Parse as far as the words taken allow; returns the fragments completed."""
@@ -338,7 +347,18 @@ class LaneDecoder:
                         self.errors |= ERROR_HEADER
                     self.position += 1
                     continue
+
+                # a far header is dropped, and its number word is tried next
+                if self.hunting:
+                    if self.position + 1 >= len(self.words):
+                        break
+                    number = self.words[self.position + 1]
+                    if not self.near(number):
+                        self.dropped = number
+                        self.position += 1
+                        continue
                 self.hunting = False
+                self.dropped = None
                 if not self.enabled:
                     break
                 self.current = self.position
@@ -349,7 +369,9 @@ class LaneDecoder:
             self.errors |= errors
             self.position = next_position
             self.current = None
+            self.latest = fragment.event
             self.hunting = truncated
+            self.dropped = None
             fragment.last_word = self.numbers[next_position - 1]
             self.fragments.append(fragment)
             done.append(fragment)

@@ -3,7 +3,7 @@
 // A planner picks the next event from the lanes' full buffers while the
 // current one is still being read, and holds up to two planned events. A
 // fetcher walks the planned channels and reads their directory entries ahead
-// into a ring, reading an entry again when its read met a scatter write. The
+// into a ring, never reading one lane in two cycles running. The
 // issue stage sends one word a cycle down a five-stage pipeline to the FIFO:
 // headers made here, and data words read from the lanes' buffers.
 module zsd_event_builder
@@ -21,6 +21,7 @@ module zsd_event_builder
   input  logic [3:0][63:0] lane_mask,
   input  logic [3:0][1:0]  lane_error,
   input  logic [3:0]       lane_active,
+  input  logic [3:0]       lane_stopped,
   output logic [3:0][1:0]  lane_release,
 
   // Directory reads, shared address
@@ -58,17 +59,20 @@ module zsd_event_builder
   logic [3:0][1:0]  status_full;
   logic [3:0]       status_older;
   logic [3:0][31:0] status_event;
+  logic [3:0]       status_stopped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_full <= '0;
       status_older <= '0;
       status_event <= '0;
+      status_stopped <= '0;
       active <= '0;
     end else begin
       status_full <= lane_full;
       status_older <= lane_older;
       status_event <= lane_event;
+      status_stopped <= lane_stopped;
       active <= lane_active;
     end
   end
@@ -118,6 +122,7 @@ module zsd_event_builder
   logic [3:0]       candidate_active;
   logic [3:0][15:0] candidate_event;
   logic [3:0][15:0] candidate_key;
+  logic [3:0]       candidate_stopped;
   logic             candidate_checked;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +130,7 @@ module zsd_event_builder
       candidate_valid <= '0;
       candidate_buffer <= '0;
       candidate_active <= '0;
+      candidate_stopped <= '0;
       candidate_event <= '0;
       candidate_key <= '0;
       candidate_checked <= 1'b0;
@@ -132,6 +138,7 @@ module zsd_event_builder
       candidate_valid <= offer_valid;
       candidate_buffer <= offer_buffer;
       candidate_active <= active | offer_valid;
+      candidate_stopped <= status_stopped & ~offer_valid;
       candidate_event <= offer_event;
       for (int i = 0; i < 4; i++) begin
         candidate_key[i] <= offer_event[i] - reference;
@@ -174,9 +181,11 @@ module zsd_event_builder
     end
   end
 
-  assign all_offer = (candidate_valid | ~candidate_active) == 4'hF;
+  // A lane stopped for MBIST offers nothing until the stop falls, so it is not
+  // waited for: an event built meanwhile shows it late.
+  assign all_offer = (candidate_valid | ~candidate_active | candidate_stopped) == 4'hF;
   assign discard = !settle && stale != '0;
-  assign commit = !settle && stale == '0 && candidate_active != '0 && all_offer
+  assign commit = !settle && stale == '0 && candidate_valid != '0 && all_offer
                && !slot_valid[write_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,7 +275,7 @@ module zsd_event_builder
         event_number <= chosen_event;
         active_lanes <= candidate_active;
         present <= earliest;
-        late <= contender & ~earliest;
+        late <= candidate_active & ~earliest;
         buffer <= candidate_buffer;
         channels <= offered_channels;
         first <= first_lane;
@@ -367,9 +376,8 @@ module zsd_event_builder
   assign walk_rest = walk_mask & ~walk_lowest;
 
   // Ring of directory entries
-  // An entry is allocated when its read is sent, filled when the read returns
-  // valid, and freed when its channel header is issued. Sixteen entries cover
-  // two failed reads of an entry even with channels of two words.
+  // An entry is allocated when its read is sent, filled when the read returns,
+  // and freed when its channel header is issued.
   localparam int RING = 16;
   localparam int RING_BITS = $clog2(RING);
 
@@ -381,16 +389,17 @@ module zsd_event_builder
   logic [RING_BITS-1:0]  head_pointer;
 
   // Directory read pipeline, request register first
-  logic [4:0]       tag_valid;
-  logic [4:0][1:0]  tag_lane;
-  logic [4:0]       tag_buffer;
-  logic [4:0][4:0]  tag_channel;
-  logic [4:0][RING_BITS-1:0] tag_entry;
-  logic             dir_return_valid;
-  logic             retry;
+  // A lane serves a read in the cycle of a scatter write and holds the write
+  // for the next cycle, which must therefore bring no read of the same lane.
+  logic [3:0]       tag_valid;
+  logic [3:0][1:0]  tag_lane;
+  logic [3:0]       tag_buffer;
+  logic [3:0][4:0]  tag_channel;
+  logic [3:0][RING_BITS-1:0] tag_entry;
+  logic             lane_busy;
 
-  assign retry = tag_valid[4] && !dir_return_valid;
-  assign fetch_allocate = pending_valid && !retry && !entry_allocated[allocate_pointer];
+  assign lane_busy = tag_valid[0] && tag_lane[0] == pending_lane;
+  assign fetch_allocate = pending_valid && !lane_busy && !entry_allocated[allocate_pointer];
   assign walk_step = walk_ready && (fetch_loaded || walk_lanes != '0)
                   && (!pending_valid || fetch_allocate);
 
@@ -441,7 +450,7 @@ module zsd_event_builder
     end
   end
 
-  // Directory requests, retries first
+  // Directory requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -452,27 +461,19 @@ module zsd_event_builder
       dir_req <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        dir_req[i] <= retry ? tag_lane[4] == 2'(i) : fetch_allocate && pending_lane == 2'(i);
+        dir_req[i] <= fetch_allocate && pending_lane == 2'(i);
       end
-      tag_valid[4:1] <= tag_valid[3:0];
-      tag_lane[4:1] <= tag_lane[3:0];
-      tag_buffer[4:1] <= tag_buffer[3:0];
-      tag_channel[4:1] <= tag_channel[3:0];
-      tag_entry[4:1] <= tag_entry[3:0];
-      if (retry) begin
-        tag_valid[0] <= 1'b1;
-        tag_lane[0] <= tag_lane[4];
-        tag_buffer[0] <= tag_buffer[4];
-        tag_channel[0] <= tag_channel[4];
-        tag_entry[0] <= tag_entry[4];
-      end else if (fetch_allocate) begin
-        tag_valid[0] <= 1'b1;
+      tag_valid[3:1] <= tag_valid[2:0];
+      tag_lane[3:1] <= tag_lane[2:0];
+      tag_buffer[3:1] <= tag_buffer[2:0];
+      tag_channel[3:1] <= tag_channel[2:0];
+      tag_entry[3:1] <= tag_entry[2:0];
+      tag_valid[0] <= fetch_allocate;
+      if (fetch_allocate) begin
         tag_lane[0] <= pending_lane;
         tag_buffer[0] <= pending_buffer;
         tag_channel[0] <= pending_channel;
         tag_entry[0] <= allocate_pointer;
-      end else begin
-        tag_valid[0] <= 1'b0;
       end
     end
   end
@@ -486,15 +487,7 @@ module zsd_event_builder
   assign dir_pair_select = tag_lane[3][0];
 
   // The ring entries are the arrival registers for directory data. An entry
-  // takes the data of every read made for it and becomes ready with the
-  // first valid one.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dir_return_valid <= 1'b0;
-    end else begin
-      dir_return_valid <= tag_valid[3] && dir_rvalid[tag_lane[3]];
-    end
-  end
+  // takes the data of its read and becomes ready when the read returns valid.
 
   // Ring bookkeeping
   logic consume;

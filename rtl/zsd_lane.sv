@@ -328,6 +328,9 @@ module zsd_lane
   logic        directory_write;
   logic [5:0]  directory_addr;
   logic [63:0] directory_wdata;
+  logic        directory_read;
+  logic        directory_store;
+  logic        directory_deferred;
   logic        scatter_empty;
   logic        repeat_error;
 
@@ -353,6 +356,7 @@ module zsd_lane
     .dir_write      (directory_write),
     .dir_addr       (directory_addr),
     .dir_wdata      (directory_wdata),
+    .dir_defer      (directory_write && !directory_store),
     .full           (eb_full),
     .older          (eb_older),
     .event_number   (eb_event),
@@ -436,18 +440,28 @@ module zsd_lane
   end
 
   // Directory
-  // A scatter write takes the cycle from a builder read, which returns not valid.
-  logic directory_read;
+  // A builder read takes the cycle from a scatter write, which the scatter holds
+  // for the next cycle. A write that has already waited a cycle takes the cycle
+  // from a read, which returns not valid. The builder never reads one lane's
+  // directory in two cycles running, so its reads always return valid.
+  assign directory_store = directory_write && (!dir_req || directory_deferred);
+  assign directory_read = dir_req && !directory_store;
 
-  assign directory_read = dir_req && !directory_write;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      directory_deferred <= 1'b0;
+    end else begin
+      directory_deferred <= directory_write && !directory_store;
+    end
+  end
 
   zsd_sram_64x64 u_directory (
     .clk        (clk),
     .rst_n      (reset_n),
-    .men        (directory_write || directory_read),
-    .wen        (directory_write),
+    .men        (directory_store || directory_read),
+    .wen        (directory_store),
     .ren        (directory_read),
-    .addr       (directory_write ? directory_addr : {dir_buf, dir_channel}),
+    .addr       (directory_store ? directory_addr : {dir_buf, dir_channel}),
     .wdata      (directory_wdata),
     .bist_en    (mem_bist_en),
     .bist_men   (dir_bist_men),

@@ -164,6 +164,7 @@ module zsd_parser
   logic [15:0] stop_distance;
   logic        number_later;
   logic        stop_here;
+  logic        hunting;
 
   assign word = queue[0];
   assign word_present = queue_count != 3'd0;
@@ -178,24 +179,63 @@ module zsd_parser
   // latest event is before the stop event waits for its next header instead of
   // stopping, and does not count as stopped while it holds for an event number.
   // Once the lane has reported itself stopped it stays frozen until the stop is
-  // released, so no late header can start an event during the run, unless the
-  // stop event is raised past its latest event. It then resumes and takes the
-  // rest, since the run cannot start before every lane has stopped again.
+  // released, whatever arrives on its link and whatever is written to its enable.
+  // Only a change of the stop event lifts the freeze, for the cycle in which the
+  // change arrives: the lane then applies the stop rule to the new number. The
+  // controller changes the stop event only before the run, and starts the run
+  // only once every lane has reported itself stopped again.
   logic [15:0] behind_distance;
   logic        behind;
   logic        number_wait;
+  logic [15:0] stop_event_seen;
+  logic        stop_raised;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_event_seen <= '0;
+    end else begin
+      stop_event_seen <= bist_stop_event;
+    end
+  end
+
+  assign stop_raised = bist_stop_event != stop_event_seen;
   assign stop_distance = queue[1] - bist_stop_event;
   assign number_later = stop_distance != '0 && !stop_distance[15];
   assign behind_distance = bist_stop_event - parsed_event;
   assign behind = parsed_valid && behind_distance != '0 && !behind_distance[15];
   assign number_wait = enable && bist_stop && behind && first_valid && queue_count < 3'd2;
-  assign stop_here = !enable || (freeze && !behind) || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
+  assign stop_here = !enable || (freeze && !stop_raised) || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
+
+  // Hunt after a code error
+  // While hunting, a valid first header word starts an event only if the number
+  // after it is 1 to HUNT_WINDOW later than the lane's latest event, or than the
+  // number of the last header that this hunt dropped. Another valid first header
+  // word is dropped with the hunt going on at its number word, and its number is
+  // kept, so that a link that skipped more events than that is taken again at its
+  // second header. A payload word taken for a header therefore costs at most the
+  // events up to its number, and one within reach is rare.
+  localparam logic [15:0] HUNT_WINDOW = 16'd255;
+
+  logic [15:0] hunt_number;
+  logic        hunt_number_valid;
+  logic [15:0] latest_distance;
+  logic [15:0] dropped_distance;
+  logic        hunt_near;
+  logic        hunt_check;
+  logic        hunt_wait;
+  logic        hunt_drop;
+
+  assign latest_distance = queue[1] - parsed_event;
+  assign dropped_distance = queue[1] - hunt_number;
+  assign hunt_near = (parsed_valid && latest_distance != '0 && latest_distance <= HUNT_WINDOW)
+                  || (hunt_number_valid && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW);
+  assign hunt_check = hunting && first_valid;
+  assign hunt_wait = hunt_check && queue_count < 3'd2;
+  assign hunt_drop = hunt_check && !hunt_near;
 
   // Framing
   mode_t       mode;
   logic        end_pending;
-  logic        hunting;
   logic [5:0]  declared;
   logic [5:0]  blocks_left;
 
@@ -220,7 +260,7 @@ module zsd_parser
       case (mode)
         EVENT_FIRST: begin
           take = end_pending;
-          advance = word_present && !stop_here;
+          advance = word_present && !stop_here && !hunt_wait;
           bad_header = advance && !first_valid && !hunting;
         end
         EVENT_SECOND: begin
@@ -252,6 +292,8 @@ module zsd_parser
       mode <= EVENT_FIRST;
       end_pending <= 1'b0;
       hunting <= 1'b0;
+      hunt_number <= '0;
+      hunt_number_valid <= 1'b0;
       declared <= '0;
       blocks_left <= '0;
       parsed_event <= '0;
@@ -260,9 +302,13 @@ module zsd_parser
       case (mode)
         EVENT_FIRST: begin
           end_pending <= 1'b0;
-          if (advance && first_valid) begin
+          if (advance && hunt_drop) begin
+            hunt_number <= queue[1];
+            hunt_number_valid <= 1'b1;
+          end else if (advance && first_valid) begin
             mode <= EVENT_SECOND;
             hunting <= 1'b0;
+            hunt_number_valid <= 1'b0;
             declared <= word[5:0];
           end
         end
@@ -294,6 +340,7 @@ module zsd_parser
           if (code_error) begin
             mode <= EVENT_FIRST;
             hunting <= 1'b1;
+            hunt_number_valid <= 1'b0;
           end else if (consume && header_next) begin
             if (blocks_left == '0) begin
               mode <= EVENT_FIRST;

@@ -31,6 +31,7 @@ module zsd_scatter
   output logic                             dir_write,
   output logic [5:0]                       dir_addr,
   output logic [63:0]                      dir_wdata,
+  input  logic                             dir_defer,
 
   output logic [1:0]                       full,
   output logic                             older,
@@ -253,14 +254,16 @@ module zsd_scatter
     end
   end
 
-  // directory writes
+  // Directory writes. A write that the lane defers for a builder read stays in
+  // the output register for one more cycle. Blocks close at least two cycles
+  // apart, so the next write never meets a deferred one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dir_write <= 1'b0;
       dir_addr <= '0;
       dir_wdata[31:0] <= '0;
     end else begin
-      dir_write <= close_block;
+      dir_write <= close_block || (dir_write && dir_defer);
       if (close_block) begin
         dir_addr <= {fill_buffer, open_channel};
         dir_wdata[31:0] <= {buffer_event[fill_buffer], open_channel, open_time, open_count};

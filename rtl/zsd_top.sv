@@ -344,6 +344,7 @@ module zsd_top
     .lane_mask       (lane_mask),
     .lane_error      (lane_error),
     .lane_active     (lane_active),
+    .lane_stopped    (lane_stopped),
     .lane_release    (lane_release),
     .dir_req         (dir_req),
     .dir_buf         (dir_buf),
