@@ -107,7 +107,7 @@ no more than 0, which means that data may change right at the clock edge.
      - 16 ns
    * - ``scan_in``, ``scan_out``
      - west
-     - bound of 7.518 ns
+     - bound of 24 ns
      - 16 ns
    * - ``rst_n``
      - south
@@ -228,18 +228,23 @@ disabled arc, so none needs a proof.
      - ``func``, ``mbist``
      - the raw reset is asynchronous and clears only the synchronizer beside
        its pin
-   * - ``scan_in`` and ``scan_out``: maximum delay of 7.518 ns
+   * - ``scan_in`` and ``scan_out``: maximum delay of 24 ns (top) and of
+       7.518 ns (lane)
      - ``func``, ``mbist``
      - the chain ends carry nothing outside shift
 
 Outside ``shift`` the scan ports count from the clock edge with a delay of
 0, which gives them the hold check they have in ``shift``. Their setup side
-then takes a bound of one core period in place of a clock. The bound is
-tighter than the 24 ns that ``shift`` leaves them, so a flow that times
-``func`` also meets the chain ends' shift budget, and it keeps the first
-scan pin of each chain constrained. The RTL ties the scan ends off until the
-flow stitches the chains, so the bound is set only once ``scan_in`` reaches
-a register. Before that it would match no path.
+then takes a bound in place of a clock, which keeps the first scan pin of
+each chain constrained. In the lane the bound is one core period, which is
+tighter than what ``shift`` leaves the lane's scan ports, so a flow that
+times ``func`` also meets their shift budget. At the top the bound is the
+24 ns that ``shift`` leaves the scan ports (the 40 ns period less the
+tester's 40%). One core period is too tight there, because the bound ignores
+clock latency, and flat timing misses it by 1.16 ns through a lane's hold
+delay cells ahead of its first scan flop. The RTL ties the scan ends off
+until the flow stitches the chains, so the bound is set only once
+``scan_in`` reaches a register. Before that it would match no path.
 
 Cell libraries
 --------------

@@ -228,8 +228,8 @@ and ``test_mode``; outputs leave from registers through at most a select.
    * - ``eb_dir_rvalid``, ``eb_dir_rdata``
      - out
      - 1, 32
-     - four cycles after the request; ``eb_dir_rvalid`` low if a scatter write
-       took the cycle
+     - four cycles after the request; ``eb_dir_rvalid`` low if a held
+       scatter write took the cycle
    * - ``eb_buf_req``, ``eb_buf_sel``, ``eb_buf_addr``
      - in
      - 1, 1, 8
@@ -278,7 +278,8 @@ The builder drives ``eb_release``, the read requests and ``bist_`` commands
 from registers. After it pulses ``eb_release[b]`` it ignores ``eb_full[b]``
 and the fields of buffer ``b`` for four cycles, the round trip of the
 release. A read on ``eb_buf_`` returns at edge 4 of the seven-cycle table in
-the specification.
+the specification. The builder never sends directory reads to one lane in
+two cycles running, so every directory read at the top returns valid.
 
 At the top, lanes 0 and 1 and lanes 2 and 3 are read in pairs. Each pair
 selects the ``eb_buf_rdata`` and the ``eb_dir_rdata`` of the lane whose read
@@ -292,7 +293,8 @@ Registers
 ``reg_addr`` is a word address. Bits 15:8 select a page: ``0x00`` is the top
 and ``0x10`` to ``0x13`` are lanes 0 to 3, whose bits 7:0 go to the lane as
 ``cfg_addr``. Other pages, and unlisted addresses, read as zero and ignore
-writes. Every access is acknowledged. W1C bits are cleared by writing 1.
+writes. Unlisted bits of a register read as zero. Every access is
+acknowledged. W1C bits are cleared by writing 1.
 
 Top page
 ~~~~~~~~
@@ -323,8 +325,7 @@ Top page
      - 7:4
      - RO
      - 0xF
-     - lanes idle (an idle lane is never active, so these bits are the
-       complement of bits 3:0)
+     - lanes not active (the complement of bits 3:0)
    * -
      -
      - 8
@@ -373,7 +374,7 @@ Top page
      - 15:0
      - RO
      - 0
-     - last event built
+     - last event built, updated when the builder decides the event
    * -
      -
      - 16
@@ -385,7 +386,8 @@ Top page
      - 31:0
      - RO
      - 0
-     - events built since reset
+     - events built since reset, updated when the builder decides each
+       event
 
 Lane page
 ~~~~~~~~~
@@ -416,7 +418,7 @@ Lane page
      - 1
      - RO
      - 1
-     - idle
+     - idle (an enabled lane stopped for MBIST is idle and active)
    * -
      -
      - 2
@@ -507,8 +509,10 @@ Requests that meet
    * - case
      - outcome
    * - scatter write and builder read of the directory in one cycle
-     - the write is done; the read returns with ``eb_dir_rvalid`` low and the
-       builder issues it again
+     - The read is served and the write is held for one cycle. A held write
+       that meets a read is done, and that read returns with
+       ``eb_dir_rvalid`` low, which never happens at the top (see `Lane
+       partition ports`_).
    * - buffer access by the scatter and the builder
      - cannot meet: the scatter fills one buffer, the builder reads the other
    * - FIFO write and read on one macro
@@ -525,11 +529,17 @@ Requests that meet
    * - register request in the first cycle after reset
      - held by the requester and served once the lanes are out of reset
    * - ``mbist_start`` in mid-traffic
-     - every lane finishes through the latest event begun by any lane, the
-       builder and FIFO drain through ``daq_last``, then the run starts; the
-       lanes resume afterwards with the header they hold
+     - Every lane finishes through the latest event begun by any lane, the
+       builder and FIFO drain through ``daq_last``, and then the run starts.
+       The builder does not wait for a lane that has stopped, and flags it
+       late in the events built meanwhile. The lanes resume afterwards with
+       the header they hold.
    * - ``mbist_start`` during a run
      - ignored
+   * - ``mbist_start`` held high across the end of reset
+     - a run starts once the reset ends
+   * - ``rst_n`` during an MBIST run
+     - the run ends (see the specification, Clocks, resets and modes)
    * - lane disabled in mid-event
      - the lane finishes the event, which is built and sent, then idles
    * - lane re-enabled

@@ -94,7 +94,10 @@ bit as the most significant. The code length is the smallest ``L`` with
 ``w < LIMIT[L]``. The symbol index is ``((w >> (12 - L)) - BASE[L]) mod 64``.
 If ``w`` is not below ``LIMIT[12]`` the code is not in the table. The length
 depends only on the first ``L`` bits of ``w``, so bits that have not arrived
-yet do not matter once ``L`` bits are present.
+yet do not matter once ``L`` bits are present. A code that is not in the
+table is found only once the 12 bits from its start have arrived, so a bad
+code in the last bits of an event's last word ends the event when the next
+word arrives, and the hunt (see `Malformed input`_) starts with that word.
 
 Example: a table with codes ``0`` (index 0), ``10`` (index 1) and ``11``
 (index 2) has ``LIMIT[1] = 2048``, ``LIMIT[2..12] = 4096``, ``BASE[1] = 0``
@@ -227,22 +230,27 @@ A lane is *active* for the builder while it is enabled or not yet idle. A
 lane disabled in mid-event is therefore still waited for until its last
 event has been built.
 
-MBIST uses the same stop, with an event number: a lane with ``bist_stop``
+MBIST uses the same stop, with an event number. A lane with ``bist_stop``
 high stops at the first event header whose number is later than
 ``bist_stop_event``, and reports ``bist_stopped`` once it is idle in the
 sense above. A lane whose latest event is earlier than the stop event waits
 for its link to bring the rest, so that no lane stops short of an event that
 another lane has begun. Such a lane does not count as stopped while it holds
-a first header word whose event number has not arrived. Once a lane reports
-``bist_stopped`` it stays frozen until ``bist_stop`` falls, whatever arrives
-on its link, so that nothing writes a macro during the run. The one exception
-is a stop event raised past the frozen lane's latest event, since the stop
-event follows the lanes for a few cycles after ``bist_stop`` rises: the lane
-then resumes, takes the rest, and stops again. The run starts only after
-every lane has reported ``bist_stopped`` for 16 cycles with the stop event
-unchanged, and the stop event does not change during the run. A disabled lane, and a lane that has taken no
-header since reset, stop at once. Nothing in the lane is cleared by an MBIST
-run, so the lane resumes with the header it holds.
+a first header word whose event number has not arrived. A lane that is
+disabled and idle, and a lane that has taken no header since reset, stop at
+once. A lane disabled in mid-event finishes its event first.
+
+Once a lane reports ``bist_stopped`` it stays frozen until ``bist_stop``
+falls, whatever arrives on its link and whatever is written to its enable,
+so that nothing writes a macro during the run. Only a change of the stop
+event lifts the freeze, for the cycle in which the change reaches the lane.
+The lane then applies the stop rule to the new number. It resumes if its
+latest event is earlier than the new stop event and takes the events up to
+it, and otherwise stays stopped. The controller changes the stop event only
+before the run starts (see `MBIST`_), and starts the run only after every
+lane has reported ``bist_stopped`` for 16 cycles with the stop event
+unchanged. Nothing in the lane is cleared by an MBIST run, so the lane
+resumes with the header it holds.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -269,15 +277,32 @@ Malformed input
      - ``ERRORS[2]``
    * - code not in the table
      - the event ends at once; blocks already stored are kept, the current
-       block is dropped, and the words up to the next valid first header word
-       are dropped without setting ``ERRORS[0]``
+       block is dropped, and the lane hunts for the next event header without
+       setting ``ERRORS[0]``
      - ``ERRORS[3]``
 
-Each of these sets the fragment's error flag, which the builder reports in
-the lane header. A lane that hunts for a header after an error can take a
-payload word for a header: a random word passes the marker, zero and count
-tests with a probability of about 1 in 2,000. Framing is otherwise kept by
-the counts.
+Each of these except a bad first header word sets the fragment's error
+flag, which the builder reports in the lane header. A bad first header word
+lies between fragments and sets ``ERRORS[0]`` alone. A channel header that
+meets several rows sets each of their bits.
+
+While a lane hunts, every word that is not a valid first header word is
+dropped. A valid first header word is held until the word after it has
+arrived, and starts an event only if the event number in that word is 1 to
+255 later than the lane's latest event (the event that the bad code ended),
+or 1 to 255 later than the number after the last valid first header word
+that this hunt dropped. Otherwise the first header word is dropped without
+``ERRORS[0]``, its number is kept, and the hunt goes on with the number
+word, which is itself tried as a first header word. The kept number is
+forgotten when the hunt ends or a new one starts. Later is meant modulo
+65536, as in the builder.
+
+A random payload word passes the marker, zero and count tests with a
+probability of about 1 in 2,000, and the word after it falls in the window
+with a probability of about 1 in 257. A payload word taken for a header
+costs the lane its fragments of the events up to the number that it took,
+at most 255. A link that skipped more than 255 events during a hunt is taken
+again at its second header. Framing is otherwise kept by the counts.
 
 The links must start every transfer after ``rst_n`` with an event header:
 a front end that is reset drops the rest of a partial event. The lane's
@@ -311,9 +336,14 @@ behind a wrapper that ties ``A_DLY`` to 1 and both bit masks to all ones.
 
 Which buffer the scatter fills and which the builder reads is held in
 registers, so a buffer never sees two accesses in one cycle. The directory
-is shared: a scatter write wins, and a builder read that meets it returns
-with ``eb_dir_rvalid`` low and is issued again. Every macro read is captured
-by a register at the macro's data pins with no logic between.
+is shared. A builder read takes the cycle from a scatter write, and the
+scatter holds that write for one more cycle. A write that has already waited
+a cycle takes the cycle from a read, which then returns with
+``eb_dir_rvalid`` low. Blocks close at least two cycles apart, so a held
+write never meets the next one. The builder never sends directory reads to
+one lane in two cycles running, so at the top every read returns valid.
+Every macro read is captured by a register at the macro's data pins with no
+logic between.
 
 The two FIFO macros work in fixed slots. Both may be written in even cycles
 and both read in odd cycles, one word each, from a two-word write register
@@ -323,11 +353,16 @@ waits at most one cycle for its slot.
 Event builder
 -------------
 
-The builder starts an event when at least one lane is active and every
-active lane offers its older full buffer. It keeps the number of the last
-event it built, with a valid flag that reset clears. Event numbers are
-compared by their difference modulo 65536: ``b`` is later than ``a`` when
-``(b - a) mod 65536`` is 1 to 32767.
+The builder starts an event when at least one lane offers its older full
+buffer and every other active lane either offers its older full buffer or
+reports ``bist_stopped``. A lane stopped for MBIST offers nothing until
+``bist_stop`` falls, so the builder does not wait for it, and it stays
+active. The builder keeps the number of the last event it built, with a
+valid flag that reset clears. Event numbers are compared by their difference
+modulo 65536: ``b`` is later than ``a`` when ``(b - a) mod 65536`` is 1 to
+32767. The event numbers that the lanes offer at one time must lie within
+32,767 of each other. Otherwise the order in which they are built is
+undefined.
 
 #. While the last event is valid, every offered fragment that is not later
    than it is discarded: its buffer is released and the lane's bit in
@@ -337,8 +372,9 @@ compared by their difference modulo 65536: ``b`` is later than ``a`` when
    found by comparing the offers with each other.
 #. Lanes 0 to 3 are read in turn, each in channel order: the directory entry
    of each channel in the mask, then its data words. A lane that offers a
-   later event gives an empty fragment flagged late and keeps its buffer. A
-   lane that is not active gives an empty fragment flagged inactive.
+   later event, and a lane stopped for MBIST, give an empty fragment flagged
+   late, and the first keeps its buffer. A lane that is not active gives an
+   empty fragment flagged inactive.
 #. Each lane's buffer is released as soon as its words have been read.
 
 An MBIST run keeps the last event number, since the stop lets every lane
@@ -467,8 +503,16 @@ the two FIFO macros. That is 10 x (256 + 64 + 256) = 5,760 operations.
 A run starts on a rising edge of ``mbist_start`` and goes as follows:
 
 #. ``mbist_done`` and ``mbist_fail`` and every memory's fail bit are cleared.
-#. The controller takes the latest event number that any lane has begun and
-   stops every lane after that event.
+#. The controller stops every lane after the latest event that any lane
+   has begun. An event counts as begun once a lane has taken its first
+   header word out of its input queue. The stop event starts at the last
+   event built, or at a lane's latest event if none has been built since
+   reset. It is raised to a lane's latest event number whenever that number
+   is later and arrives before the run starts, however late. For
+   example, a lane that took a lone first header word before the start and
+   gets its number 15,000 cycles later raises the stop event then, and the
+   lanes already stopped short of that number resume and take the events up
+   to it.
 #. It waits until every lane reports ``bist_stopped``, the builder is idle
    and the FIFO has drained through ``daq_last``.
 #. Enables stay low for a cycle on each side of the change of ``A_BIST_EN``.
@@ -498,6 +542,12 @@ lane is in reset, every lane output that a register drives holds that
 register's reset value, which is zero for all of them, the read data of the
 directory and of the buffers included. The memories keep their contents
 through a reset.
+
+A reset during an MBIST run ends the run. After it ``mbist_done`` and
+``mbist_fail`` are low, ``TOP_STATUS`` shows no run, and the contents of the
+macros are undefined, as after any march. The next rising edge of
+``mbist_start`` starts a new run, and so does ``mbist_start`` held high
+across the end of the reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``link_ready``, ``daq_valid`` and ``reg_ack`` are low. A reset in
