@@ -85,10 +85,10 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "asserted asynchronously, released through the two-register synchronizer at the clock entry"
 
-# The lanes' timing views give no arc to read-data bits that the lane ties low.
+# Read-data bits that the lane ties low have no arc in its timing view.
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.cfg_rdata"]
+from = ["u_lane*.cfg_rdata[13]", "u_lane*.cfg_rdata[14]", "u_lane*.cfg_rdata[15]"]
 to = ["u_reg_port.cfg_rdata_q"]
 reason = "bits 15 to 13 of a lane's read data are tied low inside the lane (Asana-ZSD interface, section Lane page), so its timing view gives them no arc and they never change"
 
