@@ -48,9 +48,10 @@ proc lane_insertion_delay {corner} {
 # beside the lanes; the floorplan checks that it stays between 3.8 and 4.2 to 1.
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set aspect_limits {3.8 4.2}
-# The strip keeps the 86 rows (325.08 um) of release 1.0. At 76 rows (287 um)
-# it ran out of horizontal tracks for the lanes' buses (tops 35 to 38).
-set strip_rows 86
+# The strip has 85 rows (321.30 um), one under release 1.0's 86, which keeps
+# the die under 6,400,000 um2 around lanes of 1248.00 x 914.76 um. At 76 rows
+# (287 um) it ran out of horizontal tracks for the lanes' buses (tops 35 to 38).
+set strip_rows 85
 # Rows between the lanes' halo and the north edge, for the link ports'
 # buffers and the delay cells of their hold repair. The grid's TopMetal2 pair
 # over them (flow/zsd_top_pdn.tcl) feeds their rails.
