@@ -86,17 +86,20 @@ build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
 # Metal2 jogs at the SRAM pins (flow/pin_jogs.tcl): the top's last stage
 # straightens the router's short steps into the FIFO macros' pins, editing
 # wires only: 9_jogs.odb on the second ECO's database, and 10_jogs.odb, the
-# top's final database, on the third's.
+# top's final database, on the third's. The final database also gets a VDD
+# stripe down each channel between the lanes (flow/channel_supply.tcl).
 build/zsd_top/9_jogs.sha: build/zsd_top/8_eco.odb flow/pin_jogs.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/9_jogs.odb: build/zsd_top/9_jogs.sha
 	{ time JOG_IN=build/zsd_top/8_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/9_jogs.log 2>&1; } 2>> build/zsd_top/9_jogs.log
-build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl FORCE
+build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl flow/channel_supply.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	{ time JOG_IN=build/zsd_top/9_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
+	{ time SUPPLY_IN=$@ SUPPLY_OUT=$@ $(OPENROAD) flow/channel_supply.tcl \
+	  > build/zsd_top/10_supply.log 2>&1; } 2>> build/zsd_top/10_supply.log
 
 .PHONY: lane-eco top-eco
 lane-eco: build/zsd_lane/9_eco.odb
