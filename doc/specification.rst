@@ -650,19 +650,22 @@ The lane's outline is set for 52% utilization from the synthesized cell
 area. The cells grow by a factor of 1.41 for scan, the clock tree, repair
 and the sign-off ECO rounds (lane 21 grew from 265,349 to 387,178 um2), and
 each of the 359 macro inputs driven by logic gets two hold cells of
-16.33 um2::
+16.33 um2. With the 269,212 um2 of logic cells that the lane synthesizes to::
 
-    (265,349 x 1.41 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,111,645 um2
+    (269,212 x 1.41 + 359 x 2 x 16.33 + 192,189) / 0.52 = 1,122,119 um2
 
-The die's height is the top's south margin of 3.78 um, a strip of 86 rows
-(325.08 um), the lane (910.98 um) and 30.24 um north of the lanes: the lanes'
+which the floorplan rounds to a core of 1238.40 by 907.20 um and a lane of
+1248.00 by 914.76 um.
+
+The die's height is the top's south margin of 3.78 um, a strip of 85 rows
+(321.30 um), the lane (914.76 um) and 30.24 um north of the lanes: the lanes'
 4 um halo, the rest of the row it reaches, five rows for the link ports'
-buffers and the north margin. The strip keeps the height that routed in
-release 1.0. The top's own cells need 183 um of it at 52%, and the FIFOs with
-their gap and 100 um of rows under them 267 um. The die's width is four lanes
-of 1243.20 um, three channels of 4.80 um and 19.68 and 4.80 um at the west
-and east ends. The die is then 5011.68 by 1270.08 um (3.95 to 1, 6,365,235
-um2).
+buffers and the north margin. The strip keeps all but one row of the height
+that routed in release 1.0, which holds the die under 6,400,000 um2. The
+top's own cells need 181 um of it at 52%, and the FIFOs with their gap and
+100 um of rows under them 267 um. The die's width is four lanes of 1248.00
+um, three channels of 4.80 um and 19.68 and 4.80 um at the west and east
+ends. The die is then 5030.88 by 1270.08 um (3.96 to 1, 6,389,620 um2).
 
 Nothing of the top belongs in the channels between the lanes, so they are
 kept free of cells and obstructed to routing, and their width is what the
@@ -670,16 +673,19 @@ lanes' halos need. At the west end, 19.68 um leave the register and test
 ports' wires room to turn south past FIFO 0. The link ports need a buffer
 each in the top, which sign-off requires at every port, and their rows need
 supply. With five rows, the grid's TopMetal2 pair over them feeds their rails
-through short TopMetal1 stripes. In release 1.0 the channels were 39.84 um and
-seven rows stood north of the lanes, for 5132.16 by 1279.84 um (6,568,344
-um2).
+through short TopMetal1 stripes. The grid's TopMetal1 stripes stop at the
+lanes, so a VDD stripe down the middle of each channel joins the TopMetal2
+straps over the strip, over the lanes and over the north rows, and a VSS
+stripe in the west gap does the same for VSS. In release 1.0 the channels
+were 39.84 um and seven rows stood north of the lanes, for 5132.16 by
+1279.84 um (6,568,344 um2).
 
-The lane's shape of 1243.20 by 910.98 um comes from the first plan, a die of
-four lane pitches with 40 um channels at exactly 4:1, and is kept. In that
-plan a die of 6.4 mm2 left a strip of 287 um, which did not route (run
-record "Strip demand", tops 35 to 38): its global route was clean before the
-timing repair, and the repair's repeaters and resized cells then left more
-congestion than the incremental route could clear.
+The lane's outline follows its synthesized area. In the first plan, a die of
+four lane pitches with 40 um channels at exactly 4:1, a die of 6.4 mm2 left
+a strip of 287 um, which did not route (run record "Strip demand", tops 35
+to 38): its global route was clean before the timing repair, and the
+repair's repeaters and resized cells then left more congestion than the
+incremental route could clear.
 
 The budgets of the slow corner:
 

@@ -717,3 +717,23 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 373,039 of cells
      - :doc:`clean_build`
+   * - lane 30
+     - lane
+     - the RTL of f63ae51 (four faults mended), 21,320 cells synthesized; flow of 1.1; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +0.283
+     - 0
+     - +0.038
+     -
+     - 0
+     - 586,532 (52.2%)
+     - :doc:`release_1_2`
+   * - top 51
+     - top
+     - on lane 30's views, an 85-row strip (5030.88 x 1270.08 um); the first route on the 86-row strip stopped at its gate (-0.422 ns); a VDD stripe in each channel and a flat-timing hold cell in the final stage; SIGNOFF PASS with ``--record`` and with ``--release``; flat timing passes
+     - +0.412
+     - 0
+     - +0.101
+     -
+     - 0
+     - 358,899 of cells
+     - :doc:`release_1_2`
