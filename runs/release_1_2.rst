@@ -211,7 +211,13 @@ register (e92f6d7): one cell, three cells placed or moved and four nets
 routed again, with no router or antenna violation. The next top register in
 flat timing reads +0.034 ns.
 
-Not run for 1.2: a ``make signoff`` of the release commit from a fresh
-clone. The databases above were built by the same make targets in a
-working tree, each stage from committed files, and the top's stages after
-each flow change were run again from the stage that changed.
+The databases above were built by the same make targets in a working
+tree, each stage from committed files, and the top's stages after each
+flow change were run again from the stage that changed. A ``make signoff``
+of e08fd55 from a fresh clone, with an empty build folder, started at
+13:35 on the same machine. By 15:20 it had given every lane database from
+``1_synth.v`` to ``9_eco.odb`` and the top's ``1_synth.v``, ``4_place.odb``
+and ``5_cts.odb`` with the same SHA-256 checksums as lane 30 and top 51 (the
+lane's GDS differs in its header's dates), and its lane sign-off had ended
+SIGNOFF PASS, 30 checks, ``record`` 17 of 17. The top's later stages and
+its sign-off had not ended when this record was written.

@@ -36,8 +36,10 @@ lanes of 1248.00 x 914.76 um at 52.2% utilization, 4.80 um apart.
   strip has 85 rows, which keeps the die under its goal around the wider
   lane; a VDD stripe runs down each channel between the lanes, which joins
   the grid's pieces; and a delay cell stands ahead of the one top register
-  that flat timing read short of hold (-0.005 ns). No `make signoff` of the
-  release commit from a fresh clone has been run yet.
+  that flat timing read short of hold (-0.005 ns). A `make signoff` of the
+  release commit from a fresh clone repeated every lane database and the
+  top's through its clock tree bit for bit, and its lane sign-off passed;
+  its top had not finished when this was written.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
@@ -179,7 +181,8 @@ and `make handoff` writes the views of both levels from those databases. To
 rebuild it, clone the repository, check out `v1.2`, link `build` to an
 empty folder and run `make signoff`, then `make handoff`; the same steps
 with `v1.1` or `v1.0` rebuild the earlier releases. A clean `make signoff`
-of 1.2 has not been run yet.
+of 1.2 repeated lane 30 and the top through its clock tree bit for bit
+before this was written (`runs/release_1_2.rst`).
 
 The figures below are each release's build and its sign-off runs (1.0:
 `runs/signoff_runs.rst`; 1.1: `runs/clean_build.rst`; 1.2:
@@ -202,10 +205,10 @@ corner.
 
 ## What is open
 
-- No clean `make signoff` of the release commit from a fresh clone has been
-  run for 1.2. Its databases come from the flow's make targets in a working
-  tree, three flow changes made during the build, and the top's stages
-  after each were run again.
+- The clean `make signoff` of 1.2 from a fresh clone has not finished: it
+  repeated lane 30 bit for bit to `9_eco.odb`, passed the lane's sign-off
+  (record 17 of 17) and repeated the top through `5_cts.odb`; the top's
+  route, ECO rounds and sign-off were still running.
 - Flat timing's hold at the fast corner is +0.034 ns, at a top register
   fed from a lane's read data (`u_reg_port.cfg_rdata_q[22]`) and inside the
   lanes.
