@@ -24,6 +24,10 @@ module zsd_event_builder
   input  logic [3:0]       lane_stopped,
   output logic [3:0][1:0]  lane_release,
 
+  // MBIST stop
+  input  logic [15:0]      stop_event,
+  input  logic             stop_settled,
+
   // Directory reads, shared address
   output logic [3:0]       dir_req,
   output logic             dir_buf,
@@ -60,6 +64,8 @@ module zsd_event_builder
   logic [3:0]       status_older;
   logic [3:0][31:0] status_event;
   logic [3:0]       status_stopped;
+  logic [15:0]      status_stop_event;
+  logic             status_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,12 +73,16 @@ module zsd_event_builder
       status_older <= '0;
       status_event <= '0;
       status_stopped <= '0;
+      status_stop_event <= '0;
+      status_settled <= 1'b0;
       active <= '0;
     end else begin
       status_full <= lane_full;
       status_older <= lane_older;
       status_event <= lane_event;
       status_stopped <= lane_stopped;
+      status_stop_event <= stop_event;
+      status_settled <= stop_settled;
       active <= lane_active;
     end
   end
@@ -98,6 +108,8 @@ module zsd_event_builder
   logic [3:0][15:0] offer_event;
   logic [15:0]      first_offer;
   logic [15:0]      reference;
+  logic [3:0][15:0] stop_distance;
+  logic             offers_stopping;
 
   always_comb begin
     first_offer = '0;
@@ -115,6 +127,17 @@ module zsd_event_builder
   // from half the number range before the first lane's offer, so the offers
   // are ordered among themselves.
   assign reference = last_valid ? last_event : first_offer ^ 16'h8000;
+
+  // A stopped lane can no longer take an event up to a settled stop event.
+  always_comb begin
+    offers_stopping = status_settled;
+    for (int i = 0; i < 4; i++) begin
+      stop_distance[i] = status_stop_event - offer_event[i];
+      if (offer_valid[i] && stop_distance[i][15]) begin
+        offers_stopping = 1'b0;
+      end
+    end
+  end
 
   // Planner, first stage
   logic [3:0]       candidate_valid;
@@ -138,7 +161,7 @@ module zsd_event_builder
       candidate_valid <= offer_valid;
       candidate_buffer <= offer_buffer;
       candidate_active <= active | offer_valid;
-      candidate_stopped <= status_stopped & ~offer_valid;
+      candidate_stopped <= status_stopped & ~offer_valid & {4{offers_stopping}};
       candidate_event <= offer_event;
       for (int i = 0; i < 4; i++) begin
         candidate_key[i] <= offer_event[i] - reference;
@@ -181,8 +204,8 @@ module zsd_event_builder
     end
   end
 
-  // A lane stopped for MBIST offers nothing until the stop falls, so it is not
-  // waited for: an event built meanwhile shows it late.
+  // A lane stopped for MBIST that can no longer take the event is not waited
+  // for, and the event shows it late.
   assign all_offer = (candidate_valid | ~candidate_active | candidate_stopped) == 4'hF;
   assign discard = !settle && stale != '0;
   assign commit = !settle && stale == '0 && candidate_valid != '0 && all_offer

@@ -6,7 +6,8 @@
 // the FIFO macros in turn. Compares are made next to the memories, and their
 // sticky fail bits come back here. The stop event is raised again whenever a
 // lane reports a later event, since a lane can take a header before the stop
-// reaches it.
+// reaches it. Once it has not moved for the settling time, the builder may
+// leave a stopped lane out of an event up to it.
 module zsd_mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +24,8 @@ module zsd_mbist_ctrl (
   input  logic [3:0][2:0]  lane_fail,
   output logic             stop,
   output logic [15:0]      stop_event,
+  output logic             stop_ahead,
+  output logic             stop_settled,
 
   // Builder and FIFO
   input  logic [15:0]      last_event,
@@ -104,6 +107,7 @@ module zsd_mbist_ctrl (
   bist_state_t state;
   logic [4:0]  wait_count;
   logic        stop_set;
+  logic [4:0]  steady_count;
   logic [1:0]  scan_lane;
   logic [15:0] scanned_event;
   logic [15:0] scanned_ahead;
@@ -122,6 +126,24 @@ module zsd_mbist_ctrl (
               && (!stop_set || (scanned_ahead != '0 && !scanned_ahead[15]));
   assign drained = stopped_q == 4'hF && !builder_busy_q && !fifo_occupied_q;
 
+  // Stop event settled
+  // A lane reports bist_stopped against the stop event that it last saw, so the
+  // report counts only once the stop event has stood for longer than the round
+  // trip. Every later header that a lane can take is then at most the stop event.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steady_count <= '0;
+      stop_settled <= 1'b0;
+    end else if (state == BIST_IDLE || (state == BIST_STOPPING && raise)) begin
+      steady_count <= '0;
+      stop_settled <= 1'b0;
+    end else if (steady_count != SETTLE_CYCLES) begin
+      steady_count <= steady_count + 5'd1;
+    end else begin
+      stop_settled <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BIST_IDLE;
@@ -129,6 +151,7 @@ module zsd_mbist_ctrl (
       stop <= 1'b0;
       stop_event <= '0;
       stop_set <= 1'b0;
+      stop_ahead <= 1'b0;
       scan_lane <= '0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
@@ -146,6 +169,7 @@ module zsd_mbist_ctrl (
             stop <= 1'b1;
             stop_event <= last_event_q;
             stop_set <= last_valid_q;
+            stop_ahead <= 1'b0;
             wait_count <= '0;
             state <= BIST_STOPPING;
           end
@@ -154,6 +178,7 @@ module zsd_mbist_ctrl (
           if (raise) begin
             stop_event <= scanned_event;
             stop_set <= 1'b1;
+            stop_ahead <= 1'b1;
             wait_count <= '0;
           end else if (!drained) begin
             wait_count <= '0;

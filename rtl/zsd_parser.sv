@@ -19,6 +19,7 @@ module zsd_parser
   input  logic        enable,
   input  logic        bist_stop,
   input  logic [15:0] bist_stop_event,
+  input  logic        bist_stop_ahead,
   input  logic        freeze,
   input  logic        stall,
 
@@ -178,44 +179,55 @@ module zsd_parser
   // word, so the lane also holds while that word has not arrived. A lane whose
   // latest event is before the stop event waits for its next header instead of
   // stopping, and does not count as stopped while it holds for an event number.
-  // Once the lane has reported itself stopped it stays frozen until the stop is
-  // released, whatever arrives on its link and whatever is written to its enable.
-  // Only a change of the stop event lifts the freeze, for the cycle in which the
-  // change arrives: the lane then applies the stop rule to the new number. The
-  // controller changes the stop event only before the run, and starts the run
-  // only once every lane has reported itself stopped again.
+  // So does a lane that has taken no header since reset while the stop event is
+  // ahead of the last event built, since another lane has begun an event that the
+  // builder still needs from it. Once the lane has reported itself stopped it stays frozen
+  // until the stop is released, whatever arrives on its link and whatever is
+  // written to its enable. Only a change of the stop event or of its ahead bit
+  // lifts the freeze, for the cycle in which the change arrives: the lane then
+  // applies the stop rule to the new number. The controller changes the stop event
+  // only before the run, and starts the run only once every lane has reported
+  // itself stopped again.
   logic [15:0] behind_distance;
   logic        behind;
   logic        number_wait;
   logic [15:0] stop_event_seen;
+  logic        stop_ahead_seen;
   logic        stop_raised;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_event_seen <= '0;
+      stop_ahead_seen <= 1'b0;
     end else begin
       stop_event_seen <= bist_stop_event;
+      stop_ahead_seen <= bist_stop_ahead;
     end
   end
 
-  assign stop_raised = bist_stop_event != stop_event_seen;
+  assign stop_raised = bist_stop_event != stop_event_seen || bist_stop_ahead != stop_ahead_seen;
   assign stop_distance = queue[1] - bist_stop_event;
   assign number_later = stop_distance != '0 && !stop_distance[15];
   assign behind_distance = bist_stop_event - parsed_event;
-  assign behind = parsed_valid && behind_distance != '0 && !behind_distance[15];
+  assign behind = parsed_valid ? behind_distance != '0 && !behind_distance[15] : bist_stop_ahead;
   assign number_wait = enable && bist_stop && behind && first_valid && queue_count < 3'd2;
-  assign stop_here = !enable || (freeze && !stop_raised) || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
+  assign stop_here = !enable || (freeze && !stop_raised)
+                  || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
 
-  // Hunt after a code error
+  // Hunt after a code error or a bad first header word
   // While hunting, a valid first header word starts an event only if the number
   // after it is 1 to HUNT_WINDOW later than the lane's latest event, or than the
   // number of the last header that this hunt dropped. Another valid first header
   // word is dropped with the hunt going on at its number word, and its number is
   // kept, so that a link that skipped more events than that is taken again at its
   // second header. A payload word taken for a header therefore costs at most the
-  // events up to its number, and one within reach is rare.
+  // events up to its number, and one within reach is rare. The hunt after a bad
+  // first header word also takes a repeat of the latest number, and keeps
+  // flagging bad words. It starts only once the lane has taken a header since
+  // reset, because before that there is no number to measure against.
   localparam logic [15:0] HUNT_WINDOW = 16'd255;
 
+  logic        header_hunt;
   logic [15:0] hunt_number;
   logic        hunt_number_valid;
   logic [15:0] latest_distance;
@@ -227,9 +239,9 @@ module zsd_parser
 
   assign latest_distance = queue[1] - parsed_event;
   assign dropped_distance = queue[1] - hunt_number;
-  assign hunt_near = (parsed_valid && latest_distance != '0 && latest_distance <= HUNT_WINDOW)
+  assign hunt_near = (parsed_valid && latest_distance <= HUNT_WINDOW && (latest_distance != '0 || header_hunt))
                   || (hunt_number_valid && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW);
-  assign hunt_check = hunting && first_valid;
+  assign hunt_check = (hunting || header_hunt) && first_valid;
   assign hunt_wait = hunt_check && queue_count < 3'd2;
   assign hunt_drop = hunt_check && !hunt_near;
 
@@ -292,6 +304,7 @@ module zsd_parser
       mode <= EVENT_FIRST;
       end_pending <= 1'b0;
       hunting <= 1'b0;
+      header_hunt <= 1'b0;
       hunt_number <= '0;
       hunt_number_valid <= 1'b0;
       declared <= '0;
@@ -302,12 +315,16 @@ module zsd_parser
       case (mode)
         EVENT_FIRST: begin
           end_pending <= 1'b0;
-          if (advance && hunt_drop) begin
+          if (bad_header && parsed_valid && !header_hunt) begin
+            header_hunt <= 1'b1;
+            hunt_number_valid <= 1'b0;
+          end else if (advance && hunt_drop) begin
             hunt_number <= queue[1];
             hunt_number_valid <= 1'b1;
           end else if (advance && first_valid) begin
             mode <= EVENT_SECOND;
             hunting <= 1'b0;
+            header_hunt <= 1'b0;
             hunt_number_valid <= 1'b0;
             declared <= word[5:0];
           end

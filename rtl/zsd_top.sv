@@ -85,6 +85,8 @@ module zsd_top
   logic [3:0][47:0] buf_rdata;
   logic             bist_stop;
   logic [15:0]      bist_stop_event;
+  logic             bist_stop_ahead;
+  logic             bist_stop_settled;
   logic [3:0]       lane_stopped;
   logic             bist_en;
   logic             lane_bist_req;
@@ -140,6 +142,7 @@ module zsd_top
     .eb_buf_rdata    (buf_rdata[0]),
     .bist_stop       (bist_stop),
     .bist_stop_event (bist_stop_event),
+    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[0]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -189,6 +192,7 @@ module zsd_top
     .eb_buf_rdata    (buf_rdata[1]),
     .bist_stop       (bist_stop),
     .bist_stop_event (bist_stop_event),
+    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[1]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -238,6 +242,7 @@ module zsd_top
     .eb_buf_rdata    (buf_rdata[2]),
     .bist_stop       (bist_stop),
     .bist_stop_event (bist_stop_event),
+    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[2]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -287,6 +292,7 @@ module zsd_top
     .eb_buf_rdata    (buf_rdata[3]),
     .bist_stop       (bist_stop),
     .bist_stop_event (bist_stop_event),
+    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[3]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -346,6 +352,8 @@ module zsd_top
     .lane_active     (lane_active),
     .lane_stopped    (lane_stopped),
     .lane_release    (lane_release),
+    .stop_event      (bist_stop_event),
+    .stop_settled    (bist_stop_settled),
     .dir_req         (dir_req),
     .dir_buf         (dir_buf),
     .dir_channel     (dir_channel),
@@ -407,6 +415,8 @@ module zsd_top
     .lane_fail         (lane_fail),
     .stop              (bist_stop),
     .stop_event        (bist_stop_event),
+    .stop_ahead        (bist_stop_ahead),
+    .stop_settled      (bist_stop_settled),
     .last_event        (last_event),
     .last_valid        (last_valid),
     .builder_busy      (builder_busy),
