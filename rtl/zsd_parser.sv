@@ -187,9 +187,11 @@ module zsd_parser
   // lifts the freeze, for the cycle in which the change arrives: the lane then
   // applies the stop rule to the new number. The controller changes the stop event
   // only before the run, and starts the run only once every lane has reported
-  // itself stopped again.
+  // itself stopped again. A hunting lane drops a far header before the stop rule
+  // sees its number, so that a false header never stops a lane.
   logic [15:0] behind_distance;
   logic        behind;
+  logic        hunt_drop;
   logic        number_wait;
   logic [15:0] stop_event_seen;
   logic        stop_ahead_seen;
@@ -212,7 +214,7 @@ module zsd_parser
   assign behind = parsed_valid ? behind_distance != '0 && !behind_distance[15] : bist_stop_ahead;
   assign number_wait = enable && bist_stop && behind && first_valid && queue_count < 3'd2;
   assign stop_here = !enable || (freeze && !stop_raised)
-                  || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || number_later))));
+                  || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || (number_later && !hunt_drop)))));
 
   // Hunt after a code error or a bad first header word
   // While hunting, a valid first header word starts an event only if the number
@@ -235,7 +237,6 @@ module zsd_parser
   logic        hunt_near;
   logic        hunt_check;
   logic        hunt_wait;
-  logic        hunt_drop;
 
   assign latest_distance = queue[1] - parsed_event;
   assign dropped_distance = queue[1] - hunt_number;
