@@ -49,7 +49,8 @@
       "+test=mbist",
       "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40",
       "+test=hunt_window",
-      "+test=mbist_freeze"
+      "+test=mbist_freeze",
+      "+test=header_hunt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,10 @@ review, S1 to S5 from a second reading of the plan against the requirements.
 Each row names the test or run that shows the fix. Faults found later are
 added at the end. Findings C1 to C13 come from a review of the change to the
 lane pairs, the 13-bit ``cfg_wdata`` and the 4:1 outline, by readers who had
-the requirements and the changed plan alone.
+the requirements and the changed plan alone. Findings M1 to M11 come from a
+review of the changed MBIST stop and header hunt rules (I18 and I19), by a
+reader who had the requirements and the changed specification and interface
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +409,41 @@ the run that shows it.
        register's clock path size 16.
      - top 33's ``10_jogs``: one buffer resized; port skew 0.369 ns at the
        slow corner, ``clocks`` passes
+   * - I18
+     - The builder did not wait for a lane that reported ``bist_stopped``,
+       but while the stop event settles such a lane can still resume: a
+       lane stopped at an empty queue before the stop event was raised past
+       it, a lane whose header was later than a stop event that a lone
+       header's late number then raised, and a lane with no header since
+       reset. Events were built with that lane late, and its fragments were
+       discarded after the run (``TOP_ERRORS``).
+     - serious
+     - The controller reports the stop event as settled once it has stood
+       for 16 cycles, and the builder leaves a stopped lane out only then
+       and only while no offer is later than the stop event. The lane input
+       ``bist_stop_ahead`` makes a lane with no header since reset wait for
+       its link once another lane has begun an event that is not built.
+     - bench runs ``mbist_raise_lag``, ``mbist_raise_header`` and
+       ``mbist_first_header``, each failing on the RTL before the fix, and
+       the 1.2 runs ``mbist_stopped_lane`` and ``mbist_stopped_enable``
+   * - I19
+     - After a bad first header word a lane took any valid first header word
+       with any number. A payload word pair taken as event 20003 held a
+       buffer until the events reached 20003, and the lane's link stalled.
+     - serious
+     - A bad first header word starts a hunt with the window of the hunt
+       after a code error, once the lane has taken a header since reset.
+     - bench runs ``header_hunt`` and ``lane/header_hunt``, each failing on
+       the RTL before the fix
+   * - I20
+     - A lane behind the MBIST stop event that hunted stopped at a false
+       header whose number was later than the stop event, so the events up
+       to the stop event were built without it.
+     - serious
+     - The stop rule applies only to a header that the hunt would take; a
+       far header is dropped under the stop too.
+     - bench run ``hunt_stop`` and the last part of ``lane/header_hunt``,
+       each failing on the RTL before the fix
    * - C1
      - The plan named the pair select as the lane number "at its edge-4
        stage". Taken from the register loaded at edge 4, the select would
@@ -533,3 +571,87 @@ the run that shows it.
        one reset; the pair has no flops.
      - bench runs ``enable``, ``reset``, ``lane_reset``; ``make
        four-state-final``; ``make scan-shift-final``; ``check-floorplan``
+   * - M1
+     - With nothing built, the stop event starts at a lane's number, so no
+       raise sets ``bist_stop_ahead``, and lanes with no header since reset
+       stop at once and lose that event.
+     - serious
+     - Taking the first lane's number when nothing has been built counts
+       as a raise and sets ``bist_stop_ahead``. The RTL did so already; the
+       text now says it.
+     - bench run ``mbist_first_header`` (nothing built before the start)
+   * - M2
+     - If a header that a stopping lane holds counted as begun, two lanes
+       whose links carry odd and even events would raise the stop event in
+       turn for ever.
+     - serious
+     - The lane decides by the number word with both header words still in
+       its queue, and a held header is not taken and not begun. Text only.
+     - none: no case has links that carry alternate events
+   * - M3
+     - Before a lane has taken a header since reset, a payload word taken
+       as a header after a bad first header word costs up to 32,767 events.
+     - minor
+     - No change: the links start at an event header after reset, and the
+       lane bench's ``malformed`` run takes the next event after a bad
+       first word at reset, which a hunt there would drop. The limit is
+       written in the specification and listed as open.
+     - none
+   * - M4
+     - Nothing said that the builder sees a raised stop event and the loss
+       of "settled" together. Seen a cycle apart, a raised event would be
+       built without a lane that is about to resume.
+     - serious
+     - A raise clears the settled flag in the cycle that it changes the
+       stop event, and the builder takes both through one register stage.
+       The RTL did so already; the text now says it.
+     - bench run ``mbist_raise_header`` (the number arrives while the stop
+       event is settled, at 12 delays)
+   * - M5
+     - A far false header that the hunt keeps, followed by a second one
+       within 255 of it, costs more than 255 events.
+     - minor
+     - No change: the rule is the one of release 1.2. The text gives the
+       real bound and its probability.
+     - none
+   * - M6
+     - Whether a lane enabled during the stop takes part depends on a raise
+       that no port shows.
+     - minor
+     - No change: a freeze lifted by an enable is the fault that release
+       1.2 mended (a lane took events during the march). The text says what
+       the lane takes part in and that software enables lanes before
+       ``mbist_start``.
+     - bench runs ``mbist_stopped_enable`` and ``mbist_enable_march``
+   * - M7
+     - "A change of the stop event" could be read against the value copied
+       when the lane froze, which misses a raise that arrives with the
+       freeze.
+     - minor
+     - The lane compares with the value of the cycle before. Text only.
+     - lane bench run ``mbist_freeze``
+   * - M8
+     - ``bist_stop_ahead`` was never said to fall.
+     - minor
+     - It is cleared when a stop begins and read only under ``bist_stop``.
+       Text only.
+     - none
+   * - M9
+     - A stop during a hunt when the lane is not behind was not described.
+     - minor
+     - The lane keeps dropping words until a header that the hunt takes or
+       an empty queue, and drops a far header under the stop too (I20).
+     - bench run ``hunt_stop``
+   * - M10
+     - The interface's row for ``mbist_start`` in mid-traffic left out the
+       condition on later offers.
+     - minor
+     - The row now states it.
+     - none
+   * - M11
+     - "Every header that a lane can still take is at most the stop event"
+       is false for a lane in mid-header.
+     - remark
+     - The text now rests the builder's rule on the settled flag and the
+       offers.
+     - none

@@ -242,6 +242,12 @@ and ``test_mode``; outputs leave from registers through at most a select.
      - in
      - 1, 16
      - stop at the first event header later than ``bist_stop_event``
+   * - ``bist_stop_ahead``
+     - in
+     - 1
+     - the stop event has been raised past the last event built; a lane
+       with no header since reset then waits for its link instead of
+       stopping at once
    * - ``bist_stopped``
      - out
      - 1
@@ -531,9 +537,18 @@ Requests that meet
    * - ``mbist_start`` in mid-traffic
      - Every lane finishes through the latest event begun by any lane, the
        builder and FIFO drain through ``daq_last``, and then the run starts.
-       The builder does not wait for a lane that has stopped, and flags it
-       late in the events built meanwhile. The lanes resume afterwards with
-       the header they hold.
+       This holds for a lane whose link brings an event later than another
+       lane's, for a lane that has taken no header since reset, and for a
+       stop event that is raised while lanes are already stopped. The
+       builder leaves a stopped lane out of an event, flagged late, only
+       once the stop event has settled and while no lane offers an event
+       later than the stop event. The lanes resume afterwards with the
+       header they hold.
+   * - lane disabled when the stop began, enabled during it
+     - stays frozen; it takes part only in events up to a stop event raised
+       after the enable reached it. The other events built meanwhile show it
+       late, and its fragments of them are discarded after the run and
+       counted in ``TOP_ERRORS``
    * - ``mbist_start`` during a run
      - ignored
    * - ``mbist_start`` held high across the end of reset

@@ -210,8 +210,9 @@ directory entry ``32b + c`` for buffer ``b``:
 The channel mask, block count, event number and error flag of each buffer
 are held in registers. The mask is cleared when a buffer starts to fill. A
 buffer is handed over after the directory write of its last block, or right
-after the header of an event with no blocks. The lane stalls at the next
-event header until a buffer is free. A repeated channel is found by the
+after the header of an event with no blocks. When both buffers are full,
+the lane takes the next event's header, so its latest event moves on, and
+stalls there until a buffer is free. A repeated channel is found by the
 scatter from the mask.
 
 Lane enable and stop
@@ -231,26 +232,49 @@ lane disabled in mid-event is therefore still waited for until its last
 event has been built.
 
 MBIST uses the same stop, with an event number. A lane with ``bist_stop``
-high stops at the first event header whose number is later than
-``bist_stop_event``, and reports ``bist_stopped`` once it is idle in the
-sense above. A lane whose latest event is earlier than the stop event waits
-for its link to bring the rest, so that no lane stops short of an event that
-another lane has begun. Such a lane does not count as stopped while it holds
-a first header word whose event number has not arrived. A lane that is
-disabled and idle, and a lane that has taken no header since reset, stop at
-once. A lane disabled in mid-event finishes its event first.
+high decides at each valid first header word by the event number in the word
+after it, with both words still in its input queue. It stops at the first
+event header whose number is later than ``bist_stop_event``, and reports
+``bist_stopped`` once it is idle in the sense above. A header held this way
+is not taken, so it does not change the lane's latest event and does not
+count as begun. A lane whose latest event is earlier than the stop event
+waits for its link to bring the rest, so that no lane stops short of an
+event that another lane has begun. Such a lane does not count as stopped
+while it holds a first header word whose event number has not arrived. A
+lane that is disabled and idle stops at once. A lane disabled in mid-event
+finishes its event first. A lane that hunts (see `Malformed input`_) keeps
+dropping words until it reaches a header that the hunt takes or its queue is
+empty. A header that the hunt drops is dropped under the stop too, so a
+false header never stops a lane.
 
-Once a lane reports ``bist_stopped`` it stays frozen until ``bist_stop``
-falls, whatever arrives on its link and whatever is written to its enable,
-so that nothing writes a macro during the run. Only a change of the stop
-event lifts the freeze, for the cycle in which the change reaches the lane.
-The lane then applies the stop rule to the new number. It resumes if its
-latest event is earlier than the new stop event and takes the events up to
-it, and otherwise stays stopped. The controller changes the stop event only
-before the run starts (see `MBIST`_), and starts the run only after every
-lane has reported ``bist_stopped`` for 16 cycles with the stop event
-unchanged. Nothing in the lane is cleared by an MBIST run, so the lane
-resumes with the header it holds.
+A lane that has taken no header since reset has no latest event. It stops at
+once while ``bist_stop_ahead`` is low, and waits for its link like a lane
+that is behind while it is high. The controller clears ``bist_stop_ahead``
+when a stop begins and sets it when it raises the stop event (see `MBIST`_).
+Taking the first lane's number when nothing has been built counts as a
+raise. So the bit is high exactly when some lane has begun an event that has
+not been built, which the builder still needs from every enabled lane.
+
+A stopped lane compares the stop event and ``bist_stop_ahead`` every cycle
+with their values of the cycle before. Once it reports ``bist_stopped`` it
+stays frozen until ``bist_stop`` falls, whatever arrives on its link and
+whatever is written to its enable, so that nothing writes a macro during the
+run. Only a change of the stop event or of ``bist_stop_ahead`` lifts the
+freeze, for the cycle in which the change reaches the lane. The lane then
+applies the stop rule to the new values. It resumes if it is behind the new
+stop event and takes the events up to it, and otherwise stays stopped. The
+controller changes the stop event only before the run starts, and starts the
+run only after every lane has reported ``bist_stopped`` for 16 cycles with
+the stop event unchanged. Nothing in the lane is cleared by an MBIST run, so
+the lane resumes with the header it holds.
+
+A lane that was disabled when it stopped and is enabled during the stop
+stays frozen in the same way. It takes part in the events built during the
+stop only if the stop event changes after the enable has reached it, and
+then only in those up to the new stop event. Otherwise the events built
+meanwhile show it late (see `Event builder`_), and after the run its
+fragments of those events are discarded and counted in ``TOP_ERRORS``.
+Software that needs a lane in every event enables it before ``mbist_start``.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -263,8 +287,9 @@ Malformed input
      - error bit
    * - first header word without the marker, with bits 11:6 not zero, or
        with a block count over 32
-     - the word is dropped; each following word is tried as a first header
-       word until one is valid
+     - the word is dropped, and the lane hunts for the next event header
+       if it has taken a header since reset; otherwise each following word is
+       tried as a first header word until one is valid
      - ``ERRORS[0]``
    * - channel header with count 0
      - no codes follow; the block is not stored
@@ -286,22 +311,43 @@ flag, which the builder reports in the lane header. A bad first header word
 lies between fragments and sets ``ERRORS[0]`` alone. A channel header that
 meets several rows sets each of their bits.
 
-While a lane hunts, every word that is not a valid first header word is
-dropped. A valid first header word is held until the word after it has
-arrived, and starts an event only if the event number in that word is 1 to
-255 later than the lane's latest event (the event that the bad code ended),
-or 1 to 255 later than the number after the last valid first header word
-that this hunt dropped. Otherwise the first header word is dropped without
-``ERRORS[0]``, its number is kept, and the hunt goes on with the number
-word, which is itself tried as a first header word. The kept number is
-forgotten when the hunt ends or a new one starts. Later is meant modulo
-65536, as in the builder.
+A hunt starts after a code that is not in the table, and after a bad first
+header word once the lane has taken a header since reset. While a lane
+hunts, every word that is not a valid first header word is dropped. A valid
+first header word is held until the word after it has arrived, and starts
+an event only if the event number in that word is 1 to 255 later than the
+lane's latest event, or 1 to 255 later than the number after the last valid
+first header word that this hunt dropped. Otherwise the first header word is
+dropped without ``ERRORS[0]``, its number is kept, and the hunt goes on with
+the number word, which is itself tried as a first header word. The kept
+number is forgotten when the hunt ends or a new one starts. Later is meant
+modulo 65536, as in the builder.
+
+The two hunts differ in two points. After a bad first header word, a header
+with the same number as the lane's latest event is also taken, and every
+further word that is not a valid first header word sets ``ERRORS[0]`` again.
+After a code not in the table, the words dropped set no ``ERRORS[0]``, and
+the latest event is the one that the bad code ended.
+
+Before a lane has taken a header since reset there is no number to measure a
+header against, so a bad first header word starts no hunt and the next valid
+first header word is taken with any number, as after reset. For example, a
+lane whose first header word after reset arrives as 0xE003 drops it and the
+rest of that event word by word, and takes the next valid first header word.
+A payload word of that event that passes the header test is taken with its
+number, however far, and the lane's fragments are then held back until the
+events reach that number. This is not bounded, since a reset lane has no
+event number to compare with.
 
 A random payload word passes the marker, zero and count tests with a
 probability of about 1 in 2,000, and the word after it falls in the window
 with a probability of about 1 in 257. A payload word taken for a header
-costs the lane its fragments of the events up to the number that it took,
-at most 255. A link that skipped more than 255 events during a hunt is taken
+within the window costs the lane its fragments of the events up to the
+number that it took, at most 255. A far false header that the hunt drops
+and keeps, followed in the same hunt by a second false header within 255 of
+its number, costs up to the events between the two numbers. Both words must
+pass the header test and the second number must fall in the window, which
+is about 1 in 10,000,000 for a pair of payload words. A link that skipped more than 255 events during a hunt is taken
 again at its second header. Framing is otherwise kept by the counts.
 
 The links must start every transfer after ``rst_n`` with an event header:
@@ -355,9 +401,12 @@ Event builder
 
 The builder starts an event when at least one lane offers its older full
 buffer and every other active lane either offers its older full buffer or
-reports ``bist_stopped``. A lane stopped for MBIST offers nothing until
-``bist_stop`` falls, so the builder does not wait for it, and it stays
-active. The builder keeps the number of the last event it built, with a
+can no longer take the event. A lane can no longer take the event when it
+reports ``bist_stopped`` while the stop event has settled (see `MBIST`_) and
+no lane offers an event later than the stop event. Such a lane offers
+nothing until ``bist_stop`` falls, so the builder does not wait for it, and
+it stays active. Before the stop event has settled, a stopped lane may still
+resume and take the event, so the builder waits for it like any other. The builder keeps the number of the last event it built, with a
 valid flag that reset clears. Event numbers are compared by their difference
 modulo 65536: ``b`` is later than ``a`` when ``(b - a) mod 65536`` is 1 to
 32767. The event numbers that the lanes offer at one time must lie within
@@ -372,8 +421,8 @@ undefined.
    found by comparing the offers with each other.
 #. Lanes 0 to 3 are read in turn, each in channel order: the directory entry
    of each channel in the mask, then its data words. A lane that offers a
-   later event, and a lane stopped for MBIST, give an empty fragment flagged
-   late, and the first keeps its buffer. A lane that is not active gives an
+   later event, and a lane that can no longer take the event, give an empty
+   fragment flagged late, and the first keeps its buffer. A lane that is not active gives an
    empty fragment flagged inactive.
 #. Each lane's buffer is released as soon as its words have been read.
 
@@ -506,13 +555,24 @@ A run starts on a rising edge of ``mbist_start`` and goes as follows:
 #. The controller stops every lane after the latest event that any lane
    has begun. An event counts as begun once a lane has taken its first
    header word out of its input queue. The stop event starts at the last
-   event built, or at a lane's latest event if none has been built since
-   reset. It is raised to a lane's latest event number whenever that number
-   is later and arrives before the run starts, however late. For
-   example, a lane that took a lone first header word before the start and
-   gets its number 15,000 cycles later raises the stop event then, and the
-   lanes already stopped short of that number resume and take the events up
-   to it.
+   event built. If none has been built since reset, it takes the latest
+   event of the first lane that reports one. It is raised to a lane's
+   latest event number whenever that number is later and arrives before
+   the run starts, however late. For example, a lane that took a lone first
+   header word before the start and gets its number 15,000 cycles later
+   raises the stop event then, and the lanes already stopped short of that
+   number resume and take the events up to it. Every raise sets
+   ``bist_stop_ahead``, and taking the first lane's number when nothing has
+   been built counts as a raise.
+#. Once the stop event has not changed for 16 cycles, longer than the round
+   trip of a stop event to a lane and back as ``bist_stopped``, it counts as
+   settled. Every lane's ``bist_stopped`` then reflects the current stop
+   event, and a lane that reports it can take no event up to the stop
+   event. The builder leaves such a lane out of an event only while no lane
+   offers a later event than the stop event (see `Event builder`_). A raise
+   clears the settled flag in the same cycle as it changes the stop event,
+   and the builder takes both through one register stage, so it never sees
+   a raised stop event as settled.
 #. It waits until every lane reports ``bist_stopped``, the builder is idle
    and the FIFO has drained through ``daq_last``.
 #. Enables stay low for a cycle on each side of the change of ``A_BIST_EN``.

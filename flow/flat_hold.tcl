@@ -6,7 +6,9 @@
 # margin of its ECO rounds; the next top register in flat timing reads +0.034
 # ns. Each register listed gets a delay cell just ahead of its D pin. Only the
 # nets of the cells that move are routed again. HOLD_IN is read and HOLD_OUT
-# written.
+# written. The script made top 51's final database at commit e08fd55 and is
+# not part of the build of later layouts, which are judged by flat timing
+# afresh.
 source flow/kit.tcl
 source flow/$::env(DESIGN).tcl
 set_thread_count $threads

@@ -87,15 +87,13 @@ build/zsd_top/6_shift.odb: build/zsd_top/6_shift.sha
 # straightens the router's short steps into the FIFO macros' pins, editing
 # wires only: 9_jogs.odb on the second ECO's database, and 10_jogs.odb, the
 # top's final database, on the third's. The final database also gets a VDD
-# stripe down each channel between the lanes (flow/channel_supply.tcl) and a
-# delay cell ahead of each register that flat timing reads short of hold
-# (flow/flat_hold.tcl).
+# stripe down each channel between the lanes (flow/channel_supply.tcl).
 build/zsd_top/9_jogs.sha: build/zsd_top/8_eco.odb flow/pin_jogs.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/9_jogs.odb: build/zsd_top/9_jogs.sha
 	{ time JOG_IN=build/zsd_top/8_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/9_jogs.log 2>&1; } 2>> build/zsd_top/9_jogs.log
-build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl flow/channel_supply.tcl flow/flat_hold.tcl \
+build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl flow/channel_supply.tcl \
     $(TOP_LANE_FILES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
@@ -103,8 +101,6 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
 	{ time SUPPLY_IN=$@ SUPPLY_OUT=$@ $(OPENROAD) flow/channel_supply.tcl \
 	  > build/zsd_top/10_supply.log 2>&1; } 2>> build/zsd_top/10_supply.log
-	{ time $(zsd_top_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) HOLD_IN=$@ HOLD_OUT=$@ $(OPENROAD) flow/flat_hold.tcl \
-	  > build/zsd_top/10_hold.log 2>&1; } 2>> build/zsd_top/10_hold.log
 
 .PHONY: lane-eco top-eco
 lane-eco: build/zsd_lane/9_eco.odb

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from zsd_model import (  # noqa: E402
     BLOCK_ID, Block, Builder, CodeTable, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
     LANE_ERRORS, LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, MAX_CODE_BITS, TOP_BIST_FAIL,
-    TOP_ERRORS, TOP_EVENT_COUNT, TOP_ID, TOP_LAST_EVENT, TOP_STATUS, encode_event,
+    TOP_ERRORS, TOP_EVENT_COUNT, TOP_ID, TOP_LAST_EVENT, TOP_STATUS, encode_event, is_first_header,
     lane_address, residuals_of, samples_of, zigzag)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -451,7 +451,7 @@ class Scenario:
         self.op(OP_END, mask=finished)
         # the bench's memories
         assert max(len(link) for link in self.links) < 16384 and len(self.daq) < 8192
-        assert len(self.script) <= 2048 and len(self.events) < 256
+        assert len(self.script) <= 4096 and len(self.events) < 256
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         for i in range(4):
@@ -2124,12 +2124,312 @@ def case_hunt_window(spc, s=None):
     return s.end() if own else s
 
 
+def start_lanes(s, tables, lanes):
+    """Load and enable the given lanes alone while their links wait at a pause."""
+    for i in lanes:
+        s.pause(i)
+    for i in lanes:
+        s.load_table(i, tables[i])
+    for i in lanes:
+        s.enable(i)
+    for i in lanes:
+        s.go(i)
+
+
+def case_mbist_raise_lag(spc, s=None):
+    """MBIST started while lane 1 waits at event 3 and lane 0 holds events 4 and 5. The stop event is
+    raised to 5, and lane 1 waits for its link, which brings events 4 to 6 20,000 cycles later: events
+    4 and 5 are built with both lanes before the march, and 6 after it."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_raise_lag", 20120, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start_lanes(s, tables, (0, 1))
+    for event in (1, 2, 3):
+        send_round(s, event, lanes=(0, 1), blocks=3, max_count=8)
+    s.pause(1)
+    for event in (4, 5):
+        _, last = s.send(0, event, random_blocks(rng, tables[0], 3, max_count=8))
+    s.pause(0)
+    built = s.segment_events
+    s.wait_built()
+    s.wait_words(0, last + 1)
+    s.wait(40)
+    s.lane_read(0, LANE_STATUS, 5 << 16 | 0x35, 0xFFFF003F)
+    s.lane_read(1, LANE_STATUS, 3 << 16 | 0x05, 0xFFFF003F)
+
+    # the stop event goes from 3 to 5, and lane 1 waits for its link
+    s.wait(500)
+    s.mbist()
+    s.wait(200)
+    s.lane_read(1, LANE_STATUS, 3 << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x11C3, 0x1FFF)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 3)
+    s.read(TOP_EVENT_COUNT, built)
+    s.wait(20000)
+    s.lane_read(1, LANE_STATUS, 3 << 16 | 0x05, 0xFFFF003F)
+    s.read(TOP_STATUS, 0x11C3, 0x1FFF)
+    s.read(TOP_EVENT_COUNT, built)
+
+    # events 4 and 5 with both lanes, then the march with both lanes stopped at event 6
+    for event in (4, 5, 6):
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    s.send(0, 6, random_blocks(rng, tables[0], 3, max_count=8))
+    s.go(1)
+    s.go(0)
+    s.wait_events(built + 2)
+    for i in (0, 1):
+        s.lane_read(i, LANE_STATUS, 5 << 16 | 0x0F, 0xFFFF003F)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 5)
+    s.read(TOP_EVENT_COUNT, built + 2)
+    s.read(TOP_ERRORS, 0)
+    s.wait_mbist(0)
+    s.read(TOP_BIST_FAIL, 0)
+    s.wait_built()
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    return s.end() if own else s
+
+
+def case_mbist_raise_header(spc, s=None):
+    """Twelve MBIST runs, each started while lane 0 holds the first header word of event N without its
+    number, so that lane 1 stops at the header of N. The number arrives 200 to 211 cycles after the
+    start and raises the stop event to N: lane 1 resumes, and N is built with both lanes."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_raise_header", 21121, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start_lanes(s, tables, (0, 1))
+    for event in (1, 2):
+        send_round(s, event, lanes=(0, 1), blocks=2, max_count=8)
+    s.wait_built()
+
+    # the first header word of N declares no blocks, so lane 0 finishes N with its number
+    event = 3
+    for delay in range(200, 212):
+        s.send(0, event, [], pause_at=1)
+        s.pause(1)
+        s.send(1, event, random_blocks(rng, tables[1], 2, max_count=8))
+        s.wait_pause(0)
+        s.wait(50)
+
+        # the number word comes delay cycles after the rising edge of mbist_start
+        s.mbist()
+        s.go(1)
+        s.wait(delay - 3)
+        s.go(0)
+        s.wait_mbist(0)
+        s.wait_built()
+        s.read(TOP_ERRORS, 0)
+        event += 1
+    s.read(TOP_BIST_FAIL, 0)
+    s.read(TOP_LAST_EVENT)
+    s.read(TOP_EVENT_COUNT)
+    for i in (0, 1):
+        s.lane_read(i, LANE_STATUS, (event - 1) << 16 | 0x05, 0xFFFF003F)
+    return s.end() if own else s
+
+
+def case_mbist_first_header(spc, s=None):
+    """MBIST started after reset while lane 0 holds event N and lane 1, which the builder waits for, has
+    taken no header. Link 1 brings N 5, 40 or 300 cycles after the start, and N is built with both
+    lanes before the march. Each delay has a reset of its own."""
+    own = s is None
+    if own:
+        s = Scenario("mbist_first_header", 22122, spc)
+    rng = s.rng
+    for turn, delay in enumerate((5, 40, 300)):
+        if turn:
+            s.reset(s.segment_events)
+        tables = standard_tables(rng)
+        event = 900 + 10 * turn
+        start_lanes(s, tables, (0, 1))
+        s.pause(1)
+        _, last = s.send(0, event, random_blocks(rng, tables[0], 3, max_count=8))
+        s.pause(0)
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+        s.wait_words(0, last + 1)
+        s.wait(600)
+        s.lane_read(0, LANE_STATUS, event << 16 | 0x05, 0xFFFF000F)
+        s.lane_read(1, LANE_STATUS, 0x05, 0xFFFF003F)
+        s.read(TOP_STATUS, 0x10C3, 0x1FFF)
+        s.read(TOP_EVENT_COUNT, 0)
+
+        # link 1 starts delay cycles after the rising edge of mbist_start
+        s.mbist()
+        s.wait(delay - 3)
+        s.go(1)
+        s.wait_mbist(0)
+        s.read(TOP_BIST_FAIL, 0)
+        s.wait_built()
+        s.read(TOP_LAST_EVENT, 1 << 16 | event)
+        s.read(TOP_EVENT_COUNT, 1)
+        s.read(TOP_ERRORS, 0)
+
+        # traffic goes on
+        send_round(s, event + 1, lanes=(0, 1), blocks=2, max_count=8)
+        s.go(0)
+        s.wait_built()
+        for i in (0, 1):
+            s.lane_read(i, LANE_STATUS, (event + 1) << 16 | 0x05, 0xFFFF003F)
+        s.read(TOP_ERRORS, 0)
+    return s.end() if own else s
+
+
+def plain_blocks(rng, table, count, event):
+    """Blocks of up to 8 samples in which no word after the event header passes for a first header
+    word."""
+    while True:
+        blocks = random_blocks(rng, table, count, max_count=8)
+        if not any(is_first_header(w) for w in encode_event(table, event, blocks).words[2:]):
+            return blocks
+
+
+def case_header_hunt(spc, s=None):
+    """Hunts after a bad first header word. Lane 0 gets event 3 with 0xE003 as its first header word and
+    0xA000 and 20003 among its payload words: the false header is far from event 2, so it is dropped,
+    and lane 0 is back at event 4. Then a false header taken in the window after a code not in the
+    table is followed by a bad first header word and a far false header. Lane 0 takes the real header
+    of event 15 as a repeat of the false number, so that fragment is discarded, and it is present
+    again from event 16."""
+    own = s is None
+    if own:
+        s = Scenario("header_hunt", 23123, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start_lanes(s, tables, (0, 1))
+    for event in (1, 2):
+        send_round(s, event, lanes=(0, 1), blocks=3, max_count=8)
+    s.wait_built()
+
+    # event 3 with a bit error in its marker
+    first = plain_blocks(rng, tables[0], 1, 3)
+    second = plain_blocks(rng, tables[0], 1, 3)
+    words = [0xE003, 3] + encode_event(tables[0], 3, first).words[2:]
+    words += [0xA000, 20003] + encode_event(tables[0], 3, second).words[2:]
+    s.raw(0, words)
+    s.send(1, 3, random_blocks(rng, tables[1], 3, max_count=8))
+    for event in range(4, 13):
+        s.send(0, event, plain_blocks(rng, tables[0], 3, event))
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    hold(s, (0, 1))
+    s.lane_read(0, LANE_STATUS, 12 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 12)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    s.lane_write(0, LANE_ERRORS, 0x1F)
+    release(s, (0, 1))
+
+    # Event 13 ends in a code not in the table, and the hunt takes a false header of two blocks with
+    # number 15. A bad first header word follows it, then a false header with number 18856.
+    s.mark(2)
+    good = plain_blocks(rng, tables[0], 1, 13)
+    broken = bad_code_in_last_word(rng, tables[0])
+    good[0].channel = 30
+    s.send(0, 13, good + [broken])
+    false_header = encode_event(tables[0], 15, plain_blocks(rng, tables[0], 2, 15)).words
+    s.raw(0, false_header + [0x1234, 0xA000, 18856, 0x0F0F])
+    for event in range(14, 21):
+        s.send(0, event, plain_blocks(rng, tables[0], 3, event))
+    for event in range(13, 21):
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    hold(s, (0, 1))
+    s.lane_read(0, LANE_STATUS, 20 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 20)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS)
+    s.write(TOP_ERRORS, 0xF)
+    s.read(TOP_ERRORS, 0)
+    release(s, (0, 1))
+    return s.end() if own else s
+
+
+def case_hunt_stop(spc, s=None):
+    """MBIST started while lane 1 holds events N and N + 1 and lane 0, behind the stop event N + 1,
+    waits for its link. Link 0 then brings N and a false header far past the stop event, which lane 0
+    meets while it hunts: first after a code not in the table at the end of N, then after a bad first
+    header word that follows N. The hunt drops the false header and lane 0 stops at N + 2, so N and
+    N + 1 are built with both lanes before the march, and N + 2 after it."""
+    own = s is None
+    if own:
+        s = Scenario("hunt_stop", 24124, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start_lanes(s, tables, (0, 1))
+    for event in range(1, 5):
+        send_round(s, event, lanes=(0, 1), blocks=2, max_count=8)
+
+    # lane 1 takes N and N + 1 while link 0 waits
+    event = 5
+    for far in (5000, 30000):
+        if far == 30000:
+            s.mark(2)
+        s.pause(0)
+        s.send(1, event, random_blocks(rng, tables[1], 2, max_count=8))
+        _, last = s.send(1, event + 1, random_blocks(rng, tables[1], 2, max_count=8))
+        s.pause(1)
+        s.send(1, event + 2, random_blocks(rng, tables[1], 2, max_count=8))
+        if far == 5000:
+            blocks = plain_blocks(rng, tables[0], 1, event)
+            blocks[0].channel = 30
+            s.send(0, event, blocks + [bad_code_in_last_word(rng, tables[0])])
+        else:
+            s.send(0, event, plain_blocks(rng, tables[0], 2, event))
+            s.raw(0, [0xA021])
+        s.raw(0, [0xA000, far])
+        for number in (event + 1, event + 2):
+            s.send(0, number, plain_blocks(rng, tables[0], 2, number))
+        built = s.segment_events
+        s.wait_built()
+        s.wait_words(1, last + 1)
+        s.wait(40)
+        s.lane_read(0, LANE_STATUS, (event - 1) << 16 | 0x05, 0xFFFF003F)
+        s.lane_read(1, LANE_STATUS, (event + 1) << 16 | 0x35, 0xFFFF003F)
+
+        # the stop event goes to N + 1, and lane 0 waits for its link
+        s.mbist()
+        s.wait(200)
+        s.lane_read(0, LANE_STATUS, (event - 1) << 16 | 0x05, 0xFFFF003F)
+        s.read(TOP_STATUS, 0x11C3, 0x1FFF)
+        s.read(TOP_LAST_EVENT, 1 << 16 | (event - 1))
+        s.read(TOP_EVENT_COUNT, built)
+
+        # N and N + 1 with both lanes, then the march with both lanes stopped at N + 2
+        s.go(1)
+        s.go(0)
+        s.wait_events(built + 2)
+        for i in (0, 1):
+            s.lane_read(i, LANE_STATUS, (event + 1) << 16 | 0x0F, 0xFFFF003F)
+        s.read(TOP_LAST_EVENT, 1 << 16 | (event + 1))
+        s.read(TOP_EVENT_COUNT, built + 2)
+        s.read(TOP_ERRORS, 0)
+        s.wait_mbist(0)
+        s.read(TOP_BIST_FAIL, 0)
+        hold(s, (0, 1))
+        for i in (0, 1):
+            s.lane_read(i, LANE_STATUS, (event + 2) << 16 | 0x05, 0xFFFF003F)
+        s.lane_read(0, LANE_ERRORS)
+        s.lane_write(0, LANE_ERRORS, 0x1F)
+        s.read(TOP_LAST_EVENT)
+        s.read(TOP_EVENT_COUNT)
+        s.read(TOP_ERRORS, 0)
+        release(s, (0, 1))
+        event += 3
+    return s.end() if own else s
+
+
 def case_mended(spc):
-    """The wrap case, then each stop, freeze, directory and hunt case after a reset of its own. The
-    sign-off bench holds twelve runs, so these share one."""
+    """The wrap case, then each stop, freeze, directory, hunt and raise case after a reset of its own.
+    The sign-off bench holds twelve runs, so these share one."""
     s = case_wrap(spc, Scenario("mended", 2202, spc))
     for case in (case_mbist_stopped_lane, case_mbist_stopped_enable, case_mbist_enable_march,
-                 case_directory_rate, case_hunt_window):
+                 case_directory_rate, case_hunt_window, case_mbist_raise_lag, case_mbist_raise_header,
+                 case_mbist_first_header, case_header_hunt, case_hunt_stop):
         s.reset(s.segment_events)
         case(spc, s)
     return s.end()
@@ -2138,7 +2438,8 @@ def case_mended(spc):
 CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_stall, case_malformed,
              case_enable, case_reset, case_lane_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up,
              case_mbist_fault, case_workload, case_mbist_stopped_lane, case_mbist_stopped_enable,
-             case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mended]
+             case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mbist_raise_lag,
+             case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_mended]
 
 
 def main():

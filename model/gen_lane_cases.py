@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zsd_model import (  # noqa: E402
-    Block, CodeTable, ERROR_CODE, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL, LANE_ERRORS,
-    LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, encode_event, is_first_header)
+    Block, CodeTable, ERROR_CODE, ERROR_HEADER, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
+    LANE_ERRORS, LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, encode_event, is_first_header)
 from gen_cases import (  # noqa: E402
     TABLE_WIDTHS, bad_code_in_last_word, block_samples, coverage_blocks, dense_lengths, dense_table,
     edge_blocks, full_blocks, full_table, make_table, pair_blocks, random_blocks, samples_per_cycle)
@@ -296,9 +296,10 @@ class LaneScenario:
 
     # MBIST stop
 
-    def stop(self, event):
-        """bist_stop with a stop event. Words after the stop's header stay out of the model."""
-        self.op(OP_STOP, arg8=1, data=event)
+    def stop(self, event, ahead=False):
+        """bist_stop with a stop event, and bist_stop_ahead. Words after the stop's header stay out of
+        the model."""
+        self.op(OP_STOP, arg8=1 | (2 if ahead else 0), data=event)
 
     def freeze(self):
         """From here on the link's words reach the model only once the stop is released."""
@@ -1273,8 +1274,171 @@ def case_mbist_freeze(spc):
     return s.end()
 
 
+def case_header_hunt(spc):
+    """Hunts after a bad first header word: a far header is dropped, a repeat of the latest number is
+    taken, the window's edges after the latest event, a header taken near a dropped number, and bad
+    words that set ERRORS[0] again after a clear. After reset a bad word starts no hunt, and under a
+    stop event raised past the last event built the lane, which has taken no header, waits for its
+    link, takes the events up to the stop event and stops at a later one. Last, a lane behind the stop
+    event drops a far header that either hunt meets, so that it stops only after the stop event."""
+    s = LaneScenario("header_hunt", 21012, spc)
+    rng = s.rng
+    table = standard_tables(rng)[0]
+    s.pause()
+    s.load_table(table)
+    s.enable()
+    s.go()
+
+    def good(count=3):
+        return random_blocks(rng, table, count, max_count=12)
+
+    checked = 0
+
+    def expect(events):
+        """The model must have built exactly these events since the last check."""
+        nonlocal checked
+        built = [f >> 32 & 0xFFFF for f in s.fragments if f >> 60 == FRAGMENT_HEADER]
+        assert built[checked:] == events, (built[checked:], events)
+        checked = len(built)
+
+    def clear_errors():
+        s.hold()
+        s.read(LANE_ERRORS, ERROR_HEADER)
+        s.write(LANE_ERRORS, ERROR_HEADER)
+        s.read(LANE_ERRORS, 0)
+        s.go()
+
+    # a header 20000 events on is dropped, and a repeat of the latest number is taken
+    s.mark(1)
+    s.send(100, good())
+    s.raw([0x5003, 0xA000, 100 + 20000])
+    s.send(100, good())
+    s.send(101, good())
+    expect([100, 100, 101])
+    clear_errors()
+
+    # 256 after the latest event is dropped, 255 after it is taken
+    s.mark(2)
+    s.raw([0x0042, 0xA001, 101 + 256])
+    s.send(101 + HUNT_WINDOW, good())
+    expect([101 + HUNT_WINDOW])
+    clear_errors()
+
+    # a header 200 after a dropped number is taken
+    s.mark(3)
+    s.raw([0x1234, 0xA000, 1000])
+    s.send(1200, good())
+    s.send(1201, good())
+    expect([1200, 1201])
+    clear_errors()
+
+    # ERRORS[0] cleared while the hunt goes on is set again by its next bad word
+    s.mark(4)
+    s.raw([0x5003])
+    s.pause()
+    s.raw([0x0F0F, 0xA000, 30000, 0xFFFF])
+    s.send(1202, good())
+    s.wait_pause()
+    s.wait(20)
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    s.write(LANE_ERRORS, ERROR_HEADER)
+    s.read(LANE_ERRORS, 0)
+    s.go()
+    s.hold()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    expect([1202])
+    s.status()
+    s.reset()
+
+    # no header since reset: a bad word starts no hunt
+    s.mark(5)
+    s.pause()
+    s.load_table(table)
+    s.enable()
+    s.go()
+    s.raw([0x5003])
+    s.pause()
+    s.wait_pause()
+    s.wait(20)
+    s.read(LANE_ERRORS, ERROR_HEADER)
+
+    # stop event 501 with bist_stop_ahead: the lane waits for its link, takes 500 and 501 and stops at 502
+    s.stop(501, ahead=True)
+    s.stopped(0, 100)
+    s.send(500, good())
+    s.go()
+    s.wait_built()
+    s.stopped(0, 100)
+    s.read(LANE_STATUS, 500 << 16 | 0x05, 0xFFFF003F)
+    s.pause()
+    _, last = s.send(501, good())
+    s.freeze()
+    s.send(502, good())
+    s.go()
+    s.thaw_through(last)
+    s.wait_built()
+    s.stopped(1, 50)
+    s.read(LANE_STATUS, 501 << 16 | 0xF, 0xFFFF003F)
+    s.taken(s.lane.decoder.position + 6, 20)
+    s.unstop()
+    s.hold()
+    expect([500, 501, 502])
+    s.status()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+
+    # Behind stop event 512, the hunt after a code not in the table meets a header 5000 that it drops.
+    # The lane takes 504 to 512 and stops at 513.
+    s.mark(6)
+    s.write(LANE_ERRORS, 0x1F)
+    s.stop(512)
+    s.stopped(0, 100)
+    blocks = good(2)
+    blocks[-1].bad_code_at = 0
+    s.send(503, blocks)
+    s.raw([0xA000, 5000])
+    for event in range(504, 513):
+        _, last = s.send(event, good())
+    s.freeze()
+    s.send(513, good())
+    s.go()
+    s.thaw_through(last)
+    s.wait_built()
+    s.stopped(1, 50)
+    s.read(LANE_STATUS, 512 << 16 | 0xF, 0xFFFF003F)
+    s.taken(s.lane.decoder.position + 6, 20)
+    s.unstop()
+    s.hold()
+    expect(list(range(503, 514)))
+    s.read(LANE_ERRORS, ERROR_CODE)
+
+    # the same behind stop event 522 with the hunt after a bad first header word and a header 30000
+    s.mark(7)
+    s.write(LANE_ERRORS, 0x1F)
+    s.stop(522)
+    s.stopped(0, 100)
+    s.send(514, good())
+    s.raw([0xA021, 0xA000, 30000])
+    for event in range(515, 523):
+        _, last = s.send(event, good())
+    s.freeze()
+    s.send(523, good())
+    s.go()
+    s.thaw_through(last)
+    s.wait_built()
+    s.stopped(1, 50)
+    s.read(LANE_STATUS, 522 << 16 | 0xF, 0xFFFF003F)
+    s.taken(s.lane.decoder.position + 6, 20)
+    s.unstop()
+    s.hold()
+    expect(list(range(514, 524)))
+    s.status()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    return s.end()
+
+
 CASES_ALL = [case_decode, case_decode_edges, case_escape, case_malformed, case_enable, case_reset,
-             case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze]
+             case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze,
+             case_header_hunt]
 
 
 def main():

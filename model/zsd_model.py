@@ -319,6 +319,7 @@ class LaneDecoder:
         self.errors = 0
         self.enabled = False
         self.hunting = False       # dropping words after a code not in the table
+        self.header_hunt = False   # hunting after a bad first header word
         self.latest = None         # number of the latest event begun
         self.dropped = None        # number after the last header that the hunt dropped
         self.fragments = deque()   # complete, not yet built or discarded
@@ -332,9 +333,13 @@ class LaneDecoder:
 
     def near(self, number):
         """A header found while hunting is taken only within HUNT_WINDOW events after the latest
-        event or after the number of the last header that the hunt dropped."""
-        return any(base is not None and 1 <= (number - base) % 65536 <= HUNT_WINDOW
-                   for base in (self.latest, self.dropped))
+        event or after the number of the last header that the hunt dropped. After a bad first header
+        word a repeat of the latest number is taken too."""
+        if self.latest is not None:
+            distance = (number - self.latest) % 65536
+            if distance <= HUNT_WINDOW and (distance or self.header_hunt):
+                return True
+        return self.dropped is not None and 1 <= (number - self.dropped) % 65536 <= HUNT_WINDOW
 
     def run(self):
         """Parse as far as the words taken allow; returns the fragments completed."""
@@ -345,11 +350,14 @@ class LaneDecoder:
                 if not is_first_header(word):
                     if not self.hunting:
                         self.errors |= ERROR_HEADER
+                        if self.latest is not None and not self.header_hunt:
+                            self.header_hunt = True
+                            self.dropped = None
                     self.position += 1
                     continue
 
                 # a far header is dropped, and its number word is tried next
-                if self.hunting:
+                if self.hunting or self.header_hunt:
                     if self.position + 1 >= len(self.words):
                         break
                     number = self.words[self.position + 1]
@@ -358,6 +366,7 @@ class LaneDecoder:
                         self.position += 1
                         continue
                 self.hunting = False
+                self.header_hunt = False
                 self.dropped = None
                 if not self.enabled:
                     break
