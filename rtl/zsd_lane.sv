@@ -45,7 +45,6 @@ module zsd_lane
   // MBIST
   input  logic        bist_stop,
   input  logic [15:0] bist_stop_event,
-  input  logic        bist_stop_ahead,
   output logic        bist_stopped,
   input  logic        bist_en,
   input  logic        bist_req,
@@ -95,7 +94,6 @@ module zsd_lane
   logic [7:0]  buf_addr;
   logic        stop_request;
   logic [15:0] stop_event;
-  logic        stop_ahead;
   logic        cfg_request;
   logic        cfg_write;
   logic [7:0]  cfg_address;
@@ -112,7 +110,6 @@ module zsd_lane
       buf_addr <= '0;
       stop_request <= 1'b0;
       stop_event <= '0;
-      stop_ahead <= 1'b0;
       cfg_request <= 1'b0;
       cfg_write <= 1'b0;
       cfg_address <= '0;
@@ -127,7 +124,6 @@ module zsd_lane
       buf_addr <= eb_buf_addr;
       stop_request <= bist_stop;
       stop_event <= bist_stop_event;
-      stop_ahead <= bist_stop_ahead;
       cfg_request <= cfg_req;
       cfg_write <= cfg_we;
       cfg_address <= cfg_addr;
@@ -211,7 +207,6 @@ module zsd_lane
     .enable          (enable),
     .bist_stop       (stop_request),
     .bist_stop_event (stop_event),
-    .bist_stop_ahead (stop_ahead),
     .freeze          (bist_stopped),
     .stall           (stall),
     .window          (window),

@@ -21,10 +21,10 @@ module zsd_mbist_ctrl (
   input  logic [3:0][15:0] lane_parsed_event,
   input  logic [3:0]       lane_parsed_valid,
   input  logic [3:0]       lane_stopped,
+  input  logic [3:0]       lane_active,
   input  logic [3:0][2:0]  lane_fail,
-  output logic             stop,
+  output logic [3:0]       lane_stop,
   output logic [15:0]      stop_event,
-  output logic             stop_ahead,
   output logic             stop_settled,
 
   // Builder and FIFO
@@ -63,6 +63,7 @@ module zsd_mbist_ctrl (
   logic [3:0][15:0] parsed_event_q;
   logic [3:0]       parsed_valid_q;
   logic [3:0]       stopped_q;
+  logic [3:0]       active_q;
   logic [15:0]      last_event_q;
   logic             last_valid_q;
   logic             builder_busy_q;
@@ -75,6 +76,7 @@ module zsd_mbist_ctrl (
       parsed_event_q <= '0;
       parsed_valid_q <= '0;
       stopped_q <= '0;
+      active_q <= '0;
       last_event_q <= '0;
       last_valid_q <= 1'b0;
       builder_busy_q <= 1'b0;
@@ -86,6 +88,7 @@ module zsd_mbist_ctrl (
       parsed_event_q <= lane_parsed_event;
       parsed_valid_q <= lane_parsed_valid;
       stopped_q <= lane_stopped;
+      active_q <= lane_active;
       last_event_q <= last_event;
       last_valid_q <= last_valid;
       builder_busy_q <= builder_busy;
@@ -106,7 +109,11 @@ module zsd_mbist_ctrl (
 
   bist_state_t state;
   logic [4:0]  wait_count;
+  logic        stop;
   logic        stop_set;
+  logic        stop_ahead;
+  logic [3:0]  joined;
+  logic [3:0]  withhold;
   logic [4:0]  steady_count;
   logic [1:0]  scan_lane;
   logic [15:0] scanned_event;
@@ -124,12 +131,28 @@ module zsd_mbist_ctrl (
   assign scanned_ahead = scanned_event - stop_event;
   assign raise = parsed_valid_q[scan_lane]
               && (!stop_set || (scanned_ahead != '0 && !scanned_ahead[15]));
-  assign drained = stopped_q == 4'hF && !builder_busy_q && !fifo_occupied_q;
+  // Lanes with no header since reset
+  // Once the stop event has been raised past the last event built, a lane that
+  // was enabled when the stop began and has taken no header since reset may
+  // still have to take that event, so its stop is held back until it has taken
+  // a header. A lane stopped at once, before the raise, is released that way
+  // too. Held back only while stopping, and the run waits for every stop to be
+  // out, so no lane is free when the march starts.
+  assign withhold = {4{state == BIST_STOPPING && stop_ahead}} & joined & active_q & ~parsed_valid_q;
+  assign drained = stopped_q == 4'hF && withhold == '0 && !builder_busy_q && !fifo_occupied_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_stop <= '0;
+    end else begin
+      lane_stop <= {4{stop}} & ~withhold;
+    end
+  end
 
   // Stop event settled
   // A lane reports bist_stopped against the stop event that it last saw, so the
   // report counts only once the stop event has stood for longer than the round
-  // trip. Every later header that a lane can take is then at most the stop event.
+  // trip. A lane that then reports it can take no event up to the stop event.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       steady_count <= '0;
@@ -152,6 +175,7 @@ module zsd_mbist_ctrl (
       stop_event <= '0;
       stop_set <= 1'b0;
       stop_ahead <= 1'b0;
+      joined <= '0;
       scan_lane <= '0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
@@ -170,6 +194,7 @@ module zsd_mbist_ctrl (
             stop_event <= last_event_q;
             stop_set <= last_valid_q;
             stop_ahead <= 1'b0;
+            joined <= active_q;
             wait_count <= '0;
             state <= BIST_STOPPING;
           end

@@ -19,7 +19,6 @@ module zsd_parser
   input  logic        enable,
   input  logic        bist_stop,
   input  logic [15:0] bist_stop_event,
-  input  logic        bist_stop_ahead,
   input  logic        freeze,
   input  logic        stall,
 
@@ -179,39 +178,34 @@ module zsd_parser
   // word, so the lane also holds while that word has not arrived. A lane whose
   // latest event is before the stop event waits for its next header instead of
   // stopping, and does not count as stopped while it holds for an event number.
-  // So does a lane that has taken no header since reset while the stop event is
-  // ahead of the last event built, since another lane has begun an event that the
-  // builder still needs from it. Once the lane has reported itself stopped it stays frozen
-  // until the stop is released, whatever arrives on its link and whatever is
-  // written to its enable. Only a change of the stop event or of its ahead bit
-  // lifts the freeze, for the cycle in which the change arrives: the lane then
-  // applies the stop rule to the new number. The controller changes the stop event
-  // only before the run, and starts the run only once every lane has reported
-  // itself stopped again. A hunting lane drops a far header before the stop rule
-  // sees its number, so that a false header never stops a lane.
+  // Once the lane has reported itself stopped it stays frozen until the stop is
+  // released, whatever arrives on its link and whatever is written to its enable.
+  // Only a change of the stop event lifts the freeze, for the cycle in which the
+  // change arrives: the lane then applies the stop rule to the new number. The
+  // controller changes the stop event only before the run, and starts the run
+  // only once every lane has reported itself stopped again. A hunting lane drops a
+  // far header before the stop rule sees its number, so that a false header never
+  // stops a lane.
   logic [15:0] behind_distance;
   logic        behind;
   logic        hunt_drop;
   logic        number_wait;
   logic [15:0] stop_event_seen;
-  logic        stop_ahead_seen;
   logic        stop_raised;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_event_seen <= '0;
-      stop_ahead_seen <= 1'b0;
     end else begin
       stop_event_seen <= bist_stop_event;
-      stop_ahead_seen <= bist_stop_ahead;
     end
   end
 
-  assign stop_raised = bist_stop_event != stop_event_seen || bist_stop_ahead != stop_ahead_seen;
+  assign stop_raised = bist_stop_event != stop_event_seen;
   assign stop_distance = queue[1] - bist_stop_event;
   assign number_later = stop_distance != '0 && !stop_distance[15];
   assign behind_distance = bist_stop_event - parsed_event;
-  assign behind = parsed_valid ? behind_distance != '0 && !behind_distance[15] : bist_stop_ahead;
+  assign behind = parsed_valid && behind_distance != '0 && !behind_distance[15];
   assign number_wait = enable && bist_stop && behind && first_valid && queue_count < 3'd2;
   assign stop_here = !enable || (freeze && !stop_raised)
                   || (bist_stop && ((!word_present && !behind) || (first_valid && (queue_count < 3'd2 || (number_later && !hunt_drop)))));

@@ -83,9 +83,8 @@ module zsd_top
   logic             buf_sel;
   logic [7:0]       buf_addr;
   logic [3:0][47:0] buf_rdata;
-  logic             bist_stop;
+  logic [3:0]       bist_stop;
   logic [15:0]      bist_stop_event;
-  logic             bist_stop_ahead;
   logic             bist_stop_settled;
   logic [3:0]       lane_stopped;
   logic             bist_en;
@@ -140,9 +139,8 @@ module zsd_top
     .eb_buf_sel      (buf_sel),
     .eb_buf_addr     (buf_addr),
     .eb_buf_rdata    (buf_rdata[0]),
-    .bist_stop       (bist_stop),
+    .bist_stop       (bist_stop[0]),
     .bist_stop_event (bist_stop_event),
-    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[0]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -190,9 +188,8 @@ module zsd_top
     .eb_buf_sel      (buf_sel),
     .eb_buf_addr     (buf_addr),
     .eb_buf_rdata    (buf_rdata[1]),
-    .bist_stop       (bist_stop),
+    .bist_stop       (bist_stop[1]),
     .bist_stop_event (bist_stop_event),
-    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[1]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -240,9 +237,8 @@ module zsd_top
     .eb_buf_sel      (buf_sel),
     .eb_buf_addr     (buf_addr),
     .eb_buf_rdata    (buf_rdata[2]),
-    .bist_stop       (bist_stop),
+    .bist_stop       (bist_stop[2]),
     .bist_stop_event (bist_stop_event),
-    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[2]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -290,9 +286,8 @@ module zsd_top
     .eb_buf_sel      (buf_sel),
     .eb_buf_addr     (buf_addr),
     .eb_buf_rdata    (buf_rdata[3]),
-    .bist_stop       (bist_stop),
+    .bist_stop       (bist_stop[3]),
     .bist_stop_event (bist_stop_event),
-    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (lane_stopped[3]),
     .bist_en         (bist_en),
     .bist_req        (lane_bist_req),
@@ -412,10 +407,10 @@ module zsd_top
     .lane_parsed_event (lane_parsed_event),
     .lane_parsed_valid (lane_parsed_valid),
     .lane_stopped      (lane_stopped),
+    .lane_active       (lane_active),
     .lane_fail         (lane_fail),
-    .stop              (bist_stop),
+    .lane_stop         (bist_stop),
     .stop_event        (bist_stop_event),
-    .stop_ahead        (bist_stop_ahead),
     .stop_settled      (bist_stop_settled),
     .last_event        (last_event),
     .last_valid        (last_valid),

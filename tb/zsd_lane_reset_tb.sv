@@ -82,7 +82,6 @@ module zsd_lane_reset_tb;
     .eb_buf_rdata    (eb_buf_rdata),
     .bist_stop       (1'b0),
     .bist_stop_event (16'd0),
-    .bist_stop_ahead (1'b0),
     .bist_stopped    (bist_stopped),
     .bist_en         (bist_en),
     .bist_req        (bist_req),

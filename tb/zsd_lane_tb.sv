@@ -106,7 +106,6 @@ module zsd_lane_tb;
   logic [47:0] eb_buf_rdata;
   logic        bist_stop = 1'b0;
   logic [15:0] bist_stop_event = '0;
-  logic        bist_stop_ahead = 1'b0;
   logic        bist_stopped;
   logic        bist_en = 1'b0;
   logic        bist_req = 1'b0;
@@ -156,7 +155,6 @@ module zsd_lane_tb;
     .eb_buf_rdata    (eb_buf_rdata),
     .bist_stop       (bist_stop),
     .bist_stop_event (bist_stop_event),
-    .bist_stop_ahead (bist_stop_ahead),
     .bist_stopped    (bist_stopped),
     .bist_en         (bist_en),
     .bist_req        (bist_req),
@@ -840,7 +838,6 @@ module zsd_lane_tb;
       OP_STOP: begin
         bist_stop = op_arg()[0];
         bist_stop_event = op_data()[15:0];
-        bist_stop_ahead = op_arg()[1];
         next_op();
       end
 
@@ -1031,7 +1028,6 @@ module zsd_lane_tb;
     cfg_outstanding = 1'b0;
     bist_stop = 1'b0;
     bist_stop_event = '0;
-    bist_stop_ahead = 1'b0;
     fail_expected = '0;
     march_known = 1'b0;
   endtask

@@ -7,11 +7,11 @@ module zsd_tb;
 
   localparam int LINK_DEPTH = 16384;
   localparam int DAQ_DEPTH = 8192;
-  localparam int SCRIPT_DEPTH = 4096;
+  localparam int SCRIPT_DEPTH = 2048;
   localparam int EVENT_DEPTH = 256;
   localparam int POWER_UP_CYCLES = 10;
   localparam int WAIT_LIMIT = 60000;
-  localparam int WATCHDOG_CYCLES = 300000;
+  localparam int WATCHDOG_CYCLES = 150000;
   localparam int MAX_ERRORS = 10;
 
   // An MBIST run settles for 16 cycles once every lane is stopped, then its march takes at least
