@@ -139,7 +139,7 @@ SIGNOFF := signoff run -j 4
 # The levels' runs are independent, so make -j3 runs them side by side.
 ci: ci-function ci-cases ci-flow ci-early
 
-# Top cases that the sign-off bench runs inside the case mended, each on its own
+# Top cases that the sign-off bench runs inside the combined cases mended*, each on its own
 CI_CASES := mbist_stopped_lane mbist_stopped_enable mbist_enable_march directory_rate hunt_window \
 	mbist_raise_lag mbist_raise_header mbist_first_header header_hunt hunt_stop
 

@@ -51,10 +51,10 @@
       "+test=mended",
       "+test=escape",
       "+test=daq_stall",
-      "+test=malformed",
-      "+test=enable",
+      "+test=mended_malformed",
+      "+test=mended_enable",
       "+test=reset",
-      "+test=mbist",
+      "+test=mended_mbist",
       "+test=mbist_traffic",
       "+test=mbist_fault +stuck_mem=u_lane1-256x48 +stuck_bit=47 +stuck_mem2=u_lane2-64x64 +stuck_bit2=40 +stuck_mem3=256x64 +stuck_bit3=59",
       "+test=mbist_fault +stuck_mem=256x48 +stuck_bit=47 +stuck_mem2=64x64 +stuck_bit2=40 +stuck_mem3=256x64 +stuck_bit3=59"

@@ -420,9 +420,10 @@ the run that shows it.
      - serious
      - The controller reports the stop event as settled once it has stood
        for 16 cycles, and the builder leaves a stopped lane out only then
-       and only while no offer is later than the stop event. The lane input
-       ``bist_stop_ahead`` makes a lane with no header since reset wait for
-       its link once another lane has begun an event that is not built.
+       and only while no offer is later than the stop event. Once the stop
+       event has been raised past the last event built, the controller holds
+       back the stop from a lane that was enabled when the stop began and
+       has taken no header since reset, until it has taken one.
      - bench runs ``mbist_raise_lag``, ``mbist_raise_header`` and
        ``mbist_first_header``, each failing on the RTL before the fix, and
        the 1.2 runs ``mbist_stopped_lane`` and ``mbist_stopped_enable``
@@ -442,8 +443,8 @@ the run that shows it.
      - serious
      - The stop rule applies only to a header that the hunt would take; a
        far header is dropped under the stop too.
-     - bench run ``hunt_stop`` and the last part of ``lane/header_hunt``,
-       each failing on the RTL before the fix
+     - bench run ``hunt_stop`` and the last two parts of
+       ``lane/header_hunt``, each failing on the RTL before the fix
    * - C1
      - The plan named the pair select as the lane number "at its edge-4
        stage". Taken from the register loaded at edge 4, the select would
@@ -572,13 +573,13 @@ the run that shows it.
      - bench runs ``enable``, ``reset``, ``lane_reset``; ``make
        four-state-final``; ``make scan-shift-final``; ``check-floorplan``
    * - M1
-     - With nothing built, the stop event starts at a lane's number, so no
-       raise sets ``bist_stop_ahead``, and lanes with no header since reset
-       stop at once and lose that event.
+     - With nothing built, the stop event starts at a lane's number, so
+       nothing marks it as ahead of the last event built, and lanes with no
+       header since reset stop at once and lose that event.
      - serious
      - Taking the first lane's number when nothing has been built counts
-       as a raise and sets ``bist_stop_ahead``. The RTL did so already; the
-       text now says it.
+       as a raise, and after it the controller holds back the stop from
+       such lanes. The text now says so.
      - bench run ``mbist_first_header`` (nothing built before the start)
    * - M2
      - If a header that a stopping lane holds counted as begun, two lanes
@@ -631,10 +632,11 @@ the run that shows it.
      - The lane compares with the value of the cycle before. Text only.
      - lane bench run ``mbist_freeze``
    * - M8
-     - ``bist_stop_ahead`` was never said to fall.
+     - A flag for a stop event ahead of the last event built was never said
+       to fall.
      - minor
-     - It is cleared when a stop begins and read only under ``bist_stop``.
-       Text only.
+     - The flag is now inside the controller. It is cleared when a stop
+       begins and acts only while the controller is stopping.
      - none
    * - M9
      - A stop during a hunt when the lane is not behind was not described.

@@ -242,12 +242,6 @@ and ``test_mode``; outputs leave from registers through at most a select.
      - in
      - 1, 16
      - stop at the first event header later than ``bist_stop_event``
-   * - ``bist_stop_ahead``
-     - in
-     - 1
-     - the stop event has been raised past the last event built; a lane
-       with no header since reset then waits for its link instead of
-       stopping at once
    * - ``bist_stopped``
      - out
      - 1
@@ -545,10 +539,11 @@ Requests that meet
        later than the stop event. The lanes resume afterwards with the
        header they hold.
    * - lane disabled when the stop began, enabled during it
-     - stays frozen; it takes part only in events up to a stop event raised
-       after the enable reached it. The other events built meanwhile show it
-       late, and its fragments of them are discarded after the run and
-       counted in ``TOP_ERRORS``
+     - stays frozen; if it has taken a header since reset, it takes part
+       in events up to a stop event raised past its latest event after the
+       enable reached it. The other events built meanwhile show it late, and
+       its fragments of them are discarded after the run and counted in
+       ``TOP_ERRORS``
    * - ``mbist_start`` during a run
      - ignored
    * - ``mbist_start`` held high across the end of reset

@@ -247,34 +247,34 @@ dropping words until it reaches a header that the hunt takes or its queue is
 empty. A header that the hunt drops is dropped under the stop too, so a
 false header never stops a lane.
 
-A lane that has taken no header since reset has no latest event. It stops at
-once while ``bist_stop_ahead`` is low, and waits for its link like a lane
-that is behind while it is high. The controller clears ``bist_stop_ahead``
-when a stop begins and sets it when it raises the stop event (see `MBIST`_).
-Taking the first lane's number when nothing has been built counts as a
-raise. So the bit is high exactly when some lane has begun an event that has
-not been built, which the builder still needs from every enabled lane.
+A lane that has taken no header since reset has no latest event, so it stops
+at once. That is right while the stop event is the last event built, but
+not once another lane has begun an event that has not been built, since the
+builder needs that event from every enabled lane. The MBIST controller
+therefore drives each lane's ``bist_stop`` on its own (see `MBIST`_), and
+holds it back from such a lane until the lane has taken a header.
 
-A stopped lane compares the stop event and ``bist_stop_ahead`` every cycle
-with their values of the cycle before. Once it reports ``bist_stopped`` it
-stays frozen until ``bist_stop`` falls, whatever arrives on its link and
-whatever is written to its enable, so that nothing writes a macro during the
-run. Only a change of the stop event or of ``bist_stop_ahead`` lifts the
-freeze, for the cycle in which the change reaches the lane. The lane then
-applies the stop rule to the new values. It resumes if it is behind the new
-stop event and takes the events up to it, and otherwise stays stopped. The
-controller changes the stop event only before the run starts, and starts the
-run only after every lane has reported ``bist_stopped`` for 16 cycles with
-the stop event unchanged. Nothing in the lane is cleared by an MBIST run, so
-the lane resumes with the header it holds.
+A stopped lane compares the stop event every cycle with its value of the
+cycle before. Once it reports ``bist_stopped`` it stays frozen until
+``bist_stop`` falls, whatever arrives on its link and whatever is written to
+its enable, so that nothing writes a macro during the run. Only a change of
+the stop event lifts the freeze, for the cycle in which the change reaches
+the lane. The lane then applies the stop rule to the new number. It resumes
+if its latest event is earlier than the new stop event and takes the events
+up to it, and otherwise stays stopped. The controller changes the stop event
+only before the run starts, and starts the run only after every lane has
+reported ``bist_stopped`` for 16 cycles with the stop event unchanged.
+Nothing in the lane is cleared by an MBIST run, so the lane resumes with the
+header it holds.
 
-A lane that was disabled when it stopped and is enabled during the stop
+A lane that was disabled when the stop began and is enabled during the stop
 stays frozen in the same way. It takes part in the events built during the
-stop only if the stop event changes after the enable has reached it, and
-then only in those up to the new stop event. Otherwise the events built
-meanwhile show it late (see `Event builder`_), and after the run its
-fragments of those events are discarded and counted in ``TOP_ERRORS``.
-Software that needs a lane in every event enables it before ``mbist_start``.
+stop only if it has taken a header since reset and the stop event is raised
+past its latest event after the enable has reached it, and then only in
+those up to the new stop event. Otherwise the events built meanwhile show it
+late (see `Event builder`_), and after the run its fragments of those events
+are discarded and counted in ``TOP_ERRORS``. Software that needs a lane in
+every event enables it before ``mbist_start``.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -561,9 +561,15 @@ A run starts on a rising edge of ``mbist_start`` and goes as follows:
    the run starts, however late. For example, a lane that took a lone first
    header word before the start and gets its number 15,000 cycles later
    raises the stop event then, and the lanes already stopped short of that
-   number resume and take the events up to it. Every raise sets
-   ``bist_stop_ahead``, and taking the first lane's number when nothing has
-   been built counts as a raise.
+   number resume and take the events up to it. Taking the first lane's
+   number when nothing has been built counts as a raise.
+#. After the first raise, every lane that was enabled when the stop began
+   and has taken no header since reset gets no ``bist_stop`` until it has
+   taken a header. Such a lane takes the event that another lane began, or
+   a later one if its link skipped it, which then raises the stop event.
+   A lane that was stopped at once is released this way too. The
+   controller holds a stop back only before the run starts, and waits
+   until it holds back none.
 #. Once the stop event has not changed for 16 cycles, longer than the round
    trip of a stop event to a lane and back as ``bist_stopped``, it counts as
    settled. Every lane's ``bist_stopped`` then reflects the current stop

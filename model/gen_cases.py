@@ -451,7 +451,7 @@ class Scenario:
         self.op(OP_END, mask=finished)
         # the bench's memories
         assert max(len(link) for link in self.links) < 16384 and len(self.daq) < 8192
-        assert len(self.script) <= 4096 and len(self.events) < 256
+        assert len(self.script) <= 2048 and len(self.events) < 256
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         for i in range(4):
@@ -983,9 +983,11 @@ def bad_code_in_last_word(rng, table):
     raise ValueError("no block fits")
 
 
-def case_malformed(spc):
+def case_malformed(spc, s=None):
     """Bad first header words, bad channel headers, repeated channels and codes not in the table."""
-    s = Scenario("malformed", 5505, spc)
+    own = s is None
+    if own:
+        s = Scenario("malformed", 5505, spc)
     rng = s.rng
     tables = standard_tables(rng)
     start(s, tables)
@@ -1098,12 +1100,14 @@ def case_malformed(spc):
     for i in range(4):
         s.lane_read(i, LANE_ERRORS)
     s.read(TOP_ERRORS, 0)
-    return s.end()
+    return s.end() if own else s
 
 
-def case_enable(spc):
+def case_enable(spc, s=None):
     """Lane disable in mid-event, table reload and re-enable, table writes to busy lanes, no lane enabled."""
-    s = Scenario("enable", 6606, spc)
+    own = s is None
+    if own:
+        s = Scenario("enable", 6606, spc)
     rng = s.rng
     tables = standard_tables(rng)
 
@@ -1255,7 +1259,7 @@ def case_enable(spc):
     s.wait_built()
     s.lane_status(2, False, True)
     s.read(TOP_EVENT_COUNT)
-    return s.end()
+    return s.end() if own else s
 
 
 def case_reset(spc):
@@ -1523,9 +1527,11 @@ def case_lane_reset(spc):
     return s.end()
 
 
-def case_mbist(spc):
+def case_mbist(spc, s=None):
     """MBIST on all 14 memories with no traffic; a second start during the run is ignored."""
-    s = Scenario("mbist", 8808, spc)
+    own = s is None
+    if own:
+        s = Scenario("mbist", 8808, spc)
     rng = s.rng
     tables = standard_tables(rng)
     for i in range(4):
@@ -1555,7 +1561,7 @@ def case_mbist(spc):
     for event in range(50, 53):
         send_round(s, event)
     s.wait_built()
-    return s.end()
+    return s.end() if own else s
 
 
 def case_mbist_traffic(spc):
@@ -2424,22 +2430,51 @@ def case_hunt_stop(spc, s=None):
 
 
 def case_mended(spc):
-    """The wrap case, then each stop, freeze, directory, hunt and raise case after a reset of its own.
-    The sign-off bench holds twelve runs, so these share one."""
+    """The wrap case, then each stop, freeze, directory and hunt case after a reset of its own. The
+    sign-off bench holds twelve runs, so these share one."""
     s = case_wrap(spc, Scenario("mended", 2202, spc))
     for case in (case_mbist_stopped_lane, case_mbist_stopped_enable, case_mbist_enable_march,
-                 case_directory_rate, case_hunt_window, case_mbist_raise_lag, case_mbist_raise_header,
-                 case_mbist_first_header, case_header_hunt, case_hunt_stop):
+                 case_directory_rate, case_hunt_window):
         s.reset(s.segment_events)
         case(spc, s)
     return s.end()
+
+
+def append_cases(s, spc, cases):
+    """Each case after a reset of its own. A case draws from its own seed, so that it repeats its
+    standalone run."""
+    for case, seed in cases:
+        s.reset(s.segment_events)
+        s.rng = random.Random(seed)
+        case(spc, s)
+    return s.end()
+
+
+def case_mended_malformed(spc):
+    """The malformed case, then header_hunt and hunt_stop, each after a reset. The sign-off bench holds
+    twelve runs, so these share one."""
+    s = case_malformed(spc, Scenario("mended_malformed", 5505, spc))
+    return append_cases(s, spc, ((case_header_hunt, 23123), (case_hunt_stop, 24124)))
+
+
+def case_mended_mbist(spc):
+    """The MBIST case, then mbist_raise_lag and mbist_first_header, each after a reset."""
+    s = case_mbist(spc, Scenario("mended_mbist", 8808, spc))
+    return append_cases(s, spc, ((case_mbist_raise_lag, 20120), (case_mbist_first_header, 22122)))
+
+
+def case_mended_enable(spc):
+    """The enable case, then mbist_raise_header after a reset."""
+    s = case_enable(spc, Scenario("mended_enable", 6606, spc))
+    return append_cases(s, spc, ((case_mbist_raise_header, 21121),))
 
 
 CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_stall, case_malformed,
              case_enable, case_reset, case_lane_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up,
              case_mbist_fault, case_workload, case_mbist_stopped_lane, case_mbist_stopped_enable,
              case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mbist_raise_lag,
-             case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_mended]
+             case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_mended,
+             case_mended_malformed, case_mended_mbist, case_mended_enable]
 
 
 def main():

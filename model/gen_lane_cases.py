@@ -296,10 +296,9 @@ class LaneScenario:
 
     # MBIST stop
 
-    def stop(self, event, ahead=False):
-        """bist_stop with a stop event, and bist_stop_ahead. Words after the stop's header stay out of
-        the model."""
-        self.op(OP_STOP, arg8=1 | (2 if ahead else 0), data=event)
+    def stop(self, event):
+        """bist_stop with a stop event. Words after the stop's header stay out of the model."""
+        self.op(OP_STOP, arg8=1, data=event)
 
     def freeze(self):
         """From here on the link's words reach the model only once the stop is released."""
@@ -1277,10 +1276,9 @@ def case_mbist_freeze(spc):
 def case_header_hunt(spc):
     """Hunts after a bad first header word: a far header is dropped, a repeat of the latest number is
     taken, the window's edges after the latest event, a header taken near a dropped number, and bad
-    words that set ERRORS[0] again after a clear. After reset a bad word starts no hunt, and under a
-    stop event raised past the last event built the lane, which has taken no header, waits for its
-    link, takes the events up to the stop event and stops at a later one. Last, a lane behind the stop
-    event drops a far header that either hunt meets, so that it stops only after the stop event."""
+    words that set ERRORS[0] again after a clear. After reset a bad word starts no hunt, so the next
+    header is taken. Last, a lane behind the stop event drops a far header that either hunt meets, so
+    that it stops only after the stop event."""
     s = LaneScenario("header_hunt", 21012, spc)
     rng = s.rng
     table = standard_tables(rng)[0]
@@ -1350,7 +1348,7 @@ def case_header_hunt(spc):
     s.status()
     s.reset()
 
-    # no header since reset: a bad word starts no hunt
+    # no header since reset: a bad word starts no hunt, so header 500 is taken
     s.mark(5)
     s.pause()
     s.load_table(table)
@@ -1361,26 +1359,9 @@ def case_header_hunt(spc):
     s.wait_pause()
     s.wait(20)
     s.read(LANE_ERRORS, ERROR_HEADER)
-
-    # stop event 501 with bist_stop_ahead: the lane waits for its link, takes 500 and 501 and stops at 502
-    s.stop(501, ahead=True)
-    s.stopped(0, 100)
-    s.send(500, good())
+    for event in (500, 501, 502):
+        s.send(event, good())
     s.go()
-    s.wait_built()
-    s.stopped(0, 100)
-    s.read(LANE_STATUS, 500 << 16 | 0x05, 0xFFFF003F)
-    s.pause()
-    _, last = s.send(501, good())
-    s.freeze()
-    s.send(502, good())
-    s.go()
-    s.thaw_through(last)
-    s.wait_built()
-    s.stopped(1, 50)
-    s.read(LANE_STATUS, 501 << 16 | 0xF, 0xFFFF003F)
-    s.taken(s.lane.decoder.position + 6, 20)
-    s.unstop()
     s.hold()
     expect([500, 501, 502])
     s.status()
