@@ -2300,7 +2300,9 @@ def case_header_hunt(spc, s=None):
     and lane 0 is back at event 4. Then a false header taken in the window after a code not in the
     table is followed by a bad first header word and a far false header. Lane 0 takes the real header
     of event 15 as a repeat of the false number, so that fragment is discarded, and it is present
-    again from event 16."""
+    again from event 16. Lane 2 then joins, and its hunts drop two far false headers in a row after a
+    bad first header word, and a far false header and a repeat of the latest number after a code not
+    in the table."""
     own = s is None
     if own:
         s = Scenario("header_hunt", 23123, spc)
@@ -2352,6 +2354,56 @@ def case_header_hunt(spc, s=None):
     s.write(TOP_ERRORS, 0xF)
     s.read(TOP_ERRORS, 0)
     release(s, (0, 1))
+
+    # Lane 2 joins at event 21. After event 22 a bad first header word starts a hunt, and a far false
+    # header follows whose number word 0xA000 passes for a first header word itself. With 30000 after
+    # it, that word makes a second false header, within 255 events of neither 0xA000 nor event 22: the
+    # hunt drops it too, flags 30000 as a bad word, and takes event 23.
+    s.mark(3)
+    lanes = (0, 1, 2)
+    for i in lanes:
+        s.pause(i)
+    s.load_table(2, tables[2])
+    s.enable(2)
+    for i in lanes:
+        s.go(i)
+    for event in (21, 22):
+        for i in lanes:
+            s.send(i, event, plain_blocks(rng, tables[i], 3, event))
+    s.raw(2, [0x1234, 0xA005, 0xA000, 30000])
+    for event in range(23, 26):
+        for i in lanes:
+            s.send(i, event, plain_blocks(rng, tables[i], 3, event))
+    hold(s, lanes)
+    s.lane_read(2, LANE_STATUS, 25 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(2, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 25)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    s.lane_write(2, LANE_ERRORS, 0x1F)
+    release(s, lanes)
+
+    # Event 26 ends in a code not in the table in lane 2. The hunt drops a far false header with number
+    # 20003, then a header that repeats number 26, near neither the latest event, which this hunt does
+    # not repeat, nor 20003, and takes event 27.
+    s.mark(4)
+    good = plain_blocks(rng, tables[2], 1, 26)
+    good[0].channel = 30
+    s.send(2, 26, good + [bad_code_in_last_word(rng, tables[2])])
+    repeat = encode_event(tables[2], 26, plain_blocks(rng, tables[2], 2, 26)).words
+    s.raw(2, [0xA000, 20003] + repeat)
+    for event in range(27, 30):
+        s.send(2, event, plain_blocks(rng, tables[2], 3, event))
+    for event in range(26, 30):
+        for i in (0, 1):
+            s.send(i, event, plain_blocks(rng, tables[i], 3, event))
+    hold(s, lanes)
+    s.lane_read(2, LANE_STATUS, 29 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(2, LANE_ERRORS)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 29)
+    s.read(TOP_EVENT_COUNT)
+    s.read(TOP_ERRORS, 0)
+    release(s, lanes)
     return s.end() if own else s
 
 
