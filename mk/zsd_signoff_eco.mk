@@ -73,6 +73,17 @@ $(eval $(call signoff_eco,zsd_top,build/zsd_top/7_eco.odb,-D lane_views=$(TOP_LA
 # against 64 and port registers up to 0.509 ns after the mean clock arrival
 # (ECO_PORT_SKEW, flow/signoff_eco.tcl).
 $(eval $(call signoff_eco,zsd_top,build/zsd_top/8_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_PORT_SKEW=0.40,build/zsd_top/8_eco.odb,9_eco,eco3_parasitics))
+# A fourth round on the third's parasitics: top 52's third round read +0.004
+# ns on its estimate, and once routed the kit's Liberty read -0.050 ns at the
+# MBIST controller's clock gate (flat timing and this stage alike), from
+# scan_lane through the stop event's raise. repair_timing left it there: an
+# o21ai_1, which has no larger size, drove 38 fF at 0.597 ns of slew on the
+# way. This round also buffers outputs over 0.5 ns of slew.
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/9_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_PORT_SKEW=0.40 ECO_PATH_SLEW=0.5,build/zsd_top/9_eco.odb,10_eco,eco4_parasitics))
+# A fifth round on the fourth's parasitics, to a setup margin of 0.3 ns: the
+# fourth round's route left the builder's candidate_key[30] at -0.035 ns in
+# flat timing, with the kit's Liberty.
+$(eval $(call signoff_eco,zsd_top,build/zsd_top/10_eco.odb,-D lane_views=$(TOP_LANE_VIEWS),$(TOP_LANE_FILES),$(TOP_ECO_ENV) ECO_PORT_SKEW=0.40 ECO_PATH_SLEW=0.5 ECO_SETUP_MARGIN=0.3,build/zsd_top/10_eco.odb,11_eco,eco5_parasitics))
 
 build/zsd_top/6_shift.sha: build/zsd_top/6_route.odb build/zsd_top/eco_parasitics/parasitics/slow_1p08V_125C.spef \
     flow/shift_hold.tcl flow/via_rc.tcl flow/clock_wires.tcl $(KIT) flow/zsd_top.tcl $(zsd_top_SDC) \
@@ -93,11 +104,11 @@ build/zsd_top/9_jogs.sha: build/zsd_top/8_eco.odb flow/pin_jogs.tcl FORCE
 build/zsd_top/9_jogs.odb: build/zsd_top/9_jogs.sha
 	{ time JOG_IN=build/zsd_top/8_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/9_jogs.log 2>&1; } 2>> build/zsd_top/9_jogs.log
-build/zsd_top/10_jogs.sha: build/zsd_top/9_eco.odb flow/pin_jogs.tcl flow/channel_supply.tcl \
+build/zsd_top/10_jogs.sha: build/zsd_top/11_eco.odb flow/pin_jogs.tcl flow/channel_supply.tcl \
     $(TOP_LANE_FILES) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
-	{ time JOG_IN=build/zsd_top/9_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
+	{ time JOG_IN=build/zsd_top/11_eco.odb JOG_OUT=$@ $(OPENROAD) flow/pin_jogs.tcl \
 	  > build/zsd_top/10_jogs.log 2>&1; } 2>> build/zsd_top/10_jogs.log
 	{ time SUPPLY_IN=$@ SUPPLY_OUT=$@ $(OPENROAD) flow/channel_supply.tcl \
 	  > build/zsd_top/10_supply.log 2>&1; } 2>> build/zsd_top/10_supply.log
