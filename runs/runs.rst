@@ -737,3 +737,23 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 358,899 of cells
      - :doc:`release_1_2`
+   * - lane 31
+     - lane
+     - the RTL of 05f81b9 (header hunt after a bad first header word, far headers dropped under the MBIST stop), 21,335 cells synthesized; flow of 1.2; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +0.316
+     - 0
+     - +0.054
+     -
+     - 0
+     - 589,133 (52.4%)
+     - :doc:`release_1_3`
+   * - top 52
+     - top
+     - the RTL of 05f81b9 (settled stop event, stops held back from lanes with no header), on lane 31's views; global route after repair -0.138 ns; five ECO rounds, the fourth buffering outputs over 0.5 ns of slew and the fifth to a 0.3 ns margin, after flat timing read -0.050 and then -0.035 ns; the final stage without the flat-timing hold cell; SIGNOFF PASS with ``--record`` and with ``--release``; flat timing passes (+0.009 ns)
+     - +0.226
+     - 0
+     - +0.056
+     -
+     - 0
+     - 370,426 of cells
+     - :doc:`release_1_3`
