@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zsd_model import (  # noqa: E402
-    BLOCK_ID, Block, Builder, CodeTable, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
+    BLOCK_ID, Block, Builder, CodeTable, DAQ_EVENT_HEADER, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
     LANE_ERRORS, LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, MAX_CODE_BITS, TOP_BIST_FAIL,
     TOP_ERRORS, TOP_EVENT_COUNT, TOP_ID, TOP_LAST_EVENT, TOP_STATUS, encode_event, is_first_header,
     lane_address, residuals_of, samples_of, zigzag)
@@ -2481,6 +2481,92 @@ def case_hunt_stop(spc, s=None):
     return s.end() if own else s
 
 
+def present_events(s, lane, since):
+    """Numbers of the events built since entry since of the DAQ words, and of those with the lane."""
+    built, present = [], []
+    for word in s.daq[since:]:
+        if word >> 76 == DAQ_WORD and (word >> 60) & 0xF == DAQ_EVENT_HEADER:
+            built.append(word & 0xFFFF)
+            if word >> (16 + lane) & 1:
+                present.append(word & 0xFFFF)
+    return built, present
+
+
+def case_first_header_hunt(spc, s=None):
+    """Hunts after a bad first header word before the lane's first header since reset. Link 0 starts
+    with event 1's first header word broken to 0xE003 and carries 0xA000 and 20001 among its payload
+    words: the false header does not directly follow the bad word, so it is dropped and 20001 kept,
+    event 2 is dropped as far from 20001 and kept, and lane 0 is back at event 3. After a reset, link 0
+    starts with the tail of an event, and its first header does not directly follow the bad word
+    either: event 1 is dropped and lane 0 is back at event 2. After another reset, the header that
+    directly follows a bad word is taken."""
+    own = s is None
+    if own:
+        s = Scenario("first_header_hunt", 25125, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+    start_lanes(s, tables, (0, 1))
+
+    # event 1 with a bit error in its marker, and 0xA000 20001 between its two blocks
+    since = len(s.daq)
+    while True:
+        first = [Block(1, block_samples(rng, tables[0], 4)[0], 0)]
+        second = [Block(2, block_samples(rng, tables[0], 2)[0], 0)]
+        words = [0xE003, 1] + encode_event(tables[0], 1, first).words[2:]
+        words += [0xA000, 20001] + encode_event(tables[0], 1, second).words[2:]
+        if sum(is_first_header(w) for w in words) == 1:
+            break
+    s.raw(0, words)
+    s.send(1, 1, random_blocks(rng, tables[1], 3, max_count=8))
+    for event in range(2, 13):
+        s.send(0, event, plain_blocks(rng, tables[0], 3, event))
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    hold(s, (0, 1))
+    built, present = present_events(s, 0, since)
+    assert built == list(range(1, 13)) and present == list(range(3, 13)), (built, present)
+    s.lane_read(0, LANE_STATUS, 12 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS, 1, 0x1)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 12)
+    s.read(TOP_EVENT_COUNT, 12)
+    release(s, (0, 1))
+
+    # link 0 restarts inside an event: its words up to event 1's header are bad
+    s.mark(2)
+    s.reset(s.segment_events)
+    start_lanes(s, tables, (0, 1))
+    since = len(s.daq)
+    s.raw(0, encode_event(tables[0], 700, plain_blocks(rng, tables[0], 2, 700)).words[3:])
+    for event in range(1, 7):
+        s.send(0, event, plain_blocks(rng, tables[0], 3, event))
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    hold(s, (0, 1))
+    built, present = present_events(s, 0, since)
+    assert built == list(range(1, 7)) and present == list(range(2, 7)), (built, present)
+    s.lane_read(0, LANE_STATUS, 6 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS, 1, 0x1)
+    s.read(TOP_LAST_EVENT, 1 << 16 | 6)
+    s.read(TOP_EVENT_COUNT, 6)
+    release(s, (0, 1))
+
+    # a bad word directly followed by event 1's header
+    s.mark(3)
+    s.reset(s.segment_events)
+    start_lanes(s, tables, (0, 1))
+    since = len(s.daq)
+    s.raw(0, [0xA043])
+    for event in range(1, 5):
+        s.send(0, event, plain_blocks(rng, tables[0], 3, event))
+        s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
+    hold(s, (0, 1))
+    built, present = present_events(s, 0, since)
+    assert built == list(range(1, 5)) and present == list(range(1, 5)), (built, present)
+    s.lane_read(0, LANE_STATUS, 4 << 16 | 0x05, 0xFFFF003F)
+    s.lane_read(0, LANE_ERRORS, 1, 0x1)
+    s.read(TOP_EVENT_COUNT, 4)
+    release(s, (0, 1))
+    return s.end() if own else s
+
+
 def case_mended(spc):
     """The wrap case, then each stop, freeze, directory and hunt case after a reset of its own. The
     sign-off bench holds twelve runs, so these share one."""
@@ -2503,10 +2589,11 @@ def append_cases(s, spc, cases):
 
 
 def case_mended_malformed(spc):
-    """The malformed case, then header_hunt and hunt_stop, each after a reset. The sign-off bench holds
-    twelve runs, so these share one."""
+    """The malformed case, then header_hunt, hunt_stop and first_header_hunt, each after a reset. The
+    sign-off bench holds twelve runs, so these share one."""
     s = case_malformed(spc, Scenario("mended_malformed", 5505, spc))
-    return append_cases(s, spc, ((case_header_hunt, 23123), (case_hunt_stop, 24124)))
+    return append_cases(s, spc, ((case_header_hunt, 23123), (case_hunt_stop, 24124),
+                                 (case_first_header_hunt, 25125)))
 
 
 def case_mended_mbist(spc):
@@ -2525,7 +2612,8 @@ CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_sta
              case_enable, case_reset, case_lane_reset, case_mbist, case_mbist_traffic, case_mbist_catch_up,
              case_mbist_fault, case_workload, case_mbist_stopped_lane, case_mbist_stopped_enable,
              case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mbist_raise_lag,
-             case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_mended,
+             case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_first_header_hunt,
+             case_mended,
              case_mended_malformed, case_mended_mbist, case_mended_enable]
 
 

@@ -322,6 +322,7 @@ class LaneDecoder:
         self.header_hunt = False   # hunting after a bad first header word
         self.latest = None         # number of the latest event begun
         self.dropped = None        # number after the last header that the hunt dropped
+        self.fresh = False         # the word after the bad word that began a hunt before any header
         self.fragments = deque()   # complete, not yet built or discarded
 
     def take(self, word, number):
@@ -334,7 +335,10 @@ class LaneDecoder:
     def near(self, number):
         """A header found while hunting is taken only within HUNT_WINDOW events after the latest
         event or after the number of the last header that the hunt dropped. After a bad first header
-        word a repeat of the latest number is taken too."""
+        word a repeat of the latest number is taken too. Before the first header since reset, the
+        hunt after a bad first header word takes a header that directly follows the bad word."""
+        if self.fresh:
+            return True
         if self.latest is not None:
             distance = (number - self.latest) % 65536
             if distance <= HUNT_WINDOW and (distance or self.header_hunt):
@@ -348,11 +352,14 @@ class LaneDecoder:
             if self.current is None:
                 word = self.words[self.position]
                 if not is_first_header(word):
+                    fresh = False
                     if not self.hunting:
                         self.errors |= ERROR_HEADER
-                        if self.latest is not None and not self.header_hunt:
+                        if not self.header_hunt:
                             self.header_hunt = True
                             self.dropped = None
+                            fresh = self.latest is None
+                    self.fresh = fresh
                     self.position += 1
                     continue
 
@@ -363,11 +370,13 @@ class LaneDecoder:
                     number = self.words[self.position + 1]
                     if not self.near(number):
                         self.dropped = number
+                        self.fresh = False
                         self.position += 1
                         continue
                 self.hunting = False
                 self.header_hunt = False
                 self.dropped = None
+                self.fresh = False
                 if not self.enabled:
                     break
                 self.current = self.position

@@ -219,11 +219,14 @@ module zsd_parser
   // second header. A payload word taken for a header therefore costs at most the
   // events up to its number, and one within reach is rare. The hunt after a bad
   // first header word also takes a repeat of the latest number, and keeps
-  // flagging bad words. It starts only once the lane has taken a header since
-  // reset, because before that there is no number to measure against.
+  // flagging bad words. Before the lane's first header since reset there is no
+  // latest event to measure against: that hunt takes a valid first header word
+  // that directly follows the bad word which started it, and drops any later
+  // one outside the window of a dropped number.
   localparam logic [15:0] HUNT_WINDOW = 16'd255;
 
   logic        header_hunt;
+  logic        hunt_fresh;
   logic [15:0] hunt_number;
   logic        hunt_number_valid;
   logic [15:0] latest_distance;
@@ -235,7 +238,8 @@ module zsd_parser
   assign latest_distance = queue[1] - parsed_event;
   assign dropped_distance = queue[1] - hunt_number;
   assign hunt_near = (parsed_valid && latest_distance <= HUNT_WINDOW && (latest_distance != '0 || header_hunt))
-                  || (hunt_number_valid && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW);
+                  || (hunt_number_valid && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW)
+                  || hunt_fresh;
   assign hunt_check = (hunting || header_hunt) && first_valid;
   assign hunt_wait = hunt_check && queue_count < 3'd2;
   assign hunt_drop = hunt_check && !hunt_near;
@@ -300,6 +304,7 @@ module zsd_parser
       end_pending <= 1'b0;
       hunting <= 1'b0;
       header_hunt <= 1'b0;
+      hunt_fresh <= 1'b0;
       hunt_number <= '0;
       hunt_number_valid <= 1'b0;
       declared <= '0;
@@ -310,7 +315,10 @@ module zsd_parser
       case (mode)
         EVENT_FIRST: begin
           end_pending <= 1'b0;
-          if (bad_header && parsed_valid && !header_hunt) begin
+          if (advance) begin
+            hunt_fresh <= bad_header && !parsed_valid && !header_hunt;
+          end
+          if (bad_header && !header_hunt) begin
             header_hunt <= 1'b1;
             hunt_number_valid <= 1'b0;
           end else if (advance && hunt_drop) begin
