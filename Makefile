@@ -139,12 +139,14 @@ SIGNOFF := signoff run -j 4
 # The levels' runs are independent, so make -j3 runs them side by side.
 ci: ci-function ci-cases ci-flow ci-early
 
-# Top cases that the sign-off bench runs inside the combined cases mended*, each on its own
+# Cases that the sign-off benches run inside combined cases, each on its own: the top's
+# inside mended*, the lane's first_header_hunt inside lane/header_hunt
 CI_CASES := mbist_stopped_lane mbist_stopped_enable mbist_enable_march directory_rate hunt_window \
-	mbist_raise_lag mbist_raise_header mbist_first_header header_hunt hunt_stop
+	mbist_raise_lag mbist_raise_header mbist_first_header header_hunt hunt_stop first_header_hunt \
+	lane/first_header_hunt
 
 ci-cases:
-	@mkdir -p build/ci/cases
+	@mkdir -p build/ci/cases/lane
 	@status=0; for name in $(CI_CASES); do \
 	  BENCH_OUT=build/ci/cases tb/run.sh $$name > build/ci/cases/$$name.log 2>&1; \
 	  if grep -q '^BENCH PASS' build/ci/cases/$$name.log && ! grep -q '^BENCH FAIL' build/ci/cases/$$name.log; then \

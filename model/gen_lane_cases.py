@@ -1276,9 +1276,9 @@ def case_mbist_freeze(spc):
 def case_header_hunt(spc):
     """Hunts after a bad first header word: a far header is dropped, a repeat of the latest number is
     taken, the window's edges after the latest event, a header taken near a dropped number, and bad
-    words that set ERRORS[0] again after a clear. After reset a bad word starts no hunt, so the next
-    header is taken. Last, a lane behind the stop event drops a far header that either hunt meets, so
-    that it stops only after the stop event."""
+    words that set ERRORS[0] again after a clear. After reset the header that directly follows a bad
+    word is taken. Then a lane behind the stop event drops a far header that either hunt meets, so
+    that it stops only after the stop event. Last, the first_header_hunt case after a reset."""
     s = LaneScenario("header_hunt", 21012, spc)
     rng = s.rng
     table = standard_tables(rng)[0]
@@ -1348,7 +1348,7 @@ def case_header_hunt(spc):
     s.status()
     s.reset()
 
-    # no header since reset: a bad word starts no hunt, so header 500 is taken
+    # no header since reset: header 500 directly follows the bad word, so it is taken
     s.mark(5)
     s.pause()
     s.load_table(table)
@@ -1414,12 +1414,96 @@ def case_header_hunt(spc):
     expect(list(range(514, 524)))
     s.status()
     s.read(LANE_ERRORS, ERROR_HEADER)
+
+    # The sign-off bench holds twelve runs, so first_header_hunt follows here after a reset, with its
+    # own seed.
+    s.reset()
+    s.rng = random.Random(21013)
+    case_first_header_hunt(spc, s)
     return s.end()
+
+
+def case_first_header_hunt(spc, s=None):
+    """Hunts after a bad first header word before the lane's first header since reset. The link starts
+    with event 1's first header word broken to 0xE003 and 0xA000 20001 between its blocks: the false
+    header is dropped and 20001 kept, event 2 is dropped as far from it, and event 3 is taken. After a
+    reset the link starts inside an event, so event 1 is dropped and event 2 taken. After another
+    reset, a header that directly follows the bad word is taken, also when its number word comes late."""
+    own = s is None
+    if own:
+        s = LaneScenario("first_header_hunt", 21013, spc)
+    rng = s.rng
+    table = standard_tables(rng)[0]
+    checked = len([f for f in s.fragments if f >> 60 == FRAGMENT_HEADER])
+
+    def start():
+        s.pause()
+        s.load_table(table)
+        s.enable()
+        s.go()
+
+    def good(event, count=3):
+        while True:
+            blocks = random_blocks(rng, table, count, max_count=8)
+            if not any(is_first_header(w) for w in encode_event(table, event, blocks).words[2:]):
+                return blocks
+
+    def expect(events):
+        """The model must have built exactly these events since the last check."""
+        nonlocal checked
+        built = [f >> 32 & 0xFFFF for f in s.fragments if f >> 60 == FRAGMENT_HEADER]
+        assert built[checked:] == events, (built[checked:], events)
+        checked = len(built)
+
+    # event 1 with a bit error in its marker, and 0xA000 20001 between its two blocks
+    s.mark(1)
+    start()
+    while True:
+        words = [0xE003, 1] + encode_event(table, 1, [Block(1, block_samples(rng, table, 4)[0], 0)]).words[2:]
+        words += [0xA000, 20001] + encode_event(table, 1, [Block(2, block_samples(rng, table, 2)[0], 0)]).words[2:]
+        if sum(is_first_header(w) for w in words) == 1:
+            break
+    s.raw(words)
+    for event in range(2, 13):
+        s.send(event, good(event))
+    s.hold()
+    expect(list(range(3, 13)))
+    s.status()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    s.reset()
+
+    # the link restarts inside an event
+    s.mark(2)
+    start()
+    s.raw(encode_event(table, 700, good(700, 2)).words[3:])
+    for event in range(1, 7):
+        s.send(event, good(event))
+    s.hold()
+    expect(list(range(2, 7)))
+    s.status()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    s.reset()
+
+    # a bad word directly followed by a header whose number word comes 20 cycles later
+    s.mark(3)
+    start()
+    s.raw([0xA043])
+    s.send(1, good(1), pause_at=1)
+    s.wait_pause()
+    s.wait(20)
+    s.go()
+    for event in range(2, 4):
+        s.send(event, good(event))
+    s.hold()
+    expect([1, 2, 3])
+    s.status()
+    s.read(LANE_ERRORS, ERROR_HEADER)
+    return s.end() if own else s
 
 
 CASES_ALL = [case_decode, case_decode_edges, case_escape, case_malformed, case_enable, case_reset,
              case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze,
-             case_header_hunt]
+             case_header_hunt, case_first_header_hunt]
 
 
 def main():
