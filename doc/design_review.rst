@@ -445,6 +445,20 @@ the run that shows it.
        far header is dropped under the stop too.
      - bench run ``hunt_stop`` and the last two parts of
        ``lane/header_hunt``, each failing on the RTL before the fix
+   * - I21
+     - Before a lane's first header since reset, a bad first header word
+       started no hunt. Event 1 sent with 0xE003 as its first word and the
+       payload word pair 0xA000 20001 was taken as event 20001, which the
+       lane offered as late in every event while its link stalled: events 4
+       to 12 were built without it.
+     - serious
+     - That hunt now starts too. It takes a valid first header word that
+       directly follows the bad word, and drops one found after other
+       words, keeping its number, so that the lane takes the first header 1
+       to 255 later than a dropped number. Lane 0 is back at event 3.
+     - bench runs ``first_header_hunt`` (inside ``mended_malformed`` in the
+       sign-off bench) and ``lane/first_header_hunt`` (inside
+       ``lane/header_hunt``), each failing on the RTL before the fix
    * - C1
      - The plan named the pair select as the lane number "at its edge-4
        stage". Taken from the register loaded at edge 4, the select would
@@ -593,11 +607,13 @@ the run that shows it.
      - Before a lane has taken a header since reset, a payload word taken
        as a header after a bad first header word costs up to 32,767 events.
      - minor
-     - No change: the links start at an event header after reset, and the
-       lane bench's ``malformed`` run takes the next event after a bad
-       first word at reset, which a hunt there would drop. The limit is
-       written in the specification and listed as open.
-     - none
+     - Mended as I21: the hunt also runs before the first header. A valid
+       first header word that directly follows the bad word is taken, as
+       the lane bench's ``malformed`` run needs, and one after other words
+       is dropped with its number kept. A bad first word whose number word
+       passes the header test is still not bounded; the specification says
+       so.
+     - bench runs ``first_header_hunt`` and ``lane/first_header_hunt``
    * - M4
      - Nothing said that the builder sees a raised stop event and the loss
        of "settled" together. Seen a cycle apart, a raised event would be

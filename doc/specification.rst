@@ -312,9 +312,9 @@ lies between fragments and sets ``ERRORS[0]`` alone. A channel header that
 meets several rows sets each of their bits.
 
 A hunt starts after a code that is not in the table, and after a bad first
-header word once the lane has taken a header since reset. While a lane
-hunts, every word that is not a valid first header word is dropped. A valid
-first header word is held until the word after it has arrived, and starts
+header word. While a lane hunts, every word that is not a valid first
+header word is dropped. A valid first header word is held until the word
+after it has arrived, and starts
 an event only if the event number in that word is 1 to 255 later than the
 lane's latest event, or 1 to 255 later than the number after the last valid
 first header word that this hunt dropped. Otherwise the first header word is
@@ -329,15 +329,23 @@ further word that is not a valid first header word sets ``ERRORS[0]`` again.
 After a code not in the table, the words dropped set no ``ERRORS[0]``, and
 the latest event is the one that the bad code ended.
 
-Before a lane has taken a header since reset there is no number to measure a
-header against, so a bad first header word starts no hunt and the next valid
-first header word is taken with any number, as after reset. For example, a
-lane whose first header word after reset arrives as 0xE003 drops it and the
-rest of that event word by word, and takes the next valid first header word.
-A payload word of that event that passes the header test is taken with its
-number, however far, and the lane's fragments are then held back until the
-events reach that number. This is not bounded, since a reset lane has no
-event number to compare with.
+Before a lane has taken a header since reset it has no latest event, and
+the hunt after a bad first header word measures a header against a dropped
+number alone, with one addition: a valid first header word that directly
+follows the bad word which started the hunt is taken with any number, since
+a single bad word there is most likely the corrupted first word of a
+transfer. A valid first header word found after other words lies inside the
+corrupted event, so it is dropped and its number kept, and the lane takes
+the first header 1 to 255 later than a number that this hunt dropped. For
+example, a lane whose first header word after reset arrives as 0xE003 drops
+it and the rest of event 1 word by word, drops a payload word pair that
+reads 0xA000 and 20001 and keeps 20001, drops the header of event 2 as far
+from 20001 and keeps 2, and takes event 3. A link that starts inside an
+event after reset, against the rule below, costs the lane that event's
+tail and the next event. A bad first word whose number word itself passes
+the header test (event numbers 40,960 to 40,992 modulo 65,536) makes the
+number word a directly following header, which is taken with the next
+word as its number; that case is not bounded.
 
 A random payload word passes the marker, zero and count tests with a
 probability of about 1 in 2,000, and the word after it falls in the window
