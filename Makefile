@@ -202,7 +202,7 @@ runs/$(1)_eco.png: build/$(1)/$(2).odb flow/image.tcl
 	  > build/$(1)/image_final.log 2>&1
 	convert $$@ -colors 16 $$@
 endef
-$(eval $(call final_picture,zsd_lane,9_eco))
+$(eval $(call final_picture,zsd_lane,10_fanout))
 $(eval $(call final_picture,zsd_top,10_jogs))
 runs/%_route.png: build/%/6_route.odb flow/image.tcl
 	DESIGN=$* BUILD=build/$* IMAGE_STAGE=6_route QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \

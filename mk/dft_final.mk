@@ -2,7 +2,7 @@
 # The chain map is traced again from the routed databases, and the four-state
 # run takes the netlists that the whole sign-off runs wrote. The MBIST runs
 # write both netlists from the databases again and build the testbench on them.
-FINAL_LANE_DB := build/zsd_lane/9_eco.odb
+FINAL_LANE_DB := build/zsd_lane/10_fanout.odb
 FINAL_TOP_DB := build/zsd_top/10_jogs.odb
 FINAL_CHAIN_MAP := build/dft/chain_map_final.tsv
 

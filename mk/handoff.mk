@@ -4,7 +4,7 @@
 .PHONY: lane-gds top-gds lane-views top-views handoff handoff-lane handoff-top check-handoff
 
 PYTHON_EXE ?= python3
-LANE_DB ?= build/zsd_lane/9_eco.odb
+LANE_DB ?= build/zsd_lane/10_fanout.odb
 TOP_DB ?= build/zsd_top/10_jogs.odb
 VIEW_CORNERS := slow typ fast
 HANDOFF_MODES := func mbist shift

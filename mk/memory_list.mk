@@ -6,7 +6,7 @@
 
 .PHONY: memory-list
 
-LANE_DB ?= build/zsd_lane/9_eco.odb
+LANE_DB ?= build/zsd_lane/10_fanout.odb
 TOP_DB ?= build/zsd_top/10_jogs.odb
 MEMORY_LIST_OUT ?= build/memory_list
 MEMORY_LIST_ENV := LANE_DB=$(LANE_DB) TOP_DB=$(TOP_DB) LANE_PARASITICS=build/zsd_lane/final \

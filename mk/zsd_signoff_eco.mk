@@ -113,6 +113,16 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	{ time SUPPLY_IN=$@ SUPPLY_OUT=$@ $(OPENROAD) flow/channel_supply.tcl \
 	  > build/zsd_top/10_supply.log 2>&1; } 2>> build/zsd_top/10_supply.log
 
+# The lane's last stage splits clock nets over the cells' fanout limit of 8
+# (flow/clock_fanout.tcl): lane 32's first round cloned two buffers onto the
+# net of a branch's root buffer, which then drove ten. 10_fanout.odb is the
+# lane's final database.
+build/zsd_lane/10_fanout.sha: build/zsd_lane/9_eco.odb flow/clock_fanout.tcl $(KIT) flow/zsd_lane.tcl FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
+build/zsd_lane/10_fanout.odb: build/zsd_lane/10_fanout.sha
+	{ time $(zsd_lane_ENV) FANOUT_IN=build/zsd_lane/9_eco.odb FANOUT_OUT=$@ $(OPENROAD) flow/clock_fanout.tcl \
+	  > build/zsd_lane/10_fanout.log 2>&1; } 2>> build/zsd_lane/10_fanout.log
+
 .PHONY: lane-eco top-eco
-lane-eco: build/zsd_lane/9_eco.odb
+lane-eco: build/zsd_lane/10_fanout.odb
 top-eco: build/zsd_top/10_jogs.odb

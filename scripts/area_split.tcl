@@ -13,7 +13,7 @@ if {[info exists ::env(AREA_SPLIT_OUT)]} {
   set report_file $::env(AREA_SPLIT_OUT)
 }
 # AREA_SPLIT_STAGES names fewer databases, such as the stages built so far.
-set stages {2_floorplan 3_pdn 4_place 5_cts 6_1_global 6_route 6_final 7_eco 8_eco 9_eco}
+set stages {2_floorplan 3_pdn 4_place 5_cts 6_1_global 6_route 6_final 7_eco 8_eco 9_eco 10_fanout}
 if {[info exists ::env(AREA_SPLIT_STAGES)]} {
   set stages $::env(AREA_SPLIT_STAGES)
 }

@@ -25,7 +25,7 @@ done
 
 # Netlists written from the databases
 # LANE_NETLIST and TOP_NETLIST name other netlists, such as a deliberately broken copy.
-lane_database=${LANE_DB:-build/zsd_lane/9_eco.odb}
+lane_database=${LANE_DB:-build/zsd_lane/10_fanout.odb}
 top_database=${TOP_DB:-build/zsd_top/10_jogs.odb}
 out=build/dft/mbist_final
 mkdir -p $out

@@ -13,7 +13,7 @@ proc setting {name default} {
 }
 
 set level [setting MEMORY_LIST_LEVEL ""]
-set database(zsd_lane) [setting LANE_DB build/zsd_lane/9_eco.odb]
+set database(zsd_lane) [setting LANE_DB build/zsd_lane/10_fanout.odb]
 set database(zsd_top) [setting TOP_DB build/zsd_top/10_jogs.odb]
 set parasitics(zsd_lane) [setting LANE_PARASITICS build/zsd_lane/final]
 set parasitics(zsd_top) [setting TOP_PARASITICS build/zsd_top/final]

@@ -2,10 +2,11 @@ include = "signoff/zsd_lane.limits.toml"
 design = "designs/zsd_lane.json"
 
 # Flow outputs
-# The final database is the third sign-off ECO round's; each round reads the
-# parasitics of the database before it, with -D final=6_final, 7_eco and 8_eco.
+# The final database is the clock fanout split's, on the third sign-off ECO
+# round's; each round reads the parasitics of the database before it, with
+# -D final=6_final, 7_eco and 8_eco.
 [vars]
-final = "9_eco"
+final = "10_fanout"
 
 [files]
 synth = "build/zsd_lane/1_synth.v"
