@@ -1,33 +1,33 @@
 name,figure,value
 zsd_lane,bench_lane_samples_per_cycle,2
 zsd_lane,bench_link_words_per_cycle,0.9993
-zsd_lane,cell_area_um2,396944
+zsd_lane,cell_area_um2,395712
 zsd_lane,core_area_um2,1.12348e+06
 zsd_lane,die_area_um2,1.14162e+06
 zsd_lane,excepted_endpoints,24
 zsd_lane,exceptions,6
-zsd_lane,hold_slack_ns,0.053937
+zsd_lane,hold_slack_ns,0.043471
 zsd_lane,max_delays_ns,7.518
 zsd_lane,period_ns,7.518
-zsd_lane,power_mw,25.9775
-zsd_lane,setup_slack_ns,0.316239
-zsd_lane,synth_cells,21335
-zsd_lane,timed_endpoints,24077
-zsd_lane,wire_length_um,1.824e+06
+zsd_lane,power_mw,26.0763
+zsd_lane,setup_slack_ns,0.222537
+zsd_lane,synth_cells,21297
+zsd_lane,timed_endpoints,24086
+zsd_lane,wire_length_um,1.84563e+06
 zsd_top,bench_daq_words_per_cycle,0.9945
 zsd_top,bench_lane_samples_per_cycle,2
 zsd_top,bench_link_words_per_cycle,1
 zsd_top,bench_mbist_cycles,5796
-zsd_top,cell_area_um2,370426
+zsd_top,cell_area_um2,371150
 zsd_top,core_area_um2,6.33947e+06
 zsd_top,die_area_um2,6.38962e+06
-zsd_top,excepted_endpoints,150
+zsd_top,excepted_endpoints,144
 zsd_top,exceptions,8
-zsd_top,hold_slack_ns,0.056136
+zsd_top,hold_slack_ns,0.088013
 zsd_top,max_delays_ns,26
 zsd_top,period_ns,7.518
-zsd_top,power_mw,131.779
-zsd_top,setup_slack_ns,0.22571
+zsd_top,power_mw,132.661
+zsd_top,setup_slack_ns,0.329612
 zsd_top,synth_cells,11433
-zsd_top,timed_endpoints,28200
-zsd_top,wire_length_um,2.79199e+06
+zsd_top,timed_endpoints,28194
+zsd_top,wire_length_um,2.80797e+06
