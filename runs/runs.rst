@@ -757,3 +757,23 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 370,426 of cells
      - :doc:`release_1_3`
+   * - lane 32
+     - lane
+     - the RTL of 9d92eaa (the hunt before a lane's first header since reset), 21,297 cells synthesized; flow of 1.3; the first sign-off run of ``9_eco`` failed ``electrical`` on one clock buffer driving 10 pins against 8, split by the new stage ``10_fanout``; SIGNOFF PASS with ``--record`` and with ``--release``
+     - +0.223
+     - 0
+     - +0.043
+     -
+     - 0
+     - 587,901 (52.3%)
+     - :doc:`release_1_4`
+   * - top 53
+     - top
+     - the RTL of 9d92eaa, on lane 32's views of ``10_fanout``; global route after repair -0.402 ns; the five ECO rounds of 1.3; SIGNOFF PASS with ``--record`` and with ``--release``; flat timing passes (+0.096 ns)
+     - +0.330
+     - 0
+     - +0.088
+     -
+     - 0
+     - 371,150 of cells
+     - :doc:`release_1_4`
