@@ -177,8 +177,11 @@ lane 1's hold delay cell ``hold15729`` on ``bist_stop_event[11]``, at
 cumulative ratio of 285.7 against 200 (281.9 of it on Metal2) and no diode
 counted on its Metal2 piece. The same cell in lanes 0, 2 and 3 is not
 marked, so the charge comes from the top's wire to lane 1's pin. The kit's
-own deck, which the sign-off's ``antenna`` check runs, passes it. It was
-not mended in this release (open item).
+own deck, which the sign-off's ``antenna`` check runs, passes it. The
+top's diode on that net, ``lane_antenna_396``, stands at (2136.2, 304.5)
+um, about 30 um from lane 1's pin at (2157.6, 325.4) um; the net runs on
+Metal1 to Metal5. How the router joined the diode was not examined, and the
+gate was not mended in this release (open item).
 
 Release 1.4 is commit 5a809d3 (tag ``v1.4``), which holds the chain map,
 the memory list and the pictures; ``runs/signoff.csv`` holds lane 32's and

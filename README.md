@@ -276,6 +276,8 @@ benches' `workload` run at the typical corner.
   200, 281.9 of it on Metal2, with no diode counted on that piece. The
   charge comes from the top's wire to lane 1's pin, since the same cell in
   the other lanes is not marked. The kit's own deck, which sign-off runs,
-  passes it. The top puts a diode beside each lane input; why the deck
-  counts none here was not examined, and the gate was not mended.
+  passes it. The top's diode on that net, `lane_antenna_396`, stands at
+  (2136.2, 304.5) um, about 30 um from lane 1's pin at (2157.6, 325.4) um;
+  how the router joined it, and so why the deck counts no diode on the
+  gate's Metal2 piece, was not examined, and the gate was not mended.
 - The floorplan's aspect-ratio message prints its bounds to one decimal.
