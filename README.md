@@ -35,8 +35,10 @@ again as lane 32 and top 53 (`runs/release_1_4.rst`). Both levels end
   the release's files. The flow is that of 1.3 with one more lane stage,
   `flow/clock_fanout.tcl`: the lane's first ECO round cloned two clock
   buffers onto the net of a branch's root buffer, which then drove ten pins
-  against the cells' limit of 8, and the stage splits that net. No `make
-  signoff` of 1.4 from a fresh clone has been run.
+  against the cells' limit of 8, and the stage splits that net.
+  `flow/flat_hold.tcl`, the hold cell of 1.2's final top stage, stays in
+  the tree outside the build and CI; it made top 51 at commit e08fd55. No
+  `make signoff` of 1.4 from a fresh clone has been run.
 
 The RTL is frozen: from commit 60c5ee7 on, a change to `rtl/` needs a
 reason from a report, a review or a failing test. The lane pairs and the
