@@ -2498,8 +2498,9 @@ def case_first_header_hunt(spc, s=None):
     words: the false header does not directly follow the bad word, so it is dropped and 20001 kept,
     event 2 is dropped as far from 20001 and kept, and lane 0 is back at event 3. After a reset, link 0
     starts with the tail of an event, and its first header does not directly follow the bad word
-    either: event 1 is dropped and lane 0 is back at event 2. After another reset, the header that
-    directly follows a bad word is taken."""
+    either: event 1 is dropped and lane 0 is back at event 2. After another reset, a bad word directly
+    followed by event 1's header: the first header found is dropped too, and lane 0 is back at event
+    2."""
     own = s is None
     if own:
         s = Scenario("first_header_hunt", 25125, spc)
@@ -2548,7 +2549,7 @@ def case_first_header_hunt(spc, s=None):
     s.read(TOP_EVENT_COUNT, 6)
     release(s, (0, 1))
 
-    # a bad word directly followed by event 1's header
+    # a bad word directly followed by event 1's header, which is dropped too
     s.mark(3)
     s.reset(s.segment_events)
     start_lanes(s, tables, (0, 1))
@@ -2559,11 +2560,59 @@ def case_first_header_hunt(spc, s=None):
         s.send(1, event, random_blocks(rng, tables[1], 3, max_count=8))
     hold(s, (0, 1))
     built, present = present_events(s, 0, since)
-    assert built == list(range(1, 5)) and present == list(range(1, 5)), (built, present)
+    assert built == list(range(1, 5)) and present == list(range(2, 5)), (built, present)
     s.lane_read(0, LANE_STATUS, 4 << 16 | 0x05, 0xFFFF003F)
     s.lane_read(0, LANE_ERRORS, 1, 0x1)
     s.read(TOP_EVENT_COUNT, 4)
     release(s, (0, 1))
+    return s.end() if own else s
+
+
+def case_number_as_header(spc, s=None):
+    """A bad first header word whose number word passes the header test, before the lane's first
+    header since reset. Link 0 starts with event 40964 (0xA004) with a bit error in its marker, 0xE001
+    for 0xA001, and one block of channel 1 with four samples (channel header 0x0880); link 1 sends the
+    event whole, and both links then carry events 40965 to 41064, one block each. The hunt drops the
+    number word as a header and keeps 0x0880 as a number, drops each header that is far from the
+    number kept, and takes the first one within HUNT_WINDOW after a dropped event number: lane 0 is
+    back within that bound, is in every later event, and its link drains. After a reset the same from
+    event 40960 (0xA000), the first number that passes the header test, with one to three blocks an
+    event."""
+    own = s is None
+    if own:
+        s = Scenario("number_as_header", 26126, spc)
+    rng = s.rng
+    tables = standard_tables(rng)
+
+    def run(first, last, blocks):
+        start_lanes(s, tables, (0, 1))
+        since = len(s.daq)
+        samples = block_samples(rng, tables[0], 4)[0]
+        s.send(0, first, [Block(1, samples, 0)], first_word=0xE001)
+        s.send(1, first, random_blocks(rng, tables[1], 1, max_count=8))
+        for event in range(first + 1, last + 1):
+            s.send(0, event, random_blocks(rng, tables[0], blocks(), max_count=8))
+            s.send(1, event, random_blocks(rng, tables[1], blocks(), max_count=8))
+        hold(s, (0, 1))
+        built, present = present_events(s, 0, since)
+        assert built == list(range(first, last + 1)), built
+        assert present and present == list(range(present[0], last + 1)), present
+        assert present[0] - first <= HUNT_WINDOW + 1, present[0]
+        s.lane_read(0, LANE_STATUS, last << 16 | 0x05, 0xFFFF003F)
+        s.lane_read(0, LANE_ERRORS, 1, 0x1)
+        s.read(TOP_LAST_EVENT, 1 << 16 | last)
+        s.read(TOP_EVENT_COUNT, last - first + 1)
+        release(s, (0, 1))
+        return present[0]
+
+    s.mark(1)
+    back = run(40964, 41064, lambda: 1)
+    s.mark(2)
+    s.reset(s.segment_events)
+    back2 = run(40960, 41000, lambda: rng.randint(1, 3))
+    if own:
+        print("number_as_header: lane 0 back at event %d (0xA004 + %d) and %d (0xA000 + %d)" % (
+            back, back - 40964, back2, back2 - 40960))
     return s.end() if own else s
 
 
@@ -2589,11 +2638,11 @@ def append_cases(s, spc, cases):
 
 
 def case_mended_malformed(spc):
-    """The malformed case, then header_hunt, hunt_stop and first_header_hunt, each after a reset. The
-    sign-off bench holds twelve runs, so these share one."""
+    """The malformed case, then header_hunt, hunt_stop, first_header_hunt and number_as_header, each
+    after a reset. The sign-off bench holds twelve runs, so these share one."""
     s = case_malformed(spc, Scenario("mended_malformed", 5505, spc))
     return append_cases(s, spc, ((case_header_hunt, 23123), (case_hunt_stop, 24124),
-                                 (case_first_header_hunt, 25125)))
+                                 (case_first_header_hunt, 25125), (case_number_as_header, 26126)))
 
 
 def case_mended_mbist(spc):
@@ -2613,7 +2662,7 @@ CASES_ALL = [case_basic, case_wrap, case_escape, case_decode_edges, case_daq_sta
              case_mbist_fault, case_workload, case_mbist_stopped_lane, case_mbist_stopped_enable,
              case_mbist_enable_march, case_directory_rate, case_hunt_window, case_mbist_raise_lag,
              case_mbist_raise_header, case_mbist_first_header, case_header_hunt, case_hunt_stop, case_first_header_hunt,
-             case_mended,
+             case_number_as_header, case_mended,
              case_mended_malformed, case_mended_mbist, case_mended_enable]
 
 

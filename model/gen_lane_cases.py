@@ -1277,8 +1277,9 @@ def case_header_hunt(spc):
     """Hunts after a bad first header word: a far header is dropped, a repeat of the latest number is
     taken, the window's edges after the latest event, a header taken near a dropped number, and bad
     words that set ERRORS[0] again after a clear. After reset the header that directly follows a bad
-    word is taken. Then a lane behind the stop event drops a far header that either hunt meets, so
-    that it stops only after the stop event. Last, the first_header_hunt case after a reset."""
+    word is dropped, and the next one within reach of its number taken. Then a lane behind the stop event drops a far header that either hunt meets, so
+    that it stops only after the stop event. Last, the first_header_hunt and number_as_header cases,
+    each after a reset."""
     s = LaneScenario("header_hunt", 21012, spc)
     rng = s.rng
     table = standard_tables(rng)[0]
@@ -1348,7 +1349,7 @@ def case_header_hunt(spc):
     s.status()
     s.reset()
 
-    # no header since reset: header 500 directly follows the bad word, so it is taken
+    # no header since reset: header 500 directly follows the bad word and is dropped, and 501 is taken
     s.mark(5)
     s.pause()
     s.load_table(table)
@@ -1363,7 +1364,7 @@ def case_header_hunt(spc):
         s.send(event, good())
     s.go()
     s.hold()
-    expect([500, 501, 502])
+    expect([501, 502])
     s.status()
     s.read(LANE_ERRORS, ERROR_HEADER)
 
@@ -1415,11 +1416,14 @@ def case_header_hunt(spc):
     s.status()
     s.read(LANE_ERRORS, ERROR_HEADER)
 
-    # The sign-off bench holds twelve runs, so first_header_hunt follows here after a reset, with its
-    # own seed.
+    # The sign-off bench holds twelve runs, so first_header_hunt and number_as_header follow here,
+    # each after a reset and with its own seed.
     s.reset()
     s.rng = random.Random(21013)
     case_first_header_hunt(spc, s)
+    s.reset()
+    s.rng = random.Random(21014)
+    case_number_as_header(spc, s)
     return s.end()
 
 
@@ -1428,7 +1432,8 @@ def case_first_header_hunt(spc, s=None):
     with event 1's first header word broken to 0xE003 and 0xA000 20001 between its blocks: the false
     header is dropped and 20001 kept, event 2 is dropped as far from it, and event 3 is taken. After a
     reset the link starts inside an event, so event 1 is dropped and event 2 taken. After another
-    reset, a header that directly follows the bad word is taken, also when its number word comes late."""
+    reset, a header that directly follows the bad word is dropped as well, with its number word 20
+    cycles late, and event 2 is taken."""
     own = s is None
     if own:
         s = LaneScenario("first_header_hunt", 21013, spc)
@@ -1484,7 +1489,7 @@ def case_first_header_hunt(spc, s=None):
     s.read(LANE_ERRORS, ERROR_HEADER)
     s.reset()
 
-    # a bad word directly followed by a header whose number word comes 20 cycles later
+    # a bad word directly followed by a header whose number word comes 20 cycles later, which is dropped
     s.mark(3)
     start()
     s.raw([0xA043])
@@ -1495,15 +1500,67 @@ def case_first_header_hunt(spc, s=None):
     for event in range(2, 4):
         s.send(event, good(event))
     s.hold()
-    expect([1, 2, 3])
+    expect([2, 3])
     s.status()
     s.read(LANE_ERRORS, ERROR_HEADER)
     return s.end() if own else s
 
 
+def case_number_as_header(spc, s=None):
+    """A bad first header word whose number word passes the header test, before the lane's first
+    header since reset. The link starts with event 40964 (0xA004) with a bit error in its marker,
+    0xE001 for 0xA001, and one block of channel 1 with four samples (channel header 0x0880), and then
+    carries events 40965 to 41064, one block each. The hunt drops the number word as a header and
+    keeps 0x0880, drops each header that is far from the number kept, and takes the first one within
+    HUNT_WINDOW after a dropped event number, so the lane is back within that bound and takes every
+    later event. After a reset the same from event 40960 (0xA000), the first number that passes the
+    header test, with one to three blocks an event, among them blocks of channel 20, whose headers
+    fall within HUNT_WINDOW after those numbers."""
+    own = s is None
+    if own:
+        s = LaneScenario("number_as_header", 21014, spc)
+    rng = s.rng
+    table = standard_tables(rng)[0]
+    checked = len([f for f in s.fragments if f >> 60 == FRAGMENT_HEADER])
+
+    def run(first, last, blocks):
+        nonlocal checked
+        s.pause()
+        s.load_table(table)
+        s.enable()
+        s.go()
+        s.send(first, [Block(1, block_samples(rng, table, 4)[0], 0)], first_word=0xE001)
+        for event in range(first + 1, last + 1):
+            s.send(event, blocks())
+        s.hold()
+        built = [f >> 32 & 0xFFFF for f in s.fragments if f >> 60 == FRAGMENT_HEADER][checked:]
+        checked += len(built)
+        assert built and built == list(range(built[0], last + 1)), built
+        assert built[0] - first <= HUNT_WINDOW + 1, built[0]
+        s.status()
+        s.read(LANE_ERRORS, ERROR_HEADER)
+        return built[0]
+
+    def channel_20():
+        blocks = random_blocks(rng, table, rng.randint(1, 3), max_count=8)
+        if rng.random() < 0.5 and all(b.channel != 20 for b in blocks):
+            blocks[0].channel = 20
+        return blocks
+
+    s.mark(1)
+    back = run(40964, 41064, lambda: random_blocks(rng, table, 1, max_count=8))
+    s.reset()
+    s.mark(2)
+    back2 = run(40960, 41000, channel_20)
+    if own:
+        print("number_as_header: lane back at event %d (0xA004 + %d) and %d (0xA000 + %d)" % (
+            back, back - 40964, back2, back2 - 40960))
+    return s.end() if own else s
+
+
 CASES_ALL = [case_decode, case_decode_edges, case_escape, case_malformed, case_enable, case_reset,
              case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze,
-             case_header_hunt, case_first_header_hunt]
+             case_header_hunt, case_first_header_hunt, case_number_as_header]
 
 
 def main():

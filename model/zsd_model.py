@@ -322,7 +322,7 @@ class LaneDecoder:
         self.header_hunt = False   # hunting after a bad first header word
         self.latest = None         # number of the latest event begun
         self.dropped = None        # number after the last header that the hunt dropped
-        self.fresh = False         # the word after the bad word that began a hunt before any header
+        self.echo = False          # the next word is the number word of the header just dropped
         self.fragments = deque()   # complete, not yet built or discarded
 
     def take(self, word, number):
@@ -335,15 +335,16 @@ class LaneDecoder:
     def near(self, number):
         """A header found while hunting is taken only within HUNT_WINDOW events after the latest
         event or after the number of the last header that the hunt dropped. After a bad first header
-        word a repeat of the latest number is taken too. Before the first header since reset, the
-        hunt after a bad first header word takes a header that directly follows the bad word."""
-        if self.fresh:
-            return True
+        word a repeat of the latest number is taken too. The number word of a header just dropped is
+        measured against the latest event alone. Before the first header since reset there is no
+        latest event, so the hunt drops the first header it finds and measures the next ones against
+        its number."""
         if self.latest is not None:
             distance = (number - self.latest) % 65536
             if distance <= HUNT_WINDOW and (distance or self.header_hunt):
                 return True
-        return self.dropped is not None and 1 <= (number - self.dropped) % 65536 <= HUNT_WINDOW
+        return (self.dropped is not None and not self.echo
+                and 1 <= (number - self.dropped) % 65536 <= HUNT_WINDOW)
 
     def run(self):
         """Parse as far as the words taken allow; returns the fragments completed."""
@@ -352,31 +353,31 @@ class LaneDecoder:
             if self.current is None:
                 word = self.words[self.position]
                 if not is_first_header(word):
-                    fresh = False
+                    self.echo = False
                     if not self.hunting:
                         self.errors |= ERROR_HEADER
                         if not self.header_hunt:
                             self.header_hunt = True
                             self.dropped = None
-                            fresh = self.latest is None
-                    self.fresh = fresh
                     self.position += 1
                     continue
 
-                # a far header is dropped, and its number word is tried next
+                # a far header is dropped, and its number word is tried next; that word, if dropped
+                # in turn, leaves the kept number as it is
                 if self.hunting or self.header_hunt:
                     if self.position + 1 >= len(self.words):
                         break
                     number = self.words[self.position + 1]
                     if not self.near(number):
-                        self.dropped = number
-                        self.fresh = False
+                        if not self.echo:
+                            self.dropped = number
+                        self.echo = not self.echo
                         self.position += 1
                         continue
                 self.hunting = False
                 self.header_hunt = False
                 self.dropped = None
-                self.fresh = False
+                self.echo = False
                 if not self.enabled:
                     break
                 self.current = self.position

@@ -216,19 +216,23 @@ module zsd_parser
   // number of the last header that this hunt dropped. Another valid first header
   // word is dropped with the hunt going on at its number word, and its number is
   // kept, so that a link that skipped more events than that is taken again at its
-  // second header. A payload word taken for a header therefore costs at most the
-  // events up to its number, and one within reach is rare. The hunt after a bad
-  // first header word also takes a repeat of the latest number, and keeps
-  // flagging bad words. Before the lane's first header since reset there is no
-  // latest event to measure against: that hunt takes a valid first header word
-  // that directly follows the bad word which started it, and drops any later
-  // one outside the window of a dropped number.
+  // second header. That number word, tried as a first header word in turn, is
+  // measured against the latest event alone, and if dropped leaves the kept number
+  // as it is (hunt_echo): an event number that passes the header test would
+  // otherwise be measured against itself, with the channel header after it as its
+  // number, and replace the kept event number with that channel header. A payload
+  // word taken for a header therefore costs at most the events up to its number,
+  // and one within reach is rare. The hunt after a bad first header word also
+  // takes a repeat of the latest number, and keeps flagging bad words. Before the
+  // lane's first header since reset there is no latest event to measure against:
+  // that hunt drops the first valid first header word it finds and measures later
+  // ones against the dropped number.
   localparam logic [15:0] HUNT_WINDOW = 16'd255;
 
   logic        header_hunt;
-  logic        hunt_fresh;
   logic [15:0] hunt_number;
   logic        hunt_number_valid;
+  logic        hunt_echo;
   logic [15:0] latest_distance;
   logic [15:0] dropped_distance;
   logic        hunt_near;
@@ -238,8 +242,7 @@ module zsd_parser
   assign latest_distance = queue[1] - parsed_event;
   assign dropped_distance = queue[1] - hunt_number;
   assign hunt_near = (parsed_valid && latest_distance <= HUNT_WINDOW && (latest_distance != '0 || header_hunt))
-                  || (hunt_number_valid && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW)
-                  || hunt_fresh;
+                  || (hunt_number_valid && !hunt_echo && dropped_distance != '0 && dropped_distance <= HUNT_WINDOW);
   assign hunt_check = (hunting || header_hunt) && first_valid;
   assign hunt_wait = hunt_check && queue_count < 3'd2;
   assign hunt_drop = hunt_check && !hunt_near;
@@ -304,9 +307,9 @@ module zsd_parser
       end_pending <= 1'b0;
       hunting <= 1'b0;
       header_hunt <= 1'b0;
-      hunt_fresh <= 1'b0;
       hunt_number <= '0;
       hunt_number_valid <= 1'b0;
+      hunt_echo <= 1'b0;
       declared <= '0;
       blocks_left <= '0;
       parsed_event <= '0;
@@ -316,14 +319,16 @@ module zsd_parser
         EVENT_FIRST: begin
           end_pending <= 1'b0;
           if (advance) begin
-            hunt_fresh <= bad_header && !parsed_valid && !header_hunt;
+            hunt_echo <= hunt_drop && !hunt_echo;
           end
           if (bad_header && !header_hunt) begin
             header_hunt <= 1'b1;
             hunt_number_valid <= 1'b0;
           end else if (advance && hunt_drop) begin
-            hunt_number <= queue[1];
-            hunt_number_valid <= 1'b1;
+            if (!hunt_echo) begin
+              hunt_number <= queue[1];
+              hunt_number_valid <= 1'b1;
+            end
           end else if (advance && first_valid) begin
             mode <= EVENT_SECOND;
             hunting <= 1'b0;
