@@ -452,13 +452,34 @@ the run that shows it.
        lane offered as late in every event while its link stalled: events 4
        to 12 were built without it.
      - serious
-     - That hunt now starts too. It takes a valid first header word that
-       directly follows the bad word, and drops one found after other
-       words, keeping its number, so that the lane takes the first header 1
-       to 255 later than a dropped number. Lane 0 is back at event 3.
+     - That hunt now starts too. It drops the first valid first header
+       word that it finds, keeping its number, and takes the first header 1
+       to 255 later than a dropped number (see I22). Lane 0 is back at event
+       3.
      - bench runs ``first_header_hunt`` (inside ``mended_malformed`` in the
        sign-off bench) and ``lane/first_header_hunt`` (inside
        ``lane/header_hunt``), each failing on the RTL before the fix
+   * - I22
+     - Before a lane's first header since reset, the hunt took a valid
+       first header word that directly followed the bad word with any
+       number. Event 40,964 sent with 0xE001 as its first word has the
+       number word 0xA004, which passes the header test: the lane took it
+       with the channel header 0x0880 as event 2176, and stayed out of
+       every later event while its link stalled.
+     - serious
+     - The exception is gone: with no latest event the hunt measures every
+       header against a dropped number. A dropped header's number word,
+       tried as a header in turn, is measured against the latest event
+       alone and, if dropped, leaves the kept number as it is, so that a
+       channel header after an event number from 0xA000 to 0xA020 is never
+       taken or kept for one. The lane is back at event 40,966. A lone bad
+       word directly before a header now costs that event too, so the
+       expected outputs of ``malformed`` and ``lane/malformed`` were
+       regenerated from the model; their link words are unchanged.
+     - bench runs ``number_as_header`` (inside ``mended_malformed`` in the
+       sign-off bench) and ``lane/number_as_header`` (inside
+       ``lane/header_hunt``), each failing on the RTL before the fix and
+       on that RTL with the exception alone taken out
    * - C1
      - The plan named the pair select as the lane number "at its edge-4
        stage". Taken from the register loaded at edge 4, the select would
@@ -607,13 +628,14 @@ the run that shows it.
      - Before a lane has taken a header since reset, a payload word taken
        as a header after a bad first header word costs up to 32,767 events.
      - minor
-     - Mended as I21: the hunt also runs before the first header. A valid
-       first header word that directly follows the bad word is taken, as
-       the lane bench's ``malformed`` run needs, and one after other words
-       is dropped with its number kept. A bad first word whose number word
-       passes the header test is still not bounded; the specification says
-       so.
-     - bench runs ``first_header_hunt`` and ``lane/first_header_hunt``
+     - Mended as I21 and I22: the hunt also runs before the first header,
+       drops the first valid first header word that it finds with its
+       number kept, and takes the first header 1 to 255 later than a
+       dropped number. A bad first header word costs its event and at most
+       the next; a payload word taken for a header costs what the
+       specification gives under "Malformed input".
+     - bench runs ``first_header_hunt``, ``lane/first_header_hunt``,
+       ``number_as_header`` and ``lane/number_as_header``
    * - M4
      - Nothing said that the builder sees a raised stop event and the loss
        of "settled" together. Seen a cycle apart, a raised event would be

@@ -288,8 +288,6 @@ Malformed input
    * - first header word without the marker, with bits 11:6 not zero, or
        with a block count over 32
      - the word is dropped, and the lane hunts for the next event header
-       if it has taken a header since reset; otherwise each following word is
-       tried as a first header word until one is valid
      - ``ERRORS[0]``
    * - channel header with count 0
      - no codes follow; the block is not stored
@@ -319,9 +317,13 @@ an event only if the event number in that word is 1 to 255 later than the
 lane's latest event, or 1 to 255 later than the number after the last valid
 first header word that this hunt dropped. Otherwise the first header word is
 dropped without ``ERRORS[0]``, its number is kept, and the hunt goes on with
-the number word, which is itself tried as a first header word. The kept
-number is forgotten when the hunt ends or a new one starts. Later is meant
-modulo 65536, as in the builder.
+the number word, which is itself tried as a first header word. That word is
+measured against the lane's latest event alone, and if it is dropped the
+kept number stays as it is. An event number from 40,960 to 40,992 (0xA000
+to 0xA020) passes the header test, and measured against itself it would
+take the channel header after it for an event number. The kept number is
+forgotten when the hunt ends or a new one starts. Later is meant modulo
+65536, as in the builder.
 
 The two hunts differ in two points. After a bad first header word, a header
 with the same number as the lane's latest event is also taken, and every
@@ -329,34 +331,42 @@ further word that is not a valid first header word sets ``ERRORS[0]`` again.
 After a code not in the table, the words dropped set no ``ERRORS[0]``, and
 the latest event is the one that the bad code ended.
 
-Before a lane has taken a header since reset it has no latest event, and
-the hunt after a bad first header word measures a header against a dropped
-number alone, with one addition: a valid first header word that directly
-follows the bad word which started the hunt is taken with any number, since
-a single bad word there is most likely the corrupted first word of a
-transfer. A valid first header word found after other words lies inside the
-corrupted event, so it is dropped and its number kept, and the lane takes
-the first header 1 to 255 later than a number that this hunt dropped. For
-example, a lane whose first header word after reset arrives as 0xE003 drops
-it and the rest of event 1 word by word, drops a payload word pair that
-reads 0xA000 and 20001 and keeps 20001, drops the header of event 2 as far
-from 20001 and keeps 2, and takes event 3. A link that starts inside an
-event after reset, against the rule below, costs the lane that event's
-tail and the next event. A bad first word whose number word itself passes
-the header test (event numbers 40,960 to 40,992 modulo 65,536) makes the
-number word a directly following header, which is taken with the next
-word as its number; that case is not bounded.
+Before a lane has taken a header since reset it has no latest event, so
+the hunt after a bad first header word measures every header against a
+dropped number alone: it drops the first valid first header word that it
+finds and keeps its number, and takes the first header 1 to 255 later than a
+number that it dropped. A lone bad word directly before an event's header
+therefore costs that event as well. For example, a lane whose first header
+word after reset arrives as 0xE003 drops it and the rest of event 1 word by
+word, drops a payload word pair that reads 0xA000 and 20001 and keeps 20001,
+drops the header of event 2 as far from 20001 and keeps 2, and takes event 3.
+A lane whose first word after reset is the first header word of event 40,964
+received as 0xE001 drops it, drops the number word 0xA004 as a header and
+keeps the channel header after it, drops the header of event 40,965 as far
+from that number and keeps 40,965, drops that event's number word, which
+passes the header test too, with 40,965 still kept, and takes event 40,966.
+A link that starts inside an event after reset, against the rule below,
+costs the lane that event's tail and the next event.
+
+A bad first header word thus costs the lane its event and at most the next
+one, unless a word inside them passes for a header, as below.
 
 A random payload word passes the marker, zero and count tests with a
 probability of about 1 in 2,000, and the word after it falls in the window
 with a probability of about 1 in 257. A payload word taken for a header
-within the window costs the lane its fragments of the events up to the
-number that it took, at most 255. A far false header that the hunt drops
-and keeps, followed in the same hunt by a second false header within 255 of
-its number, costs up to the events between the two numbers. Both words must
-pass the header test and the second number must fall in the window, which
-is about 1 in 10,000,000 for a pair of payload words. A link that skipped more than 255 events during a hunt is taken
-again at its second header. Framing is otherwise kept by the counts.
+within the window of the latest event or of a dropped event number costs
+the lane its fragments of the events up to the number that it took, at most
+255. A far false header that the hunt drops and keeps, followed in the same
+hunt by a second false header within 255 of its number, makes the lane take
+a number unrelated to the link's events, and costs it every event up to
+that number, up to 65,535. Both words must pass the header test and the
+second number must fall in the window, which is about 1 in 10,000,000 for a
+pair of payload words. When the number word of a corrupted first header
+word passes the header test, the channel header after it is kept in the
+same way, and one false header within 255 of it among the rest of that
+event's words is enough: about 1 in 500,000 for each payload word. A link
+that skipped more than 255 events during a hunt is taken again at its
+second header. Framing is otherwise kept by the counts.
 
 The links must start every transfer after ``rst_n`` with an event header:
 a front end that is reset drops the rest of a partial event. The lane's

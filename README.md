@@ -232,16 +232,14 @@ benches' `workload` run at the typical corner.
   place of `wrap`, and `mended_malformed`, `mended_mbist` and
   `mended_enable` in place of `malformed`, `mbist` and `enable`, each of
   which holds its host case word for word. The lane's bench holds twelve
-  runs too, and runs `lane/first_header_hunt` inside `lane/header_hunt`.
+  runs too, and runs `lane/first_header_hunt` and `lane/number_as_header`
+  inside `lane/header_hunt`.
   `make ci` also runs the mends' cases one by one.
 - The case with events of 8 blocks in `directory_rate` passes with 1.524
   samples a cycle against its bound of 1.5.
 - A hunt that drops a far false header and then meets a second one within
-  255 of it takes that one; the specification gives the bound and its odds.
-  Before a lane's first header since reset, a bad first header word whose
-  number word itself passes the header test (event numbers 40,960 to 40,992
-  modulo 65,536) makes that word a header with any number, and the events
-  lost then are not bounded (Specification, "Malformed input").
+  255 of it takes that one, and the lane then waits for that number,
+  whatever it is; the specification gives the odds ("Malformed input").
 - A lane that was disabled when an MBIST stop began and is enabled during it
   takes part only if it has a header and the stop event is raised after the
   enable, which no port shows.
