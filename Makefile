@@ -140,10 +140,11 @@ SIGNOFF := signoff run -j 4
 ci: ci-function ci-cases ci-flow ci-early
 
 # Cases that the sign-off benches run inside combined cases, each on its own: the top's
-# inside mended*, the lane's first_header_hunt and number_as_header inside lane/header_hunt
+# inside mended*, the lane's first_header_hunt, number_as_header and error_buffers inside
+# lane/header_hunt
 CI_CASES := mbist_stopped_lane mbist_stopped_enable mbist_enable_march directory_rate hunt_window \
 	mbist_raise_lag mbist_raise_header mbist_first_header header_hunt hunt_stop first_header_hunt \
-	number_as_header lane/first_header_hunt lane/number_as_header
+	number_as_header lane/first_header_hunt lane/number_as_header lane/error_buffers
 
 ci-cases:
 	@mkdir -p build/ci/cases/lane

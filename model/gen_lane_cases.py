@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zsd_model import (  # noqa: E402
-    Block, CodeTable, ERROR_CODE, ERROR_HEADER, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
+    Block, CodeTable, ERROR_BLOCK, ERROR_CODE, ERROR_HEADER, ERROR_TABLE_WRITE, HUNT_WINDOW, LANE_BASE1, LANE_CTRL,
     LANE_ERRORS, LANE_ESCAPE, LANE_LIMIT1, LANE_STATUS, LANE_SYMBOL0, Lane, encode_event, is_first_header)
 from gen_cases import (  # noqa: E402
     TABLE_WIDTHS, bad_code_in_last_word, block_samples, coverage_blocks, dense_lengths, dense_table,
@@ -1278,8 +1278,8 @@ def case_header_hunt(spc):
     taken, the window's edges after the latest event, a header taken near a dropped number, and bad
     words that set ERRORS[0] again after a clear. After reset the header that directly follows a bad
     word is dropped, and the next one within reach of its number taken. Then a lane behind the stop event drops a far header that either hunt meets, so
-    that it stops only after the stop event. Last, the first_header_hunt and number_as_header cases,
-    each after a reset."""
+    that it stops only after the stop event. Last, the first_header_hunt, number_as_header and
+    error_buffers cases, each after a reset."""
     s = LaneScenario("header_hunt", 21012, spc)
     rng = s.rng
     table = standard_tables(rng)[0]
@@ -1416,14 +1416,17 @@ def case_header_hunt(spc):
     s.status()
     s.read(LANE_ERRORS, ERROR_HEADER)
 
-    # The sign-off bench holds twelve runs, so first_header_hunt and number_as_header follow here,
-    # each after a reset and with its own seed.
+    # The sign-off bench holds twelve runs, so first_header_hunt, number_as_header and error_buffers
+    # follow here, each after a reset and with its own seed.
     s.reset()
     s.rng = random.Random(21013)
     case_first_header_hunt(spc, s)
     s.reset()
     s.rng = random.Random(21014)
     case_number_as_header(spc, s)
+    s.reset()
+    s.rng = random.Random(21015)
+    case_error_buffers(spc, s)
     return s.end()
 
 
@@ -1558,9 +1561,50 @@ def case_number_as_header(spc, s=None):
     return s.end() if own else s
 
 
+def case_error_buffers(spc, s=None):
+    """The fragment error flag of each buffer on its own: with the builder held, a clean event fills
+    one buffer and an event with a channel header of count 0 the other, so that the clean fragment
+    waits while the flagged one is filled; then one event to change buffers, and the same again, so
+    that the clean fragment waits in each buffer once."""
+    own = s is None
+    if own:
+        s = LaneScenario("error_buffers", 21015, spc)
+    rng = s.rng
+    table = standard_tables(rng)[0]
+    s.pause()
+    s.load_table(table)
+    s.enable()
+    s.go()
+
+    def flagged():
+        blocks = random_blocks(rng, table, 2, max_count=8)
+        channel = next(c for c in range(32) if c not in [b.channel for b in blocks])
+        blocks.insert(1, Block(channel, [], 3, count=0))
+        return blocks
+
+    for event in (300, 303):
+        s.mark(event)
+        s.hold()
+        s.builder(hold=True)
+        s.send(event, random_blocks(rng, table, 3, max_count=8))
+        s.send(event + 1, flagged())
+        s.go()
+        s.pause()
+        s.wait_pause()
+        s.wait(100)
+        s.builder(percent=100)
+        s.wait_built()
+        s.go()
+        s.send(event + 2, random_blocks(rng, table, 2, max_count=8))
+    s.hold()
+    s.read(LANE_ERRORS, ERROR_BLOCK)
+    s.status()
+    return s.end() if own else s
+
+
 CASES_ALL = [case_decode, case_decode_edges, case_escape, case_malformed, case_enable, case_reset,
              case_mbist, case_mbist_fault, case_workload, case_hunt_window, case_mbist_freeze,
-             case_header_hunt, case_first_header_hunt, case_number_as_header]
+             case_header_hunt, case_first_header_hunt, case_number_as_header, case_error_buffers]
 
 
 def main():

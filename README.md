@@ -232,8 +232,8 @@ benches' `workload` run at the typical corner.
   place of `wrap`, and `mended_malformed`, `mended_mbist` and
   `mended_enable` in place of `malformed`, `mbist` and `enable`, each of
   which holds its host case word for word. The lane's bench holds twelve
-  runs too, and runs `lane/first_header_hunt` and `lane/number_as_header`
-  inside `lane/header_hunt`.
+  runs too, and runs `lane/first_header_hunt`, `lane/number_as_header` and
+  `lane/error_buffers` inside `lane/header_hunt`.
   `make ci` also runs the mends' cases one by one.
 - The case with events of 8 blocks in `directory_rate` passes with 1.524
   samples a cycle against its bound of 1.5.
