@@ -113,15 +113,30 @@ build/zsd_top/10_jogs.odb: build/zsd_top/10_jogs.sha
 	{ time SUPPLY_IN=$@ SUPPLY_OUT=$@ $(OPENROAD) flow/channel_supply.tcl \
 	  > build/zsd_top/10_supply.log 2>&1; } 2>> build/zsd_top/10_supply.log
 
-# The lane's last stage splits clock nets over the cells' fanout limit of 8
-# (flow/clock_fanout.tcl): lane 32's first round cloned two buffers onto the
-# net of a branch's root buffer, which then drove ten. 10_fanout.odb is the
-# lane's final database.
-build/zsd_lane/10_fanout.sha: build/zsd_lane/9_eco.odb flow/clock_fanout.tcl $(KIT) flow/zsd_lane.tcl FORCE
+# The lane's last stage, 10_fanout.odb, the lane's final database, makes two
+# repairs on the third round's database. It splits clock nets over the cells'
+# fanout limit of 8 (flow/clock_fanout.tcl, to 10_split.odb): lane 32's first
+# round cloned two buffers onto the net of a branch's root buffer, which then
+# drove ten. It then buffers macro outputs over 0.9 of their capacitance limit
+# (flow/macro_loads.tcl), in three sessions: the outputs over are listed from
+# an extraction, buffered and routed, and the result extracted again, which
+# fails the stage if any is left: lane 33's third round left one SRAM output
+# at 69 fF against 64.
+LOADS_RUN = $(zsd_lane_ENV) LOADS_LIST=build/zsd_lane/reports/10_loads_$(1).txt LOADS_STEP=$(2) \
+  LOADS_IN=$(3) LOADS_OUT=build/zsd_lane/10_fanout.odb $(4) $(OPENROAD) flow/macro_loads.tcl
+build/zsd_lane/10_fanout.sha: build/zsd_lane/9_eco.odb flow/clock_fanout.tcl flow/macro_loads.tcl $(KIT) \
+    flow/zsd_lane.tcl FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 build/zsd_lane/10_fanout.odb: build/zsd_lane/10_fanout.sha
-	{ time $(zsd_lane_ENV) FANOUT_IN=build/zsd_lane/9_eco.odb FANOUT_OUT=$@ $(OPENROAD) flow/clock_fanout.tcl \
-	  > build/zsd_lane/10_fanout.log 2>&1; } 2>> build/zsd_lane/10_fanout.log
+	@mkdir -p build/zsd_lane/reports
+	{ time $(zsd_lane_ENV) FANOUT_IN=build/zsd_lane/9_eco.odb FANOUT_OUT=build/zsd_lane/10_split.odb \
+	  $(OPENROAD) flow/clock_fanout.tcl > build/zsd_lane/10_fanout.log 2>&1; } 2>> build/zsd_lane/10_fanout.log
+	{ time $(call LOADS_RUN,before,judge,build/zsd_lane/10_split.odb) \
+	  > build/zsd_lane/10_loads_judge.log 2>&1; } 2>> build/zsd_lane/10_loads_judge.log
+	{ time $(call LOADS_RUN,before,buffer,build/zsd_lane/10_split.odb) \
+	  > build/zsd_lane/10_loads.log 2>&1; } 2>> build/zsd_lane/10_loads.log
+	{ time $(call LOADS_RUN,after,judge,$@,LOADS_CHECK=1) \
+	  > build/zsd_lane/10_loads_check.log 2>&1; } 2>> build/zsd_lane/10_loads_check.log || { rm -f $@; exit 1; }
 
 .PHONY: lane-eco top-eco
 lane-eco: build/zsd_lane/10_fanout.odb
