@@ -14,6 +14,17 @@ every flop is on a scan chain.
 
 <img src="runs/zsd_lane_eco.png" alt="routed lane (lane 32)" width="360">
 
+**The head is not a release.** Its RTL (3a9dfd9) mends the hunt after a
+corrupted first header word whose number word passes the header test, which
+in 1.4 could shut a lane out for up to 32,767 events, with cases of both
+benches that fail before the mend (Specification, "Malformed input"; design
+review I22; `runs/release_1_5.rst`). Its lane, lane 33, is laid out from
+that RTL and signed off: SIGNOFF PASS, and PASS with `--record` and
+`--release`. Its top, top 55, had not finished its layout when this was
+written, so no top built from the head's RTL is signed off, and the views
+and tables below are still release 1.4's. The last finished layout of the
+whole block is release 1.4's.
+
 **Release 1.4 is commit 5a809d3 (tag `v1.4`).** It mends the hunt
 after a bad first header word before a lane's first header since reset,
 which let a false header cost the lane an unbounded number of events, with
