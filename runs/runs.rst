@@ -777,3 +777,13 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 371,150 of cells
      - :doc:`release_1_4`
+   * - lane 33
+     - lane
+     - the RTL of 3a9dfd9 (a dropped header's number word keeps the kept number; no exception before the first header), 21,360 cells synthesized; flow of 1.4; the first sign-off run failed ``electrical`` on one SRAM output at 69.07 fF against 64, buffered by the last stage's new step (``flow/macro_loads.tcl``); SIGNOFF PASS, and with ``--record`` and ``--release``
+     - +0.300
+     - 0
+     - +0.040
+     -
+     - 0
+     - 588,949 (52.4%)
+     - :doc:`release_1_5`

@@ -86,7 +86,7 @@ that is faster on some arcs (Timing constraints, "Cell libraries").
 | MBIST cycles, all 14 memories | at most 20,000 | 5,796 | bench run `mbist`, `make mbist-final` |
 | coverage | 90% of lines and branches | lane 99.5% and 99.1%; top 99.3% and 98.3% | lane 32, top 53 |
 | mutants | 85% caught | lane 26 of 30 (86.7%) in the `--record` and `--release` runs and 27 of 30 in the first whole run, whose proofs settled one more mutant as equivalent; control 20 of 20, by its own bench `zsd_lane_tb`; top 28 of 30 (93%), control 17 of 20 | lane 32, top 53 |
-| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 610, 610, 610, 607 in each lane; 711 in each of the top's; 4,977 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
+| scan chains | 4 a lane, 4 at the top, at most 1,200 flops | 610, 610, 610 and 609 in each lane; 711 in each of the top's; 4,977 bits shift through all 20 chains of the final netlists | `doc/chain_map.rst`, `make dft-final` |
 | four-state after reset | no control output unknown | passes on the RTL and on the final netlists (904 cycles) | `make dft-final` |
 | sign-off | SIGNOFF PASS at both levels | lane 32 and top 53: PASS, and PASS with `--release`, nothing pending | `runs/release_1_4.rst` |
 
