@@ -133,6 +133,14 @@ the buffer and had reached its first ECO round; that run was stopped, and
 the top was built again from its clock tree on the final views as top 55.
 Its clock tree came out bit for bit the same as the stopped run's.
 
+On eight threads, beside the lane's sign-off runs, top 55 took 33 minutes
+from its clock tree through detailed route and 17 to 32 minutes for each of
+its five ECO rounds, which read setup of -0.188, -0.229, -0.115, -0.041 and
++0.112 ns on the routed databases with the sign-off's parasitics. It was
+built in a second working tree of the same commit (ebd4fc0) with its own
+``build`` folder, into which the lane's build was copied, and its build was
+then copied into the first tree for the sign-off runs and the own checks.
+
 .. list-table::
    :header-rows: 1
 
@@ -150,8 +158,45 @@ Its clock tree came out bit for bit the same as the stopped run's.
    * - lane 33, ``--record`` and ``--release``
      - SIGNOFF PASS (29 checks) and SIGNOFF PASS (30 checks, record 17 of
        17); mutants 26 of 30 in both, control 20 of 20
-   * - the kit's antenna deck without its diode term, lane 33's GDS
-     - nothing marked
+   * - top 55, ``--record``
+     - SIGNOFF PASS (30 checks): setup +0.313 ns, hold +0.110 ns, port skew
+       0.243 ns (slow, ``func``), clock slew 117.4 ps, IR drop 0.154% (VDD)
+       and 0.129% (VSS), 19,515 cells placed with 370,426 um2, 132.62 mW,
+       coverage 99.3% and 98.3%, mutants 28 of 30, control 16 of 20, 150
+       excepted endpoints
+   * - top 55, ``--release``
+     - SIGNOFF PASS (31 checks, record 19 of 19)
+   * - ``make flat-timing``
+     - passes in every mode and corner: setup +0.117 ns at the slow corner,
+       hold +0.102 ns at the slow corner and +0.031 ns at the fast corner
+   * - ``make ir-total``
+     - VDD 0.172%, VSS 0.150% at lane 3's pins
+   * - ``make dft-final``
+     - 20 chains of 610, 610, 610 and 609 flops in each lane and 711 in each
+       of the top's, 4,977 bits shifted through each; four-state over 904
+       cycles on the RTL and the final netlists; MBIST in 5,796 cycles, each
+       planted fault found in 5,988
+   * - ``make check-floorplan``, ``make check-floorplan-final``
+     - pass; the lane's cells 396,760 um2, 1.4% over the 391,218 um2 planned
+   * - ``make handoff``, ``make check-handoff``
+     - both levels' views written from lane 33 and top 55; the check passes
+       in ``func``, ``mbist`` and ``shift``
+   * - ``make outline``, ``make memory-list``, ``make clock-report-final``
+     - from lane 33 and top 55; the outline and pin tables come out as
+       before, the memory list's port timing moves
+   * - the kit's antenna deck without its diode term
+     - lane 33's GDS: nothing marked; top 55's GDS: nothing marked
 
-Top 55 had reached its fifth ECO round when this record was written; its
-sign-off had not run.
+The antenna gate that this deck marked in top 53 (lane 1's hold cell on
+``bist_stop_event[11]``, at 285.7) is not marked in top 55; the deck ran
+for 13 minutes on top 55's GDS with the lanes inside.
+
+The top's control mutants are 16 of 20, one fewer than 1.4's 17: the four
+survivors are ``residual_valid`` never reset in the predictors of lanes 0
+and 2, ``cfg_request`` never reset in lane 3, and ``payload &&
+word_present`` stuck at 1 in lane 1's parser. The bar is 70%; no case was
+added for them (open item).
+
+Release 1.5 is the tag ``v1.5``, on the commit that holds this record's
+final figures; ``runs/signoff.csv`` holds lane 33's and top 55's recorded
+figures.

@@ -787,3 +787,13 @@ WNS -0.073 ns, TNS -0.124 ns and hold -0.423 ns with ideal clocks.
      - 0
      - 588,949 (52.4%)
      - :doc:`release_1_5`
+   * - top 55
+     - top
+     - the RTL of 3a9dfd9, from its clock tree on lane 33's final views (its tree bit for bit that of a stopped run on the views from before the lane's macro load buffer); the five ECO rounds of 1.4, which read -0.188, -0.229, -0.115, -0.041 and +0.112 ns; SIGNOFF PASS with ``--record`` and with ``--release``; flat timing passes (+0.117 ns)
+     - +0.313
+     - 0
+     - +0.110
+     -
+     - 0
+     - 370,426 of cells
+     - :doc:`release_1_5`
